@@ -1,0 +1,169 @@
+==============
+Design review
+==============
+
+The plan was reviewed against the requirements before design work, by working concrete
+cases through it. Rows DR-01 to DR-12 are the findings of the first review, and rows R2-1 to
+R2-6 those of a second review. Each fix is part of the specification. Testbench runs are
+runs of the top-level bench, selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Both ends of the histogram link register their ports. A lone sender granted on two
+       consecutive cycles sends count 0 twice (257 items for 256), or drops one when the grant
+       moves on.
+     - high
+     - Ready is a registered permit, asserted only while the receiver has room for every item
+       still in flight. A transfer is ``valid`` high at the receiver.
+     - ``offset_overrun`` (channel 0 half a frame ahead), and the bench check in all runs that
+       each tile sums to its pixel count with ``hist_last`` on item 256
+   * - DR-02
+     - Pixel (960, 1050) lies below the last row centre (945). Row 4 wraps to row 0 in the
+       one-bit row field of the even bank, so the bottom 135 lines blend with the top row
+       (gain 2.14 instead of 3.0).
+     - high
+     - Beyond the outer tile centres on all four sides the weight toward the missing tile is
+       zero, and its address is clamped to a real tile.
+     - ``margins``
+   * - DR-03
+     - The histogram SRAM powers up, and leaves scan or a mid-frame pixel reset, holding
+       counts. Row 0 of the next frame counts on top (103,200 in a tile of 64,800).
+     - high
+     - After each release of ``rst_pix_n`` and after BIST the partition zeroes all 256 words and
+       takes no ``sof`` before that. The engine clears its global histogram by the row-0
+       overwrite.
+     - ``reset_pix``, ``mbist``
+   * - DR-04
+     - One set of stage-4 counters cannot serve both uses. Bank indices in the histogram give
+       tile (0, 0) 145,800 pixels, and histogram indices in the bank address make the gain
+       jump at every tile boundary.
+     - medium
+     - Two position sets: integer tile counters for the histogram, and a centre-based pair
+       with weights for the banks.
+     - ``margins`` (a different flat level in every tile)
+   * - DR-05
+     - The single-port global-histogram SRAM would need a read and a write for each count at
+       one count per clock.
+     - medium
+     - The engine sums each tile row in 32 bin registers and adds them once per row.
+     - ``workload`` (global histogram against the model at each frame end), and the SRAM
+       wrapper's check that no cycle asks for two accesses
+   * - DR-06
+     - Segment 0 needs the gain at Y = 0, which is T(0)/0. A flat tile at Y = 40 gets 18 or
+       4,095 instead of about 115.
+     - high
+     - Nodes at Y = k x 256 for k = 1 to 16. Segment 0 has the constant gain of node 1 and a
+       zero step.
+     - ``same_bin`` (flat fields at Y = 0, 40 and 4,000)
+   * - DR-07
+     - With a toggle handshake, a pixel reset alone returns the shadows to reset values and
+       the toggle parity then decides which later writes are taken. A register reset alone
+       looks like a write and loads reset values into live shadows.
+     - high
+     - Four-phase handshake. Full reload after each pixel reset, with no ``sof`` before it ends.
+       The pixel side ignores the handshake while the synchronised ``rst_reg_n`` is asserted.
+     - ``reset_pix``, ``reset_reg`` (after an even and an odd number of writes, a write during
+       the reset, and a read in the first cycle after it)
+   * - DR-08
+     - A rewrite still pending at ``sof`` would hold ``curve_valid`` for a whole frame
+       (2.2 million cycles) and block the other channels' jobs and readouts.
+     - high
+     - The engine never waits on a closed window. It drops the rest of the rewrite, counts an
+       overrun and rewrites the channel at its next frame end. Readout goes before curve
+       writes, and a frame after an incomplete rewrite runs at unity gain.
+     - ``offset_overrun`` (short blanking on channel 0, channels 1 to 3 offset)
+   * - DR-09
+     - Frame and tile sizes take two writes. A ``sof`` between them runs 1920x1080 with
+       160x180 tiles, folding columns 8 to 11 onto 0 to 3.
+     - medium
+     - Geometry is one group, applied by a commit and loaded whole at the first ``sof`` after
+       it has arrived. Tile counters saturate at column 7 and row 3.
+     - ``geometry`` (a ``sof`` between the writes and one inside the commit transfer)
+   * - DR-10
+     - The 1,630 x 650 um partition is at 53% before scan, tree and repair, and at 61 to 62%
+       after. SRAM input hold of 0.85 to 1.05 ns at the slow corner would add hundreds of hold
+       buffers.
+     - high
+     - Partition of about 1,750 x 700 um, sized at 53% after scan, tree and repair. SRAM clocks
+       advanced by about 0.7 ns.
+     - partition floorplan run (utilisation and hold-buffer count)
+   * - DR-11
+     - A 64x32 bench frame with long blanking has pixels valid 13 to 33% of the time, so the
+       peak power behind the IR and current limits is about half the real one.
+     - high
+     - Power is taken in a window marked by ``FIGURE`` lines, with at least 92% of cycles valid
+       and the engine building curves. The frame-end pass lies outside it.
+     - ``workload``
+   * - DR-12
+     - Both rails' edge buses on TopMetal2 would cross, and partitions flush with the die
+       edges leave no TopMetal1 at the top. One rail is then fed from one edge only, with
+       about four times the drop.
+     - medium
+     - 40 um strips at the north and south edges, each with one rail's bus on TopMetal1.
+     - top power-grid run (VDD and VSS read apart, current entering at both edges)
+   * - R2-1
+     - Linear interpolation of the gain breaks a monotonic curve between its nodes. With
+       T(256) = 512 and T(512) = 576, a grey 420 leaves as 605 and a grey 511 as 577. The
+       reference model uses the same arithmetic, so comparison alone passes.
+     - high
+     - Monotonic bound in the gain conversion: from node 15 down to 1,
+       ``g[k] = min(g[k], (g[k+1] x M[k]) >> 16)``, with ``M[k]`` the largest constant that an
+       exhaustive sweep passes.
+     - ``margins`` (grey ramps checked to be non-decreasing), and the exhaustive sweep of
+       every luma value in ``tests/mono_limit.py``
+   * - R2-2
+     - Scan capture (``test_mode = 1``, ``scan_en = 0``) is timed in no mode. In capture
+       ``clk_test`` clocks both ends of each ``clk_reg`` to ``clk_pix`` crossing. With the
+       ``clk_reg`` branch at 0.8 ns and the ``clk_pix`` branch at 2 ns, a shadow captures the new
+       value, so good chips fail their capture patterns.
+     - high
+     - Capture is timed in the ``scan_shift`` mode with ``scan_en`` left unconstrained in the
+       flow, so shift and capture paths are timed on ``clk_test`` for setup and hold at both
+       corners, without the functional crossing exceptions.
+     - Flow timing of both levels with the mode pins free. Sign-off of capture timing is
+       open.
+   * - R2-3
+     - ``pix_out`` has 3.79 ns from the top's clock pin, latency included. A partition budget
+       that subtracts only the top's wire lets the partition sign off with 3.5 ns from its own
+       clock pin, and 1.5 ns of top clock route then makes the output 1.2 ns late. The same
+       latency breaks ``pix_in`` hold.
+     - high
+     - A top clock latency budget to the partition clock pins (1.0 ns slow, 0.7 ns typical,
+       0.5 ns fast), used as source latency in the partition's port constraints.
+     - The partition's port constraints, and the flat timing run across both levels, which
+       is not yet made
+   * - R2-4
+     - A camera restarts with a ``sof`` after 600 of 1,080 lines. Tile row 2 leaves 14,400
+       pixels a tile in the even half, the next frame's row 0 counts on top (79,200 instead
+       of 64,800), and rows 0 and 1 of the cut frame stay in the global histogram.
+     - high
+     - An early ``sof`` sends ``evt_abort``. The engine discards the channel's partial frame and
+       makes the next frame a scene cut. The partition sweeps both halves and counts again
+       from the first ``sof`` after the sweep, while pixels keep flowing.
+     - ``scene_cut``
+   * - R2-5
+     - ``rst_reg_n`` falls just before a pixel shadow loads a crossing clip-limit write. The
+       source clears at once, but the pixel side sees the synchronised reset two or three
+       edges later, so the shadow keeps zero or a mix of bits.
+     - medium
+     - The pixel side captures the transfer in a staging register, and copies it to the
+       shadow only after the synchronised ``rst_reg_n`` has stayed inactive for 4 ``clk_pix``
+       cycles. Otherwise it is discarded.
+     - ``reset_reg`` (the reset swept across a transfer)
+   * - R2-6
+     - Software writes width 1280 and tile width 160 for a later change, and a pixel reset
+       comes before the heights and the commit. The reload applies 160x270 tiles to a
+       1,920-pixel stream, and column 7 then covers 216,000 pixels.
+     - medium
+     - A commit copies the group into a committed set in ``clk_reg``. Transfers and reloads
+       read only that set, and a later commit is held until the set has been sent.
+     - ``reset_pix`` (working registers written without a commit before the reset),
+       ``registers`` (a second commit while one is pending)

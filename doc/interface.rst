@@ -1,0 +1,778 @@
+==============================
+Bignay-LTM interface
+==============================
+
+Bignay-LTM has three clock domains at its ports. The pixel streams, the status outputs and
+everything between the top and its partitions run on ``clk_pix`` (7.212 ns). The register
+port runs on ``clk_reg`` (20 ns), and the TAP and scan run on ``clk_test`` (40 ns). The three
+clocks are asynchronous to each other. Arithmetic, sizes and derivations are in the
+specification, and this document gives what is seen at the ports.
+
+Top ports
+=========
+
+Pixel ports are in channel order, channel 0 northmost, each beside the pixel pins of its
+partition. Budgets are the time outside the block, counted from the mean clock arrival at the
+port registers. The minimum of each budget is 0.
+
+.. list-table:: ``bignay_ltm`` ports
+   :header-rows: 1
+   :widths: 30 7 7 16 8 32
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+   * - ``clk_pix``
+     - in
+     - 1
+     -
+     - north
+     - period 7.212 ns
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - north
+     - period 20 ns
+   * - ``clk_test``
+     - in
+     - 1
+     -
+     - north
+     - period 40 ns, TCK of the TAP
+   * - ``rst_pix_n``, ``rst_reg_n``, ``rst_test_n``
+     - in
+     - 1
+     - asynchronous
+     - north
+     - active low, ``rst_test_n`` is TRST
+   * - ``test_mode``, ``scan_en``, ``mbist_mode``
+     - in
+     - 1
+     - static
+     - north
+     - held for the whole mode
+   * - ``scan_in``
+     - in
+     - 20
+     - ``clk_test``
+     - north
+     - 20 ns input (assumed tester)
+   * - ``scan_out``
+     - out
+     - 20
+     - ``clk_test``
+     - north
+     - 20 ns output (assumed tester)
+   * - ``tms``, ``tdi``
+     - in
+     - 1
+     - ``clk_test`` rising
+     - north
+     - 20 ns input (assumed tester)
+   * - ``tdo``
+     - out
+     - 1
+     - ``clk_test`` falling
+     - north
+     - 10 ns output (assumed tester)
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1
+     - ``clk_reg``
+     - north
+     - 10 ns input
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``clk_reg``
+     - north
+     - 10 ns input
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - north
+     - 10 ns input
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - north
+     - 10 ns output
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - north
+     - 10 ns output
+   * - ``status_curves_valid``, ``status_overrun``, ``status_scene_cut``
+     - out
+     - 4 each
+     - ``clk_pix``
+     - north
+     - 3.6 ns output
+   * - ``status_busy``, ``status_bist_done``, ``status_bist_fail``
+     - out
+     - 1 each
+     - ``clk_pix``
+     - north
+     - 3.6 ns output
+   * - ``pix_in<n>_valid``, ``pix_in<n>_sof``, ``pix_in<n>_eol`` (n = 0 to 3)
+     - in
+     - 1 each
+     - ``clk_pix``
+     - west
+     - 2.9 ns input
+   * - ``pix_in<n>_r``, ``pix_in<n>_g``, ``pix_in<n>_b``
+     - in
+     - 12 each
+     - ``clk_pix``
+     - west
+     - 2.9 ns input
+   * - ``pix_out<n>_valid``, ``pix_out<n>_sof``, ``pix_out<n>_eol``
+     - out
+     - 1 each
+     - ``clk_pix``
+     - east
+     - 3.2 ns output
+   * - ``pix_out<n>_r``, ``pix_out<n>_g``, ``pix_out<n>_b``
+     - out
+     - 12 each
+     - ``clk_pix``
+     - east
+     - 3.2 ns output
+
+The specification's targets give no budget for the scan and TAP pins. The figures marked
+"assumed tester" are half the ``clk_test`` period for inputs, and a quarter for ``tdo``,
+which is launched on the falling edge.
+
+Partition ports
+===============
+
+Each ``ltm_channel`` port except clocks, resets and mode pins is registered right behind
+the pin. The pixel pins sit at mid-height of the west and east edges, and the other pins
+on the west edge near the south end (near the north end in the mirrored instances 2 and 3).
+The budgets are derived in the specification, and all of them use the top's clock latency
+budget as source latency.
+
+.. list-table:: ``ltm_channel`` ports
+   :header-rows: 1
+   :widths: 28 7 7 12 46
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Budget and use
+   * - ``clk_pix``, ``clk_test``
+     - in
+     - 1
+     -
+     - clocks, muxed inside by ``test_mode``
+   * - ``rst_pix_n``
+     - in
+     - 1
+     - asynchronous
+     - synchronised inside
+   * - ``test_mode``, ``scan_en``, ``mbist_mode``
+     - in
+     - 1
+     - static
+     - 2.0 ns on ``clk_test``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - ``clk_test``
+     - 2.0 ns, four chains
+   * - ``pix_in_valid``, ``pix_in_sof``, ``pix_in_eol``
+     - in
+     - 1
+     - ``clk_pix``
+     - 3.2 ns input
+   * - ``pix_in_r``, ``pix_in_g``, ``pix_in_b``
+     - in
+     - 12
+     - ``clk_pix``
+     - 3.2 ns input
+   * - ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``
+     - out
+     - 1
+     - ``clk_pix``
+     - 3.5 ns output
+   * - ``pix_out_r``, ``pix_out_g``, ``pix_out_b``
+     - out
+     - 12
+     - ``clk_pix``
+     - 3.5 ns output
+   * - ``hist_valid``, ``hist_last``, ``hist_eof``
+     - out
+     - 1
+     - ``clk_pix``
+     - 5.0 ns output, histogram link
+   * - ``hist_row``
+     - out
+     - 2
+     - ``clk_pix``
+     - 5.0 ns output, tile row of the item
+   * - ``hist_data``
+     - out
+     - 16
+     - ``clk_pix``
+     - 5.0 ns output, count
+   * - ``hist_ready``
+     - in
+     - 1
+     - ``clk_pix``
+     - 5.0 ns input, permit
+   * - ``curve_valid``
+     - in
+     - 1
+     - ``clk_pix``
+     - 5.0 ns input, curve link
+   * - ``curve_addr``
+     - in
+     - 11
+     - ``clk_pix``
+     - 5.0 ns input
+   * - ``curve_data``
+     - in
+     - 32
+     - ``clk_pix``
+     - 5.0 ns input
+   * - ``curve_ready``
+     - out
+     - 1
+     - ``clk_pix``
+     - 5.0 ns output, permit
+   * - ``evt_row_end``, ``evt_frame_end``, ``evt_abort``
+     - out
+     - 1
+     - ``clk_pix``
+     - 5.0 ns output, one-cycle pulses
+   * - ``evt_window``, ``evt_curves_valid``
+     - out
+     - 1
+     - ``clk_pix``
+     - 5.0 ns output, levels
+   * - ``bist_start``
+     - in
+     - 1
+     - ``clk_pix``
+     - 5.0 ns input, one-cycle pulse
+   * - ``bist_done``
+     - out
+     - 1
+     - ``clk_pix``
+     - 5.0 ns output, level
+   * - ``bist_fail``
+     - out
+     - 3
+     - ``clk_pix``
+     - 5.0 ns output, [0] histogram, [1] even bank, [2] odd bank
+   * - ``bist_req``, ``bist_we``, ``bist_half``
+     - in
+     - 1
+     - ``clk_pix``
+     - 5.0 ns input, direct access
+   * - ``bist_sel``
+     - in
+     - 2
+     - ``clk_pix``
+     - 5.0 ns input, 0 histogram, 1 even bank, 2 odd bank
+   * - ``bist_addr``
+     - in
+     - 8
+     - ``clk_pix``
+     - 5.0 ns input
+   * - ``bist_wdata``
+     - in
+     - 32
+     - ``clk_pix``
+     - 5.0 ns input
+   * - ``bist_rdata``
+     - out
+     - 32
+     - ``clk_pix``
+     - 5.0 ns output
+   * - ``bist_ack``
+     - out
+     - 1
+     - ``clk_pix``
+     - 5.0 ns output
+
+Pixel stream
+============
+
+A stream carries one pixel in each cycle with ``valid`` high and has no back-pressure.
+``sof`` marks the first pixel of a frame and ``eol`` the last pixel of each line, and both
+count only with ``valid``. The frame end is the ``eol`` of line ``frame_h - 1``.
+
+For example, a line of a frame 4 pixels wide looks like this at ``pix_in0``: in cycle 0
+``valid`` and ``sof`` are high with pixel (0, 0), in cycles 1 and 2 ``valid`` is high, in cycle
+3 ``valid`` and ``eol`` are high, and then ``valid`` stays low for the horizontal blanking.
+The same pattern leaves ``pix_out0`` 16 cycles later with the scaled colours. An input
+sampled at rising edge *t* is driven after edge *t* + 15, in all channels and in all states
+of the block, reset included (``FIGURE latency_cycles`` is 16). ``valid``, ``sof`` and ``eol``
+are delayed unchanged, and the colours of a cycle with ``valid`` low are not specified.
+
+The stream must keep the least idle time of the specification: at least 1,088 idle cycles
+per channel between two tile row ends, which a line with *B* cycles of horizontal blanking
+provides at *B* - 2 cycles a line. A frame that starts while a partition is not running (up
+to 1,000 ``clk_pix`` cycles after ``rst_pix_n`` rises, or during the 256-cycle sweep after
+``mbist_mode`` falls) passes at unity gain and is not counted. A frame that starts during the
+sweep after an early ``sof`` is not counted either, but passes with the curves in use.
+
+Register port
+=============
+
+The port is a four-phase request/acknowledge slave, with its inputs and outputs registered.
+The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block
+raises ``reg_ack`` after the second ``clk_reg`` edge that samples the request high, and for a
+read ``reg_rdata`` is valid while ``reg_ack`` is high. The master then drops ``reg_req``, and
+the block drops ``reg_ack`` after the second edge that samples the request low. The master holds the
+request until it sees the acknowledge, and the block takes a new request only after
+``reg_ack`` has fallen.
+
+For example, a write of 0x3 to ``CTRL`` that raises ``reg_req`` before edge 0 sees ``reg_ack``
+after edge 1. The master drops the request before edge 2, and ``reg_ack`` falls after edge 3.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 8 18 14 16 44
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4C544D31
+     -
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] bypass: unity gain from the next ``sof``. [1] gates_open: every clock gate open, at
+       once.
+   * - 0x02
+     - ``FRAME_SIZE``
+     - RW, working
+     - 0x04380780
+     - [10:0] width (1920), [26:16] height (1080)
+   * - 0x03
+     - ``TILE_SIZE``
+     - RW, working
+     - 0x010E00F0
+     - [10:0] tile width (240), [26:16] tile height (270)
+   * - 0x04
+     - ``TILE_STEP``
+     - RW, working
+     - 0x00F30111
+     - [15:0] step_x = round(65536 / tile width) (273), [31:16] step_y (243)
+   * - 0x05
+     - ``GEOM_COMMIT``
+     - W, R
+     - 0
+     - write [0] = 1 to commit, read [0] = commit pending or held
+   * - 0x06
+     - ``CLIP_LIMIT``
+     - RW
+     - 6075
+     - [15:0] clip count per bin
+   * - 0x07
+     - ``SLOPE_MAX``
+     - RW
+     - 1024
+     - [12:0] largest rise of the curve between adjacent nodes
+   * - 0x08
+     - ``ALPHA``
+     - RW
+     - 64
+     - [8:0] filter weight in 1/256 (256 means no smoothing)
+   * - 0x09
+     - ``CUT_THRESHOLD``
+     - RW
+     - 0x20000
+     - [23:0] histogram distance above which a frame is a scene cut
+   * - 0x10
+     - ``STATUS``
+     - RO
+     - see fields
+     - [3:0] curves valid per channel, [4] engine busy, [5] configuration transfer busy,
+       [6] BIST done, [7] BIST fail in any SRAM
+   * - 0x11
+     - ``OVERRUN_COUNT``
+     - RO
+     - 0
+     - channel *n* in [8n+7:8n], dropped rewrites
+   * - 0x12
+     - ``CUT_COUNT``
+     - RO
+     - 0
+     - channel *n* in [8n+7:8n], scene cuts
+   * - 0x13
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - channel *n* in [8n+7:8n], frame-end jobs
+
+Unused bits read 0. Other addresses read 0 and ignore writes, and writes to read-only
+registers are ignored. All accesses are acknowledged.
+
+``STATUS[4]`` is high while a frame-end job is queued or running. ``STATUS[5]`` is high while a
+written or committed value, or a reload, has not yet reached the partitions. The three
+counts are 8 bits a channel and wrap. ``CUT_COUNT`` includes the forced scene cuts of the first
+frame after reset, BIST or an aborted frame. ``FRAME_COUNT`` counts each frame-end job,
+including one whose rewrite was dropped. The counts and the pixel-domain status bits follow the
+pixel domain: ``rst_pix_n`` clears them, and ``rst_reg_n`` does not.
+
+Configuration values
+--------------------
+
+``CTRL``, ``CLIP_LIMIT``, ``SLOPE_MAX``, ``ALPHA`` and ``CUT_THRESHOLD`` are taken into use after
+their transfer, and ``CTRL.bypass`` at the following ``sof``. ``FRAME_SIZE``, ``TILE_SIZE`` and
+``TILE_STEP`` are working registers that read back what was written. A write of 1 to
+``GEOM_COMMIT[0]`` copies them as one group into the committed set. The group is sent to the
+pixel domain, forwarded to the four partitions, and loaded by each partition at its first ``sof``
+after the group has arrived complete. A group that was not committed is not used, even
+after a reload.
+
+Histogram link
+==============
+
+.. list-table:: Histogram link, partition to engine
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``hist_valid``
+     - 1
+     - an item is sent in this cycle
+   * - ``hist_data``
+     - 16
+     - count of tile column ``i >> 5`` and bin ``i & 31`` for item *i* = 0 to 255
+   * - ``hist_last``
+     - 1
+     - item 255
+   * - ``hist_row``
+     - 2
+     - tile row of the item, constant over the row's 256 items
+   * - ``hist_eof``
+     - 1
+     - the row is the last counted row of its frame, constant over the row's items
+   * - ``hist_ready``
+     - 1
+     - registered permit from the engine
+
+Both ends register their ports. The receiver asserts ``hist_ready`` only while its buffer has
+room for every item that can still arrive (at least 4 free entries). The sender sends in a
+cycle only if its registered copy of ``hist_ready`` is high, and each cycle with
+``hist_valid`` high at the receiver's input register is a transfer. There is no other
+acknowledge.
+
+For example, when the engine decides in cycle 9 to drop ready, ``hist_ready`` falls at edge
+10, and the partition's copy of it falls at edge 11. Items can still reach the engine's input
+register at edges 10, 11 and 12, so the engine drops ready while at least 4 entries are
+free.
+
+Each tile row gives 256 items in the order ``{column, bin}``, with ``hist_last`` on item
+255. The items of one tile sum to the tile's pixel count (64,800 for a full-HD tile), unless a
+count saturated at 65,535.
+
+Curve link
+==========
+
+.. list-table:: Curve link, engine to partition
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``curve_valid``
+     - 1
+     - an item is sent in this cycle
+   * - ``curve_addr``
+     - 11
+     - bank half write or command, below
+   * - ``curve_data``
+     - 32
+     - entry or value
+   * - ``curve_ready``
+     - 1
+     - registered permit from the partition
+
+The permit rule is the same as on the histogram link. The partition acts on each item in the
+cycle after its input register and does not stall, so it holds ``curve_ready`` high from the
+first cycle after its reset.
+
+.. list-table:: Curve link addresses
+   :header-rows: 1
+   :widths: 28 72
+
+   * - ``curve_addr``
+     - Item
+   * - [10] = 0
+     - Bank half write: [9] bank (0 even rows, 1 odd rows), [8:1] word address
+       ``{row >> 1, column, segment}``, [0] half (0 is bits [31:0], 1 is bits [63:32]). Made
+       only while the write window is open.
+   * - [10] = 1, [3:0] = 0 to 5
+     - ``FRAME_W``, ``FRAME_H``, ``TILE_W``, ``TILE_H`` (data [10:0]), ``STEP_X``, ``STEP_Y``
+       (data [15:0]), into the pending geometry group
+   * - [10] = 1, [3:0] = 6
+     - ``GEOM_DONE``: the pending group is complete, load it at the next ``sof``
+   * - [10] = 1, [3:0] = 7
+     - ``REWRITE_BEGIN``: clear curves valid (only while the window is open)
+   * - [10] = 1, [3:0] = 8
+     - ``REWRITE_END``: set curves valid (only while the window is open)
+   * - [10] = 1, [3:0] = 9
+     - ``CTRL``: data [0] bypass (at the next ``sof``), [1] gates_open (at once)
+
+Index values 10 to 15 are ignored. A rewrite of one channel is ``REWRITE_BEGIN``, 1,024 half
+writes in increasing address, and ``REWRITE_END``. The partition accepts the half writes in
+any order.
+
+Events
+======
+
+.. list-table:: Events, partition to engine, registered
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Signal
+     - Meaning
+   * - ``evt_row_end``
+     - one-cycle pulse when a tile row has finished counting, including the last row at the
+       frame end
+   * - ``evt_frame_end``
+     - one-cycle pulse at the frame end of each tracked frame
+   * - ``evt_abort``
+     - one-cycle pulse at an early ``sof`` during a counted frame
+   * - ``evt_window``
+     - high while the write window is open, from the cycle after the frame-end pixel has read
+       the banks to the cycle in which the next ``sof`` is registered
+   * - ``evt_curves_valid``
+     - level of the curves-valid flag
+
+BIST and direct access (partition)
+==================================
+
+``bist_start`` is a one-cycle pulse in ``mbist`` mode that starts the partition's March engine
+on its three SRAMs. A start while the engine runs is ignored. ``bist_done`` falls at the start
+and rises when the run ends, and ``bist_fail`` holds the sticky fail of each SRAM until the next
+start.
+
+Direct access is a four-phase handshake in ``clk_pix``. The top raises ``bist_req`` with
+``bist_we``, ``bist_sel``, ``bist_addr``, ``bist_half`` and ``bist_wdata`` stable. The partition
+makes the access through the SRAM's BIST port, raises ``bist_ack``, and for a read holds
+``bist_rdata`` while ``bist_ack`` is high. The top drops ``bist_req`` and the partition drops
+``bist_ack``. ``bist_half`` selects the 32-bit half of a curve-bank word, and a write to one half
+leaves the other unchanged. The histogram SRAM ignores ``bist_half``. Access is made only in
+``mbist`` mode.
+
+Test access port
+================
+
+The TAP follows IEEE 1149.1 on ``clk_test``, with TRST on ``rst_test_n`` and ``tdo`` changing on
+the falling edge. The instruction register has 4 bits, captures 0b0001 and resets to
+``IDCODE``. The block has no boundary register, which is the chip's.
+
+.. list-table:: Instructions
+   :header-rows: 1
+   :widths: 10 18 12 60
+
+   * - Code
+     - Name
+     - DR bits
+     - Use
+   * - 0x1
+     - ``IDCODE``
+     - 32
+     - captures 0x1B16A001
+   * - 0x2
+     - ``BIST_START``
+     - 1
+     - Update-DR with 1 starts BIST on all 17 SRAMs
+   * - 0x3
+     - ``BIST_STATUS``
+     - 19
+     - captures [16:0] fail per SRAM index, [17] done, [18] running
+   * - 0x4
+     - ``MEM_ACCESS``
+     - 48
+     - one SRAM access, below
+   * - 0xF and others
+     - ``BYPASS``
+     - 1
+     - captures 0
+
+.. list-table:: ``MEM_ACCESS`` register
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Shifted in (Update-DR starts the access)
+   * - [47]
+     - 1 write, 0 read
+   * - [46:42]
+     - SRAM index, 0 to 16
+   * - [41:34]
+     - word address
+   * - [33]
+     - half of a 64-bit word (ignored by 32-bit SRAMs)
+   * - [32]
+     - unused
+   * - [31:0]
+     - write data
+
+Capture-DR of ``MEM_ACCESS`` returns the last read data in [31:0] and in [32] a done flag, which
+an Update-DR clears and the completed access sets. The other bits capture 0.
+
+.. list-table:: SRAM index
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Index
+     - SRAM
+   * - 3n
+     - histogram of partition *n* (n = 0 to 3)
+   * - 3n + 1
+     - even curve bank of partition *n*
+   * - 3n + 2
+     - odd curve bank of partition *n*
+   * - 12, 13
+     - raw curves of channels 0 and 1, of channels 2 and 3
+   * - 14, 15
+     - smoothed curves of channels 0 and 1, of channels 2 and 3
+   * - 16
+     - global histograms
+
+``BIST_START`` and ``MEM_ACCESS`` act only in ``mbist`` mode, and the TAP takes a new command only
+when the previous one has been acknowledged by the sequencer on ``clk_pix``. A run takes about
+2,570 ``clk_pix`` cycles, after which ``BIST_STATUS[17]`` reads 1.
+
+Status outputs
+==============
+
+.. list-table:: Status outputs, ``clk_pix``, registered
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Name
+     - Width
+     - Meaning
+   * - ``status_curves_valid``
+     - 4
+     - curves-valid flag of each channel, level
+   * - ``status_overrun``
+     - 4
+     - one-cycle pulse when a channel's rewrite is dropped
+   * - ``status_scene_cut``
+     - 4
+     - one-cycle pulse when a channel's frame-end job declares a scene cut
+   * - ``status_busy``
+     - 1
+     - a frame-end job is queued or running
+   * - ``status_bist_done``
+     - 1
+     - the last BIST run has ended
+   * - ``status_bist_fail``
+     - 1
+     - the last run failed in at least one SRAM
+
+Resets at the ports
+===================
+
+Each reset is asserted asynchronously and released two clock edges after its pin rises,
+through the domain's synchroniser. The end of a reset is that release.
+
+.. list-table:: Port behaviour in reset
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Seen at the ports
+   * - ``rst_pix_n``
+     - ``pix_out`` keeps the 16-cycle latency at unity gain. Status outputs, link ``valid`` and
+       ``ready`` and all events are 0. After release, frames pass at unity gain until the
+       partitions run (at most 1,000 cycles with ``clk_reg`` running and ``rst_reg_n`` high),
+       the first counted frame is a scene cut, and the frame after it uses the new curves.
+   * - ``rst_reg_n``
+     - ``reg_ack`` stays 0 and no request is taken. Reads after release return reset values,
+       while the pixel domain keeps the values in use.
+   * - ``rst_test_n``
+     - The TAP is in Test-Logic-Reset with ``IDCODE`` selected. BIST done reads 0 until the next
+       run ends.
+
+Where requests meet
+===================
+
+.. list-table:: Outcome of each collision
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Counting pixels in one histogram bin on consecutive clocks, or one and two clocks apart
+     - All pixels count. Each update takes the newest count from the updates in flight,
+       and a count saturates at 65,535.
+   * - Readout, clearing or sweep against counting
+     - Counting goes first. Readout, clearing and sweep use only idle cycles and cannot change
+       a count being made. With the least idle time kept, each row is read and cleared before
+       its half is counted again. A stream that breaks the rule gives counts that are not
+       specified.
+   * - Curve bank write against bank read
+     - They cannot meet. Writes are made only while the window is open, and reads only for
+       in-frame pixels, the first of which reads four cycles after the window has closed.
+   * - Bank write, ``REWRITE_BEGIN`` or ``REWRITE_END`` outside the window
+     - The link accepts the item, and the partition drops it. Configuration items and
+       ``GEOM_DONE`` are taken at any time.
+   * - Early ``sof`` during a rewrite
+     - The window closes, the rest of the rewrite is dropped and counted as an overrun. The new
+       frame runs at unity gain if ``REWRITE_BEGIN`` was taken, and with the old curves if not.
+   * - ``GEOM_DONE`` and ``sof`` arriving together
+     - The order is free. The group is loaded at that ``sof`` or at the next one, and no frame
+       mixes two groups.
+   * - Register write during a configuration transfer
+     - A write to the item in flight marks it again, and the new value is sent after the one
+       in flight. The pixel side ends with the last value written.
+   * - Second ``GEOM_COMMIT`` while one is pending
+     - It is held and ``GEOM_COMMIT[0]`` reads 1. It copies the working registers when it is
+       taken, after the first set has been sent. A third commit before then merges with the
+       held one.
+   * - Register access during ``rst_reg_n``
+     - Not acknowledged. A request held by the master is acknowledged once the reset has
+       ended, and a request raised in the first cycle after the end is taken normally.
+   * - Register access during ``rst_pix_n``
+     - Completes normally. A write is applied by the reload after release, and pixel-domain
+       status reads its reset value.
+   * - Register access during ``rst_test_n``
+     - Completes normally. ``STATUS[6]`` reads 0.
+   * - ``rst_reg_n`` asserted during a transfer
+     - The pixel shadow keeps its old value or takes the complete new one, not a mix. It
+       takes the new one only if the synchronised reset stayed inactive for 4 ``clk_pix``
+       cycles after the staging capture, so which of the two happens is free.
+   * - Link transfer during ``rst_pix_n``
+     - None is sent or accepted, and items in flight are lost. After release the links start
+       empty.
+   * - BIST access against functional access
+     - In ``mbist`` mode the SRAMs' BIST ports take over. The partitions are not running: they
+       pass the stream at unity gain, do not count, and the engine sends no rewrite. After
+       ``mbist_mode`` falls the curves are invalid and the histograms are swept.
+   * - ``MEM_ACCESS`` during a BIST run
+     - Waits until the run has ended, then is made.
+   * - ``BIST_START`` during a run
+     - No effect on the engines. The run in progress ends and reports.
+   * - TAP access outside ``mbist`` mode
+     - ``IDCODE``, ``BYPASS`` and the status capture work. An Update-DR of ``BIST_START`` or
+       ``MEM_ACCESS`` is ignored, and the ``MEM_ACCESS`` done flag keeps its value.
+   * - ``MEM_ACCESS`` with an index above 16
+     - No SRAM is accessed. A read returns 0 and the done flag is set.

@@ -1,0 +1,961 @@
+=========================
+Bignay-LTM specification
+=========================
+
+Design
+======
+
+Bignay-LTM applies local tone mapping to four camera streams of the surround-view
+processor. Each camera delivers 1920x1080 pixels at 60 frames per second, one pixel per
+clock. A line takes 2,080 clocks (1,920 active and 160 of horizontal blanking) and a frame
+takes 1,111 lines (1,080 active and 31 of vertical blanking), so the pixel clock is
+2,080 x 1,111 x 60 = 138.65 MHz (7.212 ns). Vertical blanking lasts 31 x 2,080 = 64,480
+cycles.
+
+The block has two levels. The partition ``ltm_channel`` serves one camera and is placed four
+times (``u_channel0`` to ``u_channel3``). The top ``bignay_ltm`` holds the shared curve
+engine, the register file, the test access port (TAP) and the memory BIST sequencer.
+
+Data flow
+---------
+
+A partition takes the linear RGB stream at its west edge, computes luma and counts a 32-bin
+histogram for each tile of an 8x4 grid. It looks up the gain curves of the four tiles around
+each pixel, blends them bilinearly and scales R, G and B, and the result leaves at the east
+edge 16 clocks after it arrived. When a tile row has been counted, the partition sends its
+256 counts to the engine over the histogram link. The engine turns each tile's counts into a
+raw curve. At the frame end of a channel it filters the curves of that channel against the
+previous frame, makes it monotonic, converts it to gains and rewrites the partition's curve
+banks over the curve link during vertical blanking. The next frame then uses the new curves.
+
+.. list-table:: Levels and memories
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - SRAMs
+   * - ``ltm_channel`` (x4)
+     - pixel pipeline, histogram, curve banks, link ends, March engine
+     - 1 x RM_IHPSG13_2P_256x32_c2_bm_bist (histogram), 2 x RM_IHPSG13_1P_256x64_c2_bm_bist
+       (curve banks, even and odd tile rows)
+   * - ``bignay_ltm``
+     - curve engine, register file, TAP, BIST sequencer, March engine, status
+     - 4 x RM_IHPSG13_1P_256x64_c2_bm_bist (raw and smoothed curves),
+       1 x RM_IHPSG13_1P_256x32_c2_bm_bist (global histograms)
+
+This gives 17 SRAMs. The ports, registers, link protocols and the outcome of each
+collision are specified in the interface specification.
+
+Pixel pipeline
+==============
+
+Stream and frame tracking
+-------------------------
+
+The stream has ``valid``, ``sof``, ``eol`` and three 12-bit components. ``sof`` and ``eol``
+count only with ``valid``, and there is no back-pressure. ``sof`` starts a frame at line 0,
+column 0. The column counter counts valid pixels and restarts after ``eol``, and the line
+counter advances at each ``eol``. The frame end is the ``eol`` of line ``frame_h - 1``.
+Pixels after the frame end and before the next ``sof`` are out of frame. A ``sof`` that
+arrives before the frame end of a counted frame is an early ``sof`` (see `Frame cut short`_).
+
+The geometry is specified for ``frame_w = 8 x tile_w`` and ``frame_h = 4 x tile_h`` (the
+reset values are 1920x1080 with 240x270 tiles). The counters saturate, so other settings do
+no harm, but their curves are not specified.
+
+Stages
+------
+
+The latency is 16 clocks pin to pin in all channels and in all cases, including
+unity gain and reset. An input sampled at rising edge *t* is driven at the output after edge
+*t* + 15. The top adds no register on the pixel path. Each partition port is registered at
+the boundary (except clocks, resets and mode pins), so the top adds only wire.
+
+.. list-table:: Pixel stages
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Stage
+     - Pixel path
+     - Histogram
+   * - 1
+     - input register at the west edge
+     -
+   * - 2, 3
+     - luma, segment, fraction and bin
+     -
+   * - 4
+     - position sets, bank and histogram address registers
+     -
+   * - 5
+     - curve bank read
+     - read on port A
+   * - 6
+     - bank data registers at the macro pins
+     - read data register
+   * - 7, 8
+     - four tile gains
+     - increment and write on port B (stage 7)
+   * - 9, 10
+     - horizontal blend, then vertical blend
+     -
+   * - 11, 12
+     - R, G and B times the gain
+     -
+   * - 13
+     - round and clamp to 12 bits
+     -
+   * - 14, 15
+     - transport registers toward the east edge
+     -
+   * - 16
+     - output register at the east edge
+     -
+
+``valid``, ``sof`` and ``eol`` travel with the data through all 16 stages. The colour
+components are delayed alongside the gain lookup, and those delay registers are free to
+spread across the west half, so only the east half needs dedicated transport stages.
+
+Luma
+----
+
+::
+
+   Y    = (54 R + 183 G + 19 B) >> 8       floor, 0 to 4095
+   seg  = Y[11:8]     frac = Y[7:0]     bin = Y[11:7]
+
+The weights are those of BT.709 and add up to 256, so a grey pixel keeps its value. For
+example R = G = B = 1000 gives Y = 1000, segment 3, fraction 232 and bin 7.
+
+Position sets
+-------------
+
+Stage 4 keeps two position sets, because the histogram and the banks divide the frame
+differently.
+
+The histogram set gives the tile that contains the pixel: ``hc = min(x / tile_w, 7)`` and
+``hr = min(y / tile_h, 3)``. It is made with counters compared against ``tile_w`` and
+``tile_h``, which saturate at column 7 and row 3.
+
+The bank set is centre based. Horizontally, with ``half = tile_w >> 1``, the centre of
+column *c* is ``c x tile_w + half``:
+
+* Left margin (``x < half``): ``c0 = c1 = 0`` and ``wx = 0``.
+* Otherwise ``c0`` is the largest column whose centre is at or before *x*, and
+  ``dx = x - centre(c0)``.
+* Right margin (``c0 = 7``): ``c1 = 7`` and ``wx = 0``.
+* Between centres: ``c1 = c0 + 1`` and ``wx = min(255, (dx x step_x) >> 8)``.
+
+``step_x`` is written by software as ``round(65536 / tile_w)``. The RTL forms
+``dx x step_x`` with an accumulator that adds ``step_x`` at each pixel and restarts at each
+centre, so no multiplier is needed. The vertical set (``r0``, ``r1``, ``wy``) is the same
+with *y*, ``tile_h``, four rows and ``step_y``, and its accumulator advances once a line.
+
+For example, with 240x270 tiles the pixel (960, 1050) lies in histogram tile (4, 3). Its bank
+set is ``c0 = 3``, ``c1 = 4`` and ``wx = (120 x 273) >> 8 = 127``. Line 1050 is below the last
+row centre (945), so ``r0 = r1 = 3`` and ``wy = 0``.
+
+Curve banks and entries
+-----------------------
+
+The even bank holds tile rows 0 and 2 and the odd bank rows 1 and 3. Both are addressed as
+``{row >> 1, column[2:0], seg[3:0]}``. The word at column *c* holds the entry of column *c* in
+bits [31:0] and the entry of column ``min(c + 1, 7)`` in bits [63:32]. One read of each bank
+therefore gives all four tiles:
+
+* Both banks read column ``c0``. The word holds ``c0`` and ``c0 + 1``, and at a margin the
+  weight toward the second one is zero.
+* Row ``r0`` comes from bank ``r0 & 1`` and row ``r1`` from the other bank. Each bank reads
+  the row pair of its own row among ``r0`` and ``r1``.
+* When ``r0 = r1`` (a top or bottom margin), the other bank reads the nearest real row of
+  its parity, with zero weight. At the top margin the odd bank reads row 1, and at the
+  bottom margin the even bank reads row 2. The row field never wraps.
+* ``g00`` is the entry of (``c0``, ``r0``), ``g01`` of (``c1``, ``r0``), ``g10`` of
+  (``c0``, ``r1``) and ``g11`` of (``c1``, ``r1``).
+
+An entry is 32 bits. Bits [15:0] hold ``g0``, the unsigned gain at the segment start, and
+bits [31:16] hold ``step``, the signed change of gain across the segment, both in Q4.12
+(4096 is a gain of 1.0). Curve nodes sit at luma ``k x 256`` for k = 1 to 16. Segment *s*
+(1 to 15) runs from node *s* to node *s* + 1. Segment 0 has the constant gain of node 1 and a
+zero step, which is exact because the curve starts at T(0) = 0 and is linear across the
+segment, so T(Y)/Y is constant there.
+
+Gain and scale
+--------------
+
+All shifts of signed values are arithmetic (floor), and the differences are signed.
+
+::
+
+   stage 7 to 8     g    = g0 + ((step x frac) >>> 8)                  for each of the four tiles
+   stage 9          gt   = g00 + (((g01 - g00) x wx) >>> 8)
+                    gb   = g10 + (((g11 - g10) x wx) >>> 8)
+   stage 10         gain = gt + (((gb - gt) x wy) >>> 8)               unsigned 16 bits, Q4.12
+   stage 11 to 13   out  = min(4095, (c x gain + 2048) >> 12)          for c in R, G, B
+
+Each result lies between the two values it interpolates, so the gain stays within 16
+unsigned bits.
+
+Unity gain is ``gain = 4096``, for which the output equals the input. It is used for a pixel
+that is out of frame, for all pixels of a frame whose ``sof`` found the curves-valid flag
+clear or ``CTRL.bypass`` set, and while the partition is not yet running after a reset or
+BIST. Counting and the engine carry on as usual in bypass.
+
+Histogram
+=========
+
+Counting
+--------
+
+The histogram SRAM (RM_IHPSG13_2P_256x32_c2_bm_bist) is addressed by ``{hc[2:0], bin[4:0]}``.
+Each word holds two 16-bit counts, bits [15:0] for even tile rows and bits [31:16] for odd
+ones, selected by ``hr[0]`` and written with the bit mask. The tile row being counted uses
+one half while the finished row in the other half is read out. A full-HD tile has
+240 x 270 = 64,800 pixels, and a count saturates at 65,535.
+
+A counting pixel is valid, in frame, and arrives while counting is enabled. Its update reads
+the word on port A in stage 5, registers it in stage 6, and writes the incremented half on
+port B in stage 7. The macro does not define a read of an address that the other port writes
+in the same cycle, and the write lands two cycles after the read. The increment therefore
+takes the newest count of its word half from the updates in flight: first the one written
+in the cycle after its read, then the one written in the same cycle as its read, and only
+then the SRAM data. This way back-to-back pixels in one bin all count. For example, a flat field adds one to a
+single count on each clock.
+
+Tile row end and readout
+------------------------
+
+A tile row ends at the ``eol`` of its last line (line ``(hr + 1) x tile_h - 1`` for
+``hr < 3``), and the last counted row of a frame ends at the frame end. The finished half
+is then read out in address order ``{column, bin}`` (0 to 255). Each word is read on port A,
+and its finished half is later written to zero on port B. Reads, clears and sweep writes use
+only idle cycles, in which no counting pixel reads port A, waits in the data register or
+writes port B, so they cannot meet a pixel's access. A line with *B* cycles of horizontal
+blanking gives *B* - 2 idle cycles, because the last two updates of the line must drain.
+
+Least idle time
+---------------
+
+The engine takes one histogram item per clock in total and serves the four links in turn,
+so when all four channels finish a tile row together a channel gets only every fourth cycle.
+Its 256 items then take 4 x 256 = 1,024 cycles. We add 64 cycles for the register stages at
+both ends of the link, the permit round trip and the last clear. Each channel therefore
+needs at least **1,088 idle cycles between two tile row ends**, because the next row but one
+counts in the half being read. If a tile row ends while the readout of the same half is
+unfinished, its counts are corrupt. The testbench keeps to this rule.
+
+A full-HD tile row has 270 lines of 158 idle cycles, or 42,660, which is 39 times the
+need. The 64x32 bench frame with 8x8 tiles needs 1,088 / 8 = 136 idle cycles per line, so
+its horizontal blanking must be at least 138 cycles. The engine must keep pace with this
+rate, so its raw-curve build (below) takes a tile in at most 32 cycles on average.
+
+Clearing sweep
+--------------
+
+The histogram SRAM powers up, and leaves scan and BIST, with arbitrary contents. After each
+release of ``rst_pix_n``, and when ``mbist_mode`` falls, the partition writes zero to all 256
+words through port B (256 cycles) with counting disabled. It takes no ``sof`` until the
+sweep has ended and, after a reset, until it has received a geometry group and ``CTRL`` over
+the curve link. Frames that start before that pass at unity gain and are not counted.
+
+Frame cut short
+---------------
+
+An early ``sof`` sends the pulse ``evt_abort``. The partition stops counting and discards
+the counts of the cut frame. A readout that has started or is waiting is finished first, and
+the engine discards it. The partition then clears both halves by a sweep and counts again
+from the first ``sof`` after the sweep. Pixels keep flowing with the curves in use, and a
+frame that is not counted produces no readout and no frame-end job.
+
+For example, with 240x270 tiles a camera that restarts after 600 lines leaves 60 lines of
+tile row 2 (14,400 pixels a tile) in the even half. Without the sweep, tile row 0 of the
+next frame would count on top of them.
+
+Curve banks and write window
+============================
+
+The two banks (RM_IHPSG13_1P_256x64_c2_bm_bist) are read in stage 5 for each pixel that
+uses curves, and their data is registered at the macro pins in stage 6.
+
+The write window of a partition opens in the cycle after the frame-end pixel has passed
+stage 5, and closes in the cycle in which the next ``sof`` is registered at stage 1.
+``evt_window`` is high while it is open. A bank write from the curve link is made only in a
+cycle in which the window is open, and a write that arrives outside it is dropped. Bank
+reads happen only for in-frame pixels, and the ``sof`` pixel reads four cycles after the
+window has closed, so a write cannot meet a read.
+
+The curves-valid flag (``evt_curves_valid``) is cleared by the curve-link command
+``REWRITE_BEGIN`` and set by ``REWRITE_END``, both taken only inside the window. A frame whose
+``sof`` finds the flag clear runs entirely at unity gain, so a rewrite cut short by an early
+``sof`` cannot mix old and new curves. Reset and BIST clear the flag.
+
+Links
+=====
+
+Link and event ports are registered at both ends, so the receiver sees ``valid`` two
+cycles after the sender decided, and the sender sees ``ready`` two cycles late. Ready is
+therefore a registered permit. The receiver asserts ready only while its buffer has room for
+every item that can still arrive, which means at least 4 free entries, and a buffer of 8 is
+enough. A transfer is any cycle in which ``valid`` is high at the receiver's input register.
+The sender sends only in a cycle in which its registered copy of ready is high.
+
+This rule fixes a real hazard. With ready used as a plain handshake, a sender granted on two
+consecutive cycles would send one item twice (257 items for 256) or drop one.
+
+The histogram link carries 256 items per tile row, the curve link carries bank half-words,
+commands and the partition's configuration, and the event wires tell the engine about row
+ends, frame ends, aborts and the write window. Their fields are in the interface
+specification.
+
+Curve engine
+============
+
+The engine runs on ``clk_pix`` at the top. ``NODE_UNITS`` (1 to 4, default 2) sets the
+number of node units that work in parallel in the frame-end pass, and is the main sizing
+parameter of the top.
+
+Tile-row build
+--------------
+
+The engine reads the four histogram links in turn, one item per clock, and tile-row readout
+always goes before curve writes. For each tile, with counts ``h[b]`` for b = 0 to 31 and
+``CLIP`` and ``SLOPE_MAX`` from the registers:
+
+::
+
+   1 clip           hc[b]  = min(h[b], CLIP)          excess = sum of (h[b] - hc[b])
+   2 redistribute   hr[b]  = hc[b] + (excess >> 5)
+   3 cumulate       cdf[b] = sum of hr[i] for i <= b  (up to 22 bits)
+   4 sample         N[k]   = cdf[2k - 1]              k = 1 to 16, node at luma k x 256
+                    total  = N[16]
+   5 normalise      T[k]   = min(k x 256, 4095)       if total = 0
+                    T[k]   = (N[k] x 4095) / total    otherwise, floor, 12 bits
+   6 slope bound    T'[0]  = 0
+                    T'[k]  = min(T[k], T'[k-1] + SLOPE_MAX)   k = 1 to 16
+
+The 16 nodes of the raw curve are written to a raw-curve SRAM (channels 0 and 1 in one,
+2 and 3 in the other) at ``{channel[0], row[1:0], column[2:0], word[1:0]}``. Word *w* holds
+nodes 4w + 1 to 4w + 4, 16 bits each, with node 4w + 1 in bits [15:0].
+
+The counts of a tile row are also summed per bin over its 8 tiles in 32 registers, and these
+are added into the global-histogram SRAM once per tile row at
+``{frame parity, channel[1:0], bin[4:0]}``. That SRAM has a single port, so adding each count
+as it arrives would need a read and a write on each clock. Tile row 0 of a frame overwrites
+the slot instead of adding to it. A global bin reaches at most 1920 x 1080, which is below
+2^22.
+
+Frame-end job
+-------------
+
+A job for channel *n* is queued when the row that carries ``hist_eof`` has been read. Jobs are
+served one at a time, in the order they were queued, and each has these steps:
+
+#. Distance. ``D`` is the sum over the 32 bins of ``|G_cur[b] - G_prev[b]|``. The frame is a
+   scene cut if ``D > CUT_THRESHOLD``, or if the channel has no previous frame since reset,
+   BIST or an aborted frame.
+#. Filter. For each of the 32 tiles and each node, ``S[k] = R[k]`` on a scene cut, and
+   otherwise ``S[k] = S[k] + ((ALPHA x (R[k] - S[k])) >>> 8)``. ``S`` is written back to the
+   smoothed-curve SRAM, laid out like the raw one.
+#. Projection. ``P[0] = 0`` and ``P[k] = min(4095, max(P[k-1], S[k]))``, the running maximum.
+#. Gain. ``g[k] = (P[k] x C[k] + 32768) >> 16`` with ``C[k] = round(2^20 / k)``, which is
+   ``T(Y)/Y`` at ``Y = 256 k`` in Q4.12. The node luma is fixed, so the division becomes a
+   constant multiply.
+#. Monotonic bound. For k = 15 down to 1, ``g[k] = min(g[k], (g[k+1] x M[k]) >> 16)``.
+#. Entries. Segment 0 has ``g0 = g[1]`` and ``step = 0``. Segment *s* = 1 to 15 has
+   ``g0 = g[s]`` and ``step = g[s+1] - g[s]``.
+#. Rewrite. ``REWRITE_BEGIN``, then the 1,024 half writes in increasing curve-link address
+   (bank, row pair, column, segment, half), then ``REWRITE_END``. Half 0 of word (column *c*)
+   is the entry of column *c*, and half 1 the entry of column ``min(c + 1, 7)``.
+
+The projection alone is not enough, because the partition interpolates the gain linearly.
+For example, a curve with T(256) = 512 and T(512) = 576 is monotonic, but its gains of 2.0
+and 1.125 give a grey 420 an output of 605 and a grey 511 an output of 577. ``M[k]`` is the
+largest constant that keeps each grey ramp non-decreasing through the partition's exact
+arithmetic. It starts from ``floor(65536 x (k + 2) / (k + 1))``, which bounds the output at
+the segment start, and is lowered until an exhaustive sweep of all luma values and all
+values of ``g[k+1]`` passes. The script ``tests/mono_limit.py`` makes the table, and the constants
+stand in ``ltm_pkg``. With the bound, a step stays within signed 16 bits: a rise is at most
+``g[s+1] <= 65520 / (s + 1) <= 32760``, and a fall is at most ``g[s+1] / (s + 1)``.
+
+Overrun
+-------
+
+The engine never waits on a closed window. The filter steps (1 and 2) always finish for all
+32 tiles, so the smoothed curves and the scene-cut state follow the frames. If the
+channel's window is closed when the rewrite would start, or closes (``evt_window`` falls)
+during it, the rest of the rewrite is dropped, the channel's overrun count increments and
+``status_overrun`` pulses. The next frame end rewrites the whole channel as usual. A frame
+that starts after a dropped rewrite runs at unity gain if ``REWRITE_BEGIN`` had been taken,
+and with the old curves otherwise. Readout of the other channels is not held up.
+
+Abort, reset and BIST
+---------------------
+
+On ``evt_abort`` from channel *n*, the engine discards the histogram items of that channel
+until the channel's next ``evt_row_end``, drops that channel's global histogram of the
+current frame (the next row 0 overwrites it) and marks the channel as having no previous
+frame. Raw curves of rows already built stay, and the next complete frame rebuilds all of
+them.
+
+After ``rst_pix_n`` the contents of the engine's SRAMs are undefined. The row-0 overwrite
+rule clears the global histogram, and the first frame of each channel is a scene cut. The
+same holds when ``mbist_mode`` falls.
+
+Frame-end cycle budget
+----------------------
+
+The frame-end pass must end within the 64,480 cycles of vertical blanking, counted from the
+last pixel of the frame to the last bank write, with all four channels ending together. The
+real gap to the next ``sof`` is 160 cycles longer, which we keep as margin. The table gives
+our estimate for ``NODE_UNITS = 2``.
+
+.. list-table:: Frame-end pass, four channels ending together (estimate)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycles
+     - Total
+   * - last tile row of four channels over the links, built at link rate
+     - 4 x 256 + 64
+     - 1,088
+   * - four row sums added to the global histogram (32 reads and 32 writes each)
+     - 4 x 64
+     - 256
+   * - distance (32 bins of this frame and of the last)
+     - 4 x 64
+     - 256
+   * - filter pass (4 reads and 4 writes of smoothed curves a tile, 32 tiles)
+     - 4 x 256
+     - 1,024
+   * - rewrite (1,024 half writes and 2 commands at one a clock)
+     - 4 x 1,026
+     - 4,104
+   * - pipeline fill and job hand-over
+     - 4 x 100
+     - 400
+   * - **all four channels**
+     -
+     - **7,128**
+
+This is 11% of the blanking. With ``NODE_UNITS = 1`` the filter pass takes 512 node updates
+a channel instead of 256, and the total becomes 8,152 (13%). More node units do not shorten
+the filter pass below 256 cycles, because the smoothed SRAM is then the limit. The rewrite
+keeps the link busy only if the engine produces a tile's 16 entries in 32 cycles. At twice
+that time the total is still about 11,200 cycles. The workload run measures the figure
+(``FIGURE frame_end_cycles``), and the limit is 64,480.
+
+Register file and clock-domain crossings
+========================================
+
+The register storage sits in the ``clk_reg`` domain behind a four-phase request/acknowledge
+port, so an access does not wait on the pixel domain. The map is in the interface
+specification.
+
+Configuration transfer
+----------------------
+
+Configuration crosses to ``clk_pix`` one item at a time by a four-phase handshake, with index
+and data held stable in ``clk_reg`` while the request is up. A write to ``CTRL``,
+``CLIP_LIMIT``, ``SLOPE_MAX``, ``ALPHA`` or ``CUT_THRESHOLD`` marks that item for transfer.
+A write during the transfer of the same item marks it again, so the newest value always
+follows. Items are sent in the order ``CTRL``, ``CLIP_LIMIT``, ``SLOPE_MAX``, ``ALPHA``,
+``CUT_THRESHOLD``, then geometry.
+
+``FRAME_SIZE``, ``TILE_SIZE`` and ``TILE_STEP`` are working registers. A write to
+``GEOM_COMMIT`` copies all three into the committed set and marks the set pending, and the set
+is sent as three items. A commit written while a set is pending is held, and copies the
+working registers when it is taken, after the first set has been sent. Transfers and reloads
+read only the committed set, so a group that was not committed does not reach the pixel
+domain. The value read back is the working register, and the value in use is the committed
+set.
+
+On the pixel side, a request that has passed its synchroniser is captured in a staging
+register. The staged value is copied into its shadow only if the synchronised ``rst_reg_n``
+has stayed inactive for 4 ``clk_pix`` cycles after the capture, and is discarded otherwise.
+The reason is that ``rst_reg_n`` clears the source data at once, while its synchronised copy
+reaches the pixel side two or three cycles later. The pixel side ignores the handshake while
+its copy of ``rst_reg_n`` is asserted.
+
+The shadows are ``CTRL``, ``CLIP_LIMIT``, ``SLOPE_MAX``, ``ALPHA``, ``CUT_THRESHOLD`` and the
+geometry group. Once a complete group is in the shadows, the engine forwards it to all four
+partitions over the curve links (``FRAME_W`` to ``STEP_Y``, then ``GEOM_DONE``), and it
+forwards ``CTRL`` the same way. A partition loads a complete group at the first ``sof`` after
+``GEOM_DONE``, so no frame runs with mixed geometry. ``CTRL.bypass`` also takes effect at the
+next ``sof``, while ``CTRL.gates_open`` takes effect at once.
+
+Reload
+------
+
+After each release of ``rst_pix_n`` the pixel side asks for a full reload, and the register
+side sends all items, with the committed geometry. No channel takes a ``sof`` until the
+reload, the forwarding of geometry and ``CTRL`` and the histogram sweep are done. A write made
+while the pixel domain was in reset is therefore applied then.
+
+With both other clocks running and ``rst_reg_n`` inactive, the partitions are running within
+**1,000** ``clk_pix`` cycles of the release of ``rst_pix_n``. Our estimate is about 330:
+eight items at about 250 ns each through two-flop synchronisers on both sides, plus
+forwarding. If ``rst_reg_n`` is asserted meanwhile, the reload waits for its release.
+
+Status crossing
+---------------
+
+Curves-valid and busy flags reach ``clk_reg`` through two-flop synchronisers. The 8-bit
+overrun, scene-cut and frame counters live in the pixel domain, cross as Gray codes through
+two-flop synchronisers and are converted to binary in ``clk_reg``. These synchronisers are
+not reset by ``rst_reg_n``, so the counts stay readable through a register reset.
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most 7.212 ns with
+``set_false_path -hold``. A multicycle or false path within one clock needs a proof or a
+testbench assertion.
+
+Resets
+======
+
+The three resets ``rst_pix_n``, ``rst_reg_n`` and ``rst_test_n`` are active low, asserted
+asynchronously and released through a two-flop synchroniser (``ltm_reset_sync``) in their
+domain. Each partition has its own ``rst_pix_n`` synchroniser. In ``test_mode`` the
+synchronisers are bypassed. A reset of one domain alone leaves the state of the other
+domains as it is.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_pix_n``
+     - Partitions, engine, BIST sequencer and March engines restart. SRAM contents become
+       undefined, the curves-valid flags clear and the pixel-domain counters return to 0.
+       The output keeps its 16-clock latency and passes at unity gain. After release the
+       partitions sweep their histograms, the pixel side reloads all registers and no
+       ``sof`` is taken before that is done. Register storage keeps its values and register
+       accesses complete normally.
+   * - ``rst_reg_n``
+     - Register storage and the committed set return to their reset values, and a held
+       commit or pending transfer is lost. The pixel shadows keep the values in use and the
+       pixel domain keeps running, so reads return reset values while the pixel side still
+       uses the old ones until software writes and commits again.
+   * - ``rst_test_n``
+     - The TAP and the BIST sequencer reset. Functional domains are unaffected. A March run
+       in progress finishes in the engines, but the sequencer no longer reports it as done.
+
+No port accepts a transfer while the logic behind it is in reset. ``reg_ack`` stays low
+during ``rst_reg_n``. Link ``valid`` and ``ready`` registers reset to 0 at both ends, and the
+engine and partitions share ``rst_pix_n``, so a link sees one side in reset alone only during
+the one-cycle skew of their release synchronisers, which those reset values cover. The TAP
+returns to Test-Logic-Reset during ``rst_test_n``.
+
+Test
+====
+
+Modes
+-----
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 10 10 12 54
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - mbist_mode
+     - What is timed
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk_pix``, ``clk_reg``, and ``clk_test`` for the TAP
+   * - ``scan_shift``
+     - 1
+     - 1, or free
+     - 0
+     - ``clk_test`` at 25 MHz on every register, through the clock muxes
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - BIST engines and the SRAMs' BIST ports on ``clk_pix``, the TAP on ``clk_test``
+
+The mode pins are static within a mode, with one exception. During a scan test ``scan_en``
+falls for capture (``test_mode = 1``, ``scan_en = 0``), and in capture ``clk_test`` clocks
+both ends of every crossing between ``clk_reg`` and ``clk_pix``, where functional mode has a
+false hold path. Capture is therefore timed in the ``scan_shift`` mode with ``scan_en`` left
+unconstrained in the flow, so that shift and capture paths are both timed on ``clk_test`` for
+setup and hold at both corners, without the functional crossing exceptions. The sign-off of
+capture timing is open.
+
+Scan
+----
+
+Full scan uses mux-D scan flops, about 600 flops a chain. Each partition has four chains
+(``scan_in[3:0]``, ``scan_out[3:0]``) and the top has four of its own. At the top,
+``scan_in[4n+3:4n]`` and ``scan_out[4n+3:4n]`` belong to partition *n* and bits [19:16] to the
+top. In the RTL the scan outputs are tied to 0 and ``scan_en`` is unused, and the flow inserts
+the scan flops and stitches the chains. In ``test_mode`` the clock muxes select ``clk_test``,
+the reset synchronisers are bypassed and the clock gates are held open by their test enable.
+The reset pins are held high during shift and capture.
+
+Memory BIST
+-----------
+
+The BIST is one controller design: a sequencer at the top and a March C- engine
+(``ltm_march``) in each partition and at the top, each on its own SRAMs' BIST ports at
+``clk_pix`` with ``BIST_EN = mbist_mode``. The algorithm is {up w0} {up r0 w1} {up r1 w0}
+{down r0 w1} {down r1 w0} {down r0} over addresses 0 to 255 with solid all-zero and all-one
+words, one access a cycle. A run therefore takes 10 x 256 = 2,560 accesses, about 2,570
+``clk_pix`` cycles or 18.5 us. A fail is sticky per SRAM until the next start. The two-port
+histogram SRAM is read on port A and written on port B.
+
+The TAP on ``clk_test`` starts the BIST, reads its result for each SRAM, and in ``mbist`` mode
+reads and writes any word of any of the 17 SRAMs. Its requests cross to ``clk_pix`` by a
+four-phase handshake. After BIST the SRAM contents are undefined to the functional logic, so
+the curves-valid flags are cleared, and the histogram sweep runs when ``mbist_mode`` falls.
+
+Clocks and clock gating
+=======================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_pix``
+     - 7.212 ns
+     - pixel pipeline, histograms, banks, links, curve engine, BIST engines
+   * - ``clk_reg``
+     - 20 ns
+     - register port and register storage
+   * - ``clk_test``
+     - 40 ns
+     - TAP, and every register in ``test_mode`` (scan shift at 25 MHz)
+
+The three clocks are asynchronous to each other, and none is divided. Each partition has
+its own clock mux (``ltm_clock_mux``) that selects ``clk_pix`` or ``clk_test``, and the top
+muxes ``clk_pix`` and ``clk_reg`` for its own registers the same way. The TAP runs on
+``clk_test`` in every mode. Uncertainty is 220 ps for setup and 50 ps for hold, with 5% OCV,
+at the slow corner (1.08 V, 125 C), and hold is also checked at the fast corner.
+
+Clock gates (``ltm_clock_gate``, around sg13g2_slgcp_1) sit on the curve banks, the
+interpolator and multiplier stages, the histogram pipeline and the engine's node units. The
+enable of each gate is the valid bit of the stage before, taken from a register, and the test
+enable is ``test_mode | CTRL.gates_open``. An integrated clock gate sits early in the tree,
+so its enable has less time than a register's input. If the gate's clock pin is *d* earlier
+than its enable register's, the enable must arrive within 7.212 - 0.22 - *d* minus the
+gate's setup. A bank gate sits before the 0.7 ns advance of the SRAM clock, so *d* is about
+1 ns there. We therefore drive each enable from a register and clone the gates so that each
+sits beside the registers it drives, which leaves a register-to-gate path well under 1 ns.
+The setup check of a gate's enable is described in the reference on integrated clock gate
+cells (section on the clock-gate setup check).
+
+Timing budgets
+==============
+
+Top ports
+---------
+
+.. list-table:: Top port budgets (outside the block)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Maximum
+     - Minimum
+   * - ``pix_in<n>_*``
+     - ``clk_pix``
+     - 2.9 ns input
+     - 0
+   * - ``pix_out<n>_*``
+     - ``clk_pix``
+     - 3.2 ns output
+     - 0
+   * - ``status_*``
+     - ``clk_pix``
+     - 3.6 ns output
+     - 0
+   * - ``reg_*``
+     - ``clk_reg``
+     - 10 ns input and output
+     - 0
+
+Sign-off counts these budgets from the mean clock arrival at the port registers. The
+``status_*`` registers get 7.212 - 0.22 - 3.6 = 3.39 ns from their clock to the pin, so they
+sit at the north edge. The register port gets 20 - 0.22 - 10 = 9.78 ns.
+
+Top clock latency
+-----------------
+
+``clk_pix`` enters on the north edge, runs down the west corridor to a root in the engine band
+and comes back to the partitions' clock pins, about 3.1 mm in all for partition 0. The pixel
+port registers of the top are inside the partitions, behind this tree. We therefore give the
+top a latency budget from its ``clk_pix`` pin to the partition clock pins, and the partition's
+port constraints use it as source latency, so each level meets its ports with the other's
+share included.
+
+.. list-table:: Top clock latency budget to the partition clock pins
+   :header-rows: 1
+
+   * - Corner
+     - Slow
+     - Typical
+     - Fast
+   * - Latency budget
+     - 1.0 ns
+     - 0.7 ns
+     - 0.5 ns
+
+For example, ``pix_out`` has 7.212 - 3.2 - 0.22 = 3.79 ns from the top's clock pin to the
+die edge. Less the top's latency (1.0 ns) and its wire to the die edge (0.3 ns), 2.49 ns
+remain for the partition's own tree, the output register's clock-to-output and its wire to
+the pin. The same latency acts against the hold check of ``pix_in``, whose minimum input
+delay is 0 ns, so the partition adds about 0.5 ns plus its own tree latency of delay on each
+pixel input at the fast corner.
+
+Partition ports
+---------------
+
+The partition budgets are the top's budgets plus the top's wire. The top's wire budget is
+0.3 ns from the die edge to the ``pix_in`` pins (an input buffer and the 100 um corridor) and
+0.3 ns from the ``pix_out`` pins to the die edge. Link, event and BIST ports are registered at
+both ends, and of the 7.212 - 0.22 = 6.99 ns between those registers, the top's wire gets
+3.0 ns and each end keeps 2.0 ns.
+
+.. list-table:: Partition port budgets (outside the partition, slow corner)
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Ports
+     - Maximum
+     - Minimum
+     - Derivation
+   * - ``pix_in_*``
+     - 3.2 ns input
+     - 0
+     - 2.9 + 0.3
+   * - ``pix_out_*``
+     - 3.5 ns output
+     - 0
+     - 3.2 + 0.3
+   * - ``hist_*``, ``curve_*``, ``bist_*`` inputs
+     - 5.0 ns input
+     - 0
+     - 3.0 wire + 2.0 at the engine end
+   * - ``hist_*``, ``curve_ready``, ``evt_*``, ``bist_*`` outputs
+     - 5.0 ns output
+     - 0
+     - 3.0 wire + 2.0 at the engine end
+   * - ``scan_in``, ``scan_out``, mode pins (``clk_test``)
+     - 2.0 ns
+     - 0
+     - buffered wire from the north edge
+
+All of them use the top latency budget of the corner as source latency. The longest top link
+route (partition 0 to the band) is about 1.2 mm, which is far inside the 3.0 ns wire budget.
+
+SRAM read path
+--------------
+
+At the slow corner the SRAMs' clock-to-output is 5.15 to 5.3 ns of the 7.212 ns period, while
+address setup is negative and the hold of data, mask and address is 0.85 to 1.05 ns. Each
+SRAM output therefore goes straight into a register at the macro pins, and each SRAM clock is
+advanced by about 0.7 ns in the tree. The read path then has 7.212 - 0.22 - 5.3 + 0.7 =
+2.39 ns for setup and wire, and the input hold need drops to about 0.35 ns, which the
+launching register's clock-to-output covers without hundreds of hold buffers. This is the
+binding path of both levels.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is about 1,750 x 700 um (2.5:1), with its long side west to east along the pixel
+flow. We size it for 53% utilisation, counted as cell and macro area over core area, after
+scan replacement, the clock tree and repair. Those add about 12% and 15 to 20% to the
+synthesised cell area.
+
+.. list-table:: Partition area (estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - histogram SRAM, 702.83 x 136.97 um
+     - 96,267 um2
+   * - two curve banks, 784.48 x 118.78 um each
+     - 186,361 um2
+   * - synthesised cells (15,000 cells at about 18.6 um2)
+     - 278,900 um2
+   * - after scan (x 1.12), tree and repair (x 1.15 to 1.20)
+     - 359,200 to 374,900 um2
+   * - utilisation of 1,750 x 700 um
+     - 52.4 to 53.7%
+
+The first outline, 1,630 x 650 um, gave 53% before scan, tree and repair but 61 to 62%
+after. The outline is therefore set from the first placed run with those in, not from
+synthesis alone.
+
+The histogram SRAM and the even bank form a strip along the north edge (R0, pins facing
+south), with the histogram flush with the west end and the even bank flush with the east end.
+The strip is 1,487 um long, which leaves a gap of 263 um between them. The odd bank sits
+along the south edge below the even bank (MX, pins facing north), and the interpolator lies
+between the two banks. The logic band between the strips is 700 - 137 - 119 = 444 um high,
+and it carries the pixel flow on Metal1 to Metal5 without crossing an SRAM, which blocks
+Metal1 to Metal4. The colour delay registers of stages 1 to 10 spread over the 1 mm from the
+west edge to the banks, and the transport stages 14 and 15 take the result to the east
+pins.
+
+The pixel inputs are on the west edge at mid-height and the outputs on the east edge at
+mid-height. The link, event, BIST and scan pins are on the west edge near the south end.
+Routing uses Metal1 to Metal5, and the power grid is on Metal5 and TopMetal1, with Metal5
+straps over the SRAMs that reach their Metal4 supply pins.
+
+Top
+---
+
+From north to south the top holds a 40 um edge strip, partition 0 and partition 1 (R0), the
+engine band, partition 2 and partition 3 (MX, so that their link pins face the band), and a
+second 40 um edge strip. The channels between partitions 0 and 1 and between 2 and 3 are
+plain channels of at most 30 um. A corridor about 100 um wide on the west side carries the
+links of partitions 0 and 3 and the north-edge pins down to the band, and the pixel inputs
+cross it. Partitions 1 and 2 have their link pins at the band.
+
+The band holds two 256x64 SRAMs along its north edge and two along its south edge, the 256x32
+in the west and the engine between them. Its four 256x64 SRAMs (1,569 um side by side) and the
+256x32 add up to 422,211 um2, and the engine's cells come to about 360,000 to 375,000 um2 after
+scan, tree and repair (estimate, as for the partition). At 53% that needs about 1.5 mm2, or a
+band 860 um high across the 1,750 um of the partitions.
+
+.. list-table:: Die size
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - Size
+   * - West to east
+     - corridor 100, partition 1,750, east margin 50
+     - 1,900 um
+   * - North to south
+     - strips 2 x 40, partitions 4 x 700, channels 2 x 30, band 860
+     - 3,800 um
+
+Beside partition 1 the corridor carries about 290 signals: the 155 link, event and BIST
+signals of partition 0, and the register, status, test, scan, clock, reset and mode signals
+on their way from the north edge. A 100 um corridor has about 450 vertical tracks on Metal2,
+Metal4 and TopMetal1 at their LEF pitches, so it is about 65% full (estimate). The north-edge pins therefore sit
+at the west end of the north edge, above the corridor.
+
+The top routes up to TopMetal1 outside the partitions and not over them. The tree of
+``clk_pix`` balances the partitions' clock pins, with their insertion delays from the
+partition views, against the band's registers.
+
+Power grid and IR drop
+======================
+
+TopMetal2 carries power only. It has north-south straps aligned with the partitions'
+TopMetal1 straps, fed from edge buses at five VDD and five VSS taps: three at the quarter
+points of the north edge and two at the thirds of the south edge. The taps are the only
+sources given to sign-off. Both rails' edge buses cannot run on TopMetal2, because they would
+cross. Each 40 um edge strip therefore holds one rail's bus on TopMetal2 and the other's on
+TopMetal1, so both rails reach their straps from both edges. Without the strips one rail would be fed from one edge only, with about four times
+the drop.
+
+The static IR drop limit is 2% per rail at 1.25 times the peak workload's power. The grid is
+resistive, so the drop scales with the current, and this equals 1.6% at the peak power that
+sign-off simulates. The drops of the two levels add, so the budget is shared out:
+
+.. list-table:: IR drop budget per rail
+   :header-rows: 1
+
+   * - Level
+     - At peak power
+     - At 1.25 x peak
+   * - ``ltm_channel``, its own grid from its TopMetal1 pins
+     - 0.6%
+     - 0.75%
+   * - ``bignay_ltm``, from the taps to every cell and partition pin
+     - 1.0%
+     - 1.25%
+   * - Sum
+     - 1.6%
+     - 2.0%
+
+Each supply strap and via also stays under 70% of its DC current limit at 1.25 times the
+peak power. The interpolator multipliers draw the most current in the middle of each
+partition, far from the taps, so the partition straps on TopMetal1 are sized there first.
+
+Peak workload and power window
+==============================
+
+The peak workload is full-scale noise on all four channels (every component uniformly
+random over 12 bits) with every clock gate open (``CTRL.gates_open = 1``), while the engine
+builds a tile row's curves. Power is taken in a window, given to sign-off by the lines
+``FIGURE power_start_ns`` and ``FIGURE power_end_ns`` of the workload run, in which pixels are
+valid at least 92% of the time, as in the active lines of full HD (1,920 / 2,080 = 92.3%). The
+frame-end pass falls outside the window.
+
+The small bench frames cannot be used for the window. A 64-pixel line with the 138 cycles of
+blanking that its readout needs is valid only 32% of the time. The window therefore needs long
+lines, for example a 1920x64 frame with 240x16 tiles and 160 cycles of horizontal blanking,
+which gives 92.3% valid and 16 x 158 = 2,528 idle cycles a tile row.
+
+Size
+====
+
+.. list-table:: Cells and macros (estimate)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - SRAMs
+     - Macro area
+   * - ``ltm_channel``
+     - 15,000
+     - 1 x 2P 256x32, 2 x 1P 256x64
+     - 0.283 mm2
+   * - ``bignay_ltm`` own logic
+     - 15,000, set by ``NODE_UNITS``
+     - 4 x 1P 256x64, 1 x 1P 256x32
+     - 0.422 mm2
+   * - Whole block
+     - 75,000 placed, 30,000 unique
+     - 17
+     - 1.553 mm2
+
+The cell counts are the trial sizing. After the first synthesis ``NODE_UNITS`` is set within 1
+to 4 to bring the top nearest 15,000 cells.
+
+Verification
+============
+
+A bit-exact reference model in SystemVerilog follows this specification, and the
+self-checking top-level testbench compares the block against it. The bench selects a run
+with ``+test=NAME``.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it does
+   * - ``workload``
+     - Peak workload on four channels with the power window, and ``FIGURE`` lines for
+       pixels per clock, latency and frame-end cycles
+   * - ``margins``
+     - Different flat levels per tile, bright and dark tile rows, grey ramps, and lines and
+       columns at all four margins
+   * - ``same_bin``
+     - Flat fields at Y = 0, 40 and 4,000, so back-to-back pixels fall in one bin
+   * - ``reset_pix``, ``reset_reg``, ``reset_test``
+     - Each reset alone in mid-traffic, with an access in the first cycle after it ends
+   * - ``offset_overrun``
+     - Channels out of frame alignment, and one short vertical blanking
+   * - ``geometry``
+     - Geometry changes with a ``sof`` between writes and one inside the commit transfer
+   * - ``scene_cut``
+     - Scene changes, and a frame cut short by an early ``sof``
+   * - ``mbist``
+     - BIST and memory access through the TAP in ``mbist`` mode, and the TAP outside it
+   * - ``registers``
+     - Register map, reset values and commit rules
