@@ -97,16 +97,16 @@ the boundary (except clocks, resets and mode pins), so the top adds only wire.
      - four tile gains
      - increment and write on port B (stage 7)
    * - 9, 10
-     - horizontal blend, then vertical blend
+     - horizontal blend
      -
    * - 11, 12
-     - R, G and B times the gain
+     - vertical blend, unity gain selected at stage 12
      -
-   * - 13
-     - round and clamp to 12 bits
+   * - 13, 14
+     - R, G and B times the gain, then round and clamp to 12 bits
      -
-   * - 14, 15
-     - transport registers toward the east edge
+   * - 15
+     - transport register toward the east edge
      -
    * - 16
      - output register at the east edge
@@ -114,7 +114,7 @@ the boundary (except clocks, resets and mode pins), so the top adds only wire.
 
 ``valid``, ``sof`` and ``eol`` travel with the data through all 16 stages. The colour
 components are delayed alongside the gain lookup, and those delay registers are free to
-spread across the west half, so only the east half needs dedicated transport stages.
+spread across the west half, so one dedicated transport stage serves the east half.
 
 Luma
 ----
@@ -183,20 +183,23 @@ segment, so T(Y)/Y is constant there.
 Gain and scale
 --------------
 
-All shifts of signed values are arithmetic (floor), and the differences are signed.
+The tile gain keeps every fraction bit. All shifts of signed values are arithmetic (floor),
+and the differences are signed.
 
 ::
 
-   stage 7 to 8     g    = g0 + ((step x frac) >>> 8)                  for each of the four tiles
-   stage 9          gt   = g00 + (((g01 - g00) x wx) >>> 8)
-                    gb   = g10 + (((g11 - g10) x wx) >>> 8)
-   stage 10         gain = gt + (((gb - gt) x wy) >>> 8)               unsigned 16 bits, Q4.12
-   stage 11 to 13   out  = min(4095, (c x gain + 2048) >> 12)          for c in R, G, B
+   stage 7 to 8     G    = (g0 << 8) + step x frac                     for each of the four tiles
+   stage 9 to 10    Gt   = G00 + (((G01 - G00) x wx) >>> 8)
+                    Gb   = G10 + (((G11 - G10) x wx) >>> 8)
+   stage 11 to 12   gain = Gt + (((Gb - Gt) x wy) >>> 8)               unsigned 24 bits, Q4.20
+   stage 13 to 14   out  = min(4095, (c x gain + 2^19) >> 20)          for c in R, G, B
 
-Each result lies between the two values it interpolates, so the gain stays within 16
-unsigned bits.
+Each result lies between the two values it interpolates, so the gain stays within 24
+unsigned bits. The tile gain is not truncated to Q4.12 because one code of truncation costs
+up to one output code at bright luma. With it, a curve whose gain falls across a segment
+made bright grey ramps step down by one code even where the curve itself rises.
 
-Unity gain is ``gain = 4096``, for which the output equals the input. It is used for a pixel
+Unity gain is ``gain = 2^20``, for which the output equals the input. It is used for a pixel
 that is out of frame, for all pixels of a frame whose ``sof`` found the curves-valid flag
 clear or ``CTRL.bypass`` set, and while the partition is not yet running after a reset or
 BIST. Counting and the engine carry on as usual in bypass.
@@ -370,11 +373,11 @@ served one at a time, in the order they were queued, and each has these steps:
 The projection alone is not enough, because the partition interpolates the gain linearly.
 For example, a curve with T(256) = 512 and T(512) = 576 is monotonic, but its gains of 2.0
 and 1.125 give a grey 420 an output of 605 and a grey 511 an output of 577. ``M[k]`` is the
-largest constant that keeps each grey ramp non-decreasing through the partition's exact
-arithmetic. It starts from ``floor(65536 x (k + 2) / (k + 1))``, which bounds the output at
-the segment start, and is lowered until an exhaustive sweep of all luma values and all
-values of ``g[k+1]`` passes. The script ``tests/mono_limit.py`` makes the table, and the constants
-stand in ``ltm_pkg``. With the bound, a step stays within signed 16 bits: a rise is at most
+bound at which the output derivative inside segment *k* stays non-negative with exact
+interpolation, ``floor(65536 x (k + 2) / (k + 1))``. The script ``tests/mono_limit.py`` sweeps
+every luma value of the segment for every ``g[k+1]`` through the partition's arithmetic and
+confirms that no grey ramp falls with this table, and that one a quarter looser fails. The
+constants stand in ``ltm_pkg``. With the bound, a step stays within signed 16 bits: a rise is at most
 ``g[s+1] <= 65520 / (s + 1) <= 32760``, and a fall is at most ``g[s+1] / (s + 1)``.
 
 Overrun
