@@ -1,6 +1,6 @@
 // Bignay-LTM: four tone-mapping channels, shared curve engine, registers and test access
 module bignay_ltm #(
-  parameter int NODE_UNITS = 2
+  parameter int NODE_UNITS = 1
 ) (
   input  logic clk_pix,
   input  logic clk_reg,
