@@ -1,0 +1,317 @@
+# Holds a placed level to its floorplan and scan targets.
+# openroad -exit -no_init tests/check_floorplan.tcl with LEVEL, ODB and CONFIG set in the environment.
+
+set level $::env(LEVEL)
+set config_text [read [open $::env(CONFIG)]]
+read_db $::env(ODB)
+
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL $message"
+}
+
+proc um {value} {
+  global micron
+  expr {$value / $micron}
+}
+
+proc setting {name} {
+  global config_text
+  if {![regexp -line "^export\\s+$name\\s*\\??=\\s*(.*)$" $config_text -> value]} {
+    fail "flow setting $name is missing"
+    return ""
+  }
+  string trim $value
+}
+
+# Outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+puts [format "die %.1f x %.1f um" $die_width $die_height]
+
+# Utilisation: cells and macros over the core
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilisation [expr {100.0 * $cell_area / $core_area}]
+puts [format "utilisation %.1f%%" $utilisation]
+
+# Routing layers
+set top_layer [setting MAX_ROUTING_LAYER]
+
+# Keep-outs: no standard cell closer than 2 um to a macro
+proc keep_out_violations {macros distance} {
+  global block micron
+  set count 0
+  set margin [expr {round($distance * $micron)}]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Pin sides: west, east, north or south of the die
+proc pin_side {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    fail "port $name is missing"
+    return none
+  }
+  set die [$block getDieArea]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [dict create \
+    west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+  set side none
+  set nearest 1e18
+  dict for {name distance} $distances {
+    if {$distance < $nearest} {
+      set nearest $distance
+      set side $name
+    }
+  }
+  return $side
+}
+
+proc pin_y {name} {
+  global block
+  set box [[$block findBTerm $name] getBBox]
+  um [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc check_side {pattern side} {
+  global block
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match $pattern $name]} {
+      continue
+    }
+    incr count
+    set found [pin_side $name]
+    if {$found ne $side} {
+      fail "pin $name is on the $found edge, not $side"
+    }
+  }
+  if {$count == 0} {
+    fail "no pin matches $pattern"
+  }
+}
+
+# Scan chains: follow each scan_in through the scan flops to its scan_out
+proc trace_chain {in_name out_name} {
+  global block
+  set net [[$block findBTerm $in_name] getNet]
+  set out_net [[$block findBTerm $out_name] getNet]
+  set length 0
+  set visited [dict create]
+  while {$net ne "NULL"} {
+    if {$net eq $out_net} {
+      return $length
+    }
+
+    # Next scan flop, or through a port buffer
+    set next ""
+    set buffered "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set next $inst
+        break
+      }
+      if {[string match sg13g2_buf* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        set buffered [[$inst findITerm X] getNet]
+      }
+    }
+    if {$next eq ""} {
+      set net $buffered
+      continue
+    }
+    if {[dict exists $visited [$next getName]]} {
+      return -1
+    }
+    dict set visited [$next getName] 1
+    incr length
+    set net [[$next findITerm Q] getNet]
+  }
+  return -1
+}
+
+proc check_chains {count offset} {
+  global block
+  set total 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set index [expr {$chain + $offset}]
+    set length [trace_chain "scan_in\[$index\]" "scan_out\[$index\]"]
+    puts "scan chain $index: $length flops"
+    if {$length <= 0} {
+      fail "scan chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
+    } else {
+      incr total $length
+    }
+  }
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      incr flops
+    }
+  }
+  if {$total != $flops} {
+    fail "chains hold $total scan flops of $flops"
+  }
+}
+
+proc macro_of {pattern} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "expected one macro matching $pattern, found [llength $found]"
+    return ""
+  }
+  return [lindex $found 0]
+}
+
+proc check_orient {pattern orient} {
+  set macro [macro_of $pattern]
+  if {$macro ne "" && [$macro getOrient] ne $orient} {
+    fail "[$macro getName] is [$macro getOrient], not $orient"
+  }
+  return $macro
+}
+
+if {$level eq "ltm_channel"} {
+  # About 2.5:1, long side along the pixel flow
+  set aspect [expr {$die_width / $die_height}]
+  if {$aspect < 2.3 || $aspect > 2.7} {
+    fail [format "aspect %.2f is outside 2.3 to 2.7" $aspect]
+  }
+  if {$utilisation > 56.0 || $utilisation < 35.0} {
+    fail [format "utilisation %.1f%% is outside 35 to 56%%" $utilisation]
+  }
+  if {$top_layer ne "Metal5"} {
+    fail "signal routing ends at $top_layer, not Metal5"
+  }
+
+  # SRAM strips: histogram and even bank north (R0), odd bank south (MX)
+  set histogram [check_orient *hist* R0]
+  set even_bank [check_orient *even* R0]
+  set odd_bank [check_orient *odd* MX]
+  foreach macro [list $histogram $even_bank] {
+    if {$macro ne "" && [um [expr {[$core yMax] - [[$macro getBBox] yMax]}]] > 1.0} {
+      fail "[$macro getName] is not flush with the north edge of the core"
+    }
+  }
+  if {$odd_bank ne "" && [um [expr {[[$odd_bank getBBox] yMin] - [$core yMin]}]] > 1.0} {
+    fail "[$odd_bank getName] is not flush with the south edge of the core"
+  }
+
+  set crowded [keep_out_violations $macros 2.0]
+  if {$crowded > 0} {
+    fail "$crowded cells lie within 2 um of an SRAM"
+  }
+
+  # Pixels west to east at mid-height, the rest at the south end of the west edge
+  check_side pix_in_* west
+  check_side pix_out_* east
+  foreach pattern {hist_* curve_* evt_* bist_* scan_in* scan_out*} {
+    check_side $pattern west
+  }
+  set middle [expr {$die_height / 2.0}]
+  foreach name {pix_in_valid pix_out_valid} {
+    if {abs([pin_y $name] - $middle) > 100.0} {
+      fail "$name is not at mid-height"
+    }
+  }
+  if {[pin_y hist_valid] > $die_height / 2.0} {
+    fail "the link pins are not in the south half of the west edge"
+  }
+
+  check_chains 4 0
+} elseif {$level eq "bignay_ltm"} {
+  if {$top_layer ne "TopMetal1"} {
+    fail "signal routing ends at $top_layer, not TopMetal1"
+  }
+
+  # Partitions from north to south: 0 and 1 (R0), the engine band, 2 and 3 (MX); channels of at
+  # most 30 um between 0 and 1 and between 2 and 3
+  set channels {}
+  foreach index {0 1 2 3} orient {R0 R0 MX MX} {
+    lappend channels [check_orient "*u_channel$index" $orient]
+  }
+  if {[lsearch $channels ""] < 0} {
+    foreach {upper lower} $channels {
+      set gap [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+      if {$gap < 0 || $gap > 30.0} {
+        fail [format "channel between [$upper getName] and [$lower getName] is %.1f um" $gap]
+      }
+    }
+    set band [um [expr {[[[lindex $channels 1] getBBox] yMin] - [[[lindex $channels 2] getBBox] yMax]}]]
+    if {$band <= 0} {
+      fail "partitions 0 and 1 are not north of partitions 2 and 3"
+    }
+  }
+
+  # Pins: pixels west and east in channel order, control north
+  check_side pix_in* west
+  check_side pix_out* east
+  foreach pattern {reg_* status_* scan_in* scan_out* tms tdi tdo} {
+    check_side $pattern north
+  }
+  for {set index 0} {$index < 3} {incr index} {
+    set next [expr {$index + 1}]
+    foreach direction {in out} {
+      if {[pin_y pix_${direction}${index}_valid] <= [pin_y pix_${direction}${next}_valid]} {
+        fail "pix_${direction}${index} is not north of pix_${direction}${next}"
+      }
+    }
+  }
+
+  check_chains 4 16
+} else {
+  fail "unknown level $level"
+}
+
+if {$failures} {
+  puts "FLOORPLAN CHECK FAIL ($failures)"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"

@@ -1,0 +1,101 @@
+# Flat timing of one mode and corner, set up by tests/flat_timing/run.sh
+
+set root [pwd]
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+
+foreach library $::env(FLAT_LIBERTY) {
+  read_liberty $library
+}
+
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design bignay_ltm
+
+# Parasitics of both levels, joined into one file
+read_spef $::env(FLAT_SPEF)
+
+# Constraints of the mode, with every clock propagated
+set ::clock_tree_built 1
+source constraints/bignay_ltm.$mode.sdc
+cd $root
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# A damaged run gives every clock a setup uncertainty longer than its period, which no path can meet.
+if {$::env(FLAT_DAMAGED)} {
+  foreach clock [all_clocks] {
+    set_clock_uncertainty -setup [expr {[get_property $clock period] + 1.0}] $clock
+  }
+}
+
+# The SDC asked for arrivals, after which a net keeps its reduced model unless the SPEF is read again.
+read_spef $::env(FLAT_SPEF)
+
+# Drivers without parasitics
+# A driver with no load, such as a clock tree's dummy load, has nothing to annotate.
+proc has_load {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    return 1
+  }
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1}]
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated 0
+set partial 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated} $line]} {
+    set section unannotated
+  } elseif {[regexp {^Found \d+ partially} $line]} {
+    set section partial
+  } elseif {[regexp {^ (\S.*)$} $line -> name]} {
+    if {$section eq "partial"} {
+      incr partial
+      puts "partly without parasitics: $name"
+    } elseif {$section eq "unannotated" && [has_load $name]} {
+      incr unannotated
+      puts "without parasitics: $name"
+    }
+  }
+}
+if {$section ne "partial"} {
+  puts "no annotation report"
+  exit 1
+}
+puts "FLAT_ANNOTATION unannotated $unannotated partial $partial"
+
+# Endpoints that no constraint reaches would hide their slack
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_report [sta::redirect_string_end]
+puts $setup_report
+set unconstrained 0
+regexp {There are (\d+) unconstrained endpoints} $setup_report -> unconstrained
+puts "FLAT_CONSTRAINED unconstrained $unconstrained"
+
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+
+puts [format "FLAT %s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+exit
