@@ -1,10 +1,12 @@
 // Tile gains and bilinear blend, stages 7 to 12
 //
 // We interpolate the four entries of the two bank words across their segment, put the rows in
-// top and bottom order, then blend horizontally and vertically. Each multiply is split at bit 4
-// of its 8-bit weight and the halves are added in the next stage, so no stage holds more than a
-// short product or one add. A blend is formed as a*256 + b*w - a*w, which equals a*256 + (b - a)*w
-// exactly and keeps the subtraction off the multiplier input.
+// top and bottom order, then blend horizontally and vertically. Gains stay in Q4.20 from the tile
+// gain to the output. Each multiply is split at bit 4 of its 8-bit weight and the halves are added
+// in the next stage, so no stage holds more than a short product or one add. A blend is formed as
+// a*256 + b*w - a*w, which equals a*256 + (b - a)*w exactly and keeps the subtraction off the
+// multiplier input. That sum always lies between a*256 and b*256, so it is formed modulo 2^32
+// without a sign bit.
 module ltm_gain_interp (
   input  logic clk,
   input  logic rst_n,
@@ -20,7 +22,7 @@ module ltm_gain_interp (
   input  logic use_curves,
   input  logic [35:0] pixel_in,
 
-  output logic [15:0] gain,
+  output logic [23:0] gain,
   output logic [35:0] pixel_out
 );
 
@@ -78,18 +80,19 @@ module ltm_gain_interp (
     end
   end
 
-  // Stage 8: tile gains g = g0 + (step * fraction) >>> 8, then rows in top and bottom order
-  logic signed [25:0] tile_sum [4];
-  logic [15:0] bank_gain [4];
+  // Stage 8: tile gains (g0 << 8) + step * fraction, then rows in top and bottom order
+  //
+  // Keep every bit of the product. Truncating it to Q4.12 lets a grey ramp fall by one code
+  // inside a segment whose gain decreases.
+  logic [23:0] bank_gain [4];
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      tile_sum[t] = $signed({2'b00, base7[t], 8'd0}) + 26'(step_low7[t]) + (26'(step_high7[t]) <<< 4);
-      bank_gain[t] = 16'(tile_sum[t] >>> 8);
+      bank_gain[t] = {base7[t], 8'd0} + 24'(step_low7[t]) + (24'(step_high7[t]) <<< 4);
     end
   end
 
-  logic [15:0] tile_gain8 [4];
+  logic [23:0] tile_gain8 [4];
   logic [7:0] weight_x8;
   logic [7:0] weight_y8;
   logic use8;
@@ -98,7 +101,7 @@ module ltm_gain_interp (
   always_ff @(posedge stage_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       for (int t = 0; t < 4; t++) begin
-        tile_gain8[t] <= 16'd0;
+        tile_gain8[t] <= 24'd0;
       end
       weight_x8 <= 8'd0;
       weight_y8 <= 8'd0;
@@ -117,10 +120,13 @@ module ltm_gain_interp (
   end
 
   // Stage 9: horizontal products, tiles 1 and 3 against 0 and 2
-  logic [19:0] x_low9 [4];
-  logic [19:0] x_high9 [4];
-  logic [15:0] left_top9;
-  logic [15:0] left_bottom9;
+  //
+  // Split these products at bit 12 of the gain too. Each weight bit drives all four tiles, so
+  // its edge is slow and a 28-bit carry chain would not fit in the rest of the cycle.
+  logic [15:0] x_low9 [4][2];
+  logic [15:0] x_high9 [4][2];
+  logic [23:0] left_top9;
+  logic [23:0] left_bottom9;
   logic [7:0] weight_y9;
   logic use9;
   logic [35:0] pixel9;
@@ -128,18 +134,22 @@ module ltm_gain_interp (
   always_ff @(posedge stage_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       for (int t = 0; t < 4; t++) begin
-        x_low9[t] <= 20'd0;
-        x_high9[t] <= 20'd0;
+        for (int h = 0; h < 2; h++) begin
+          x_low9[t][h] <= 16'd0;
+          x_high9[t][h] <= 16'd0;
+        end
       end
-      left_top9 <= 16'd0;
-      left_bottom9 <= 16'd0;
+      left_top9 <= 24'd0;
+      left_bottom9 <= 24'd0;
       weight_y9 <= 8'd0;
       use9 <= 1'b0;
       pixel9 <= 36'd0;
     end else begin
       for (int t = 0; t < 4; t++) begin
-        x_low9[t] <= tile_gain8[t] * weight_x8[3:0];
-        x_high9[t] <= tile_gain8[t] * weight_x8[7:4];
+        x_low9[t][0] <= tile_gain8[t][11:0] * weight_x8[3:0];
+        x_low9[t][1] <= tile_gain8[t][23:12] * weight_x8[3:0];
+        x_high9[t][0] <= tile_gain8[t][11:0] * weight_x8[7:4];
+        x_high9[t][1] <= tile_gain8[t][23:12] * weight_x8[7:4];
       end
       left_top9 <= tile_gain8[0];
       left_bottom9 <= tile_gain8[2];
@@ -150,32 +160,36 @@ module ltm_gain_interp (
   end
 
   // Stage 10: horizontal blend
-  logic signed [25:0] top_sum;
-  logic signed [25:0] bottom_sum;
+  logic [31:0] x_product [4];
+  logic [31:0] top_sum;
+  logic [31:0] bottom_sum;
 
-  assign top_sum = $signed({2'b00, left_top9, 8'd0})
-                   + $signed({6'd0, x_low9[1]}) + $signed({2'd0, x_high9[1], 4'd0})
-                   - $signed({6'd0, x_low9[0]}) - $signed({2'd0, x_high9[0], 4'd0});
-  assign bottom_sum = $signed({2'b00, left_bottom9, 8'd0})
-                      + $signed({6'd0, x_low9[3]}) + $signed({2'd0, x_high9[3], 4'd0})
-                      - $signed({6'd0, x_low9[2]}) - $signed({2'd0, x_high9[2], 4'd0});
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      x_product[t] = {16'd0, x_low9[t][0]} + {4'd0, x_low9[t][1], 12'd0}
+                     + {12'd0, x_high9[t][0], 4'd0} + {x_high9[t][1], 16'd0};
+    end
+  end
 
-  logic [15:0] top10;
-  logic [15:0] bottom10;
+  assign top_sum = {left_top9, 8'd0} + x_product[1] - x_product[0];
+  assign bottom_sum = {left_bottom9, 8'd0} + x_product[3] - x_product[2];
+
+  logic [23:0] top10;
+  logic [23:0] bottom10;
   logic [7:0] weight_y10;
   logic use10;
   logic [35:0] pixel10;
 
   always_ff @(posedge stage_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
-      top10 <= 16'd0;
-      bottom10 <= 16'd0;
+      top10 <= 24'd0;
+      bottom10 <= 24'd0;
       weight_y10 <= 8'd0;
       use10 <= 1'b0;
       pixel10 <= 36'd0;
     end else begin
-      top10 <= 16'(top_sum >>> 8);
-      bottom10 <= 16'(bottom_sum >>> 8);
+      top10 <= 24'(top_sum >> 8);
+      bottom10 <= 24'(bottom_sum >> 8);
       weight_y10 <= weight_y9;
       use10 <= use9;
       pixel10 <= pixel9;
@@ -183,21 +197,21 @@ module ltm_gain_interp (
   end
 
   // Stage 11: vertical products
-  logic [19:0] y_low_bottom11;
-  logic [19:0] y_high_bottom11;
-  logic [19:0] y_low_top11;
-  logic [19:0] y_high_top11;
-  logic [15:0] top11;
+  logic [27:0] y_low_bottom11;
+  logic [27:0] y_high_bottom11;
+  logic [27:0] y_low_top11;
+  logic [27:0] y_high_top11;
+  logic [23:0] top11;
   logic use11;
   logic [35:0] pixel11;
 
   always_ff @(posedge stage_clk[4] or negedge rst_n) begin
     if (!rst_n) begin
-      y_low_bottom11 <= 20'd0;
-      y_high_bottom11 <= 20'd0;
-      y_low_top11 <= 20'd0;
-      y_high_top11 <= 20'd0;
-      top11 <= 16'd0;
+      y_low_bottom11 <= 28'd0;
+      y_high_bottom11 <= 28'd0;
+      y_low_top11 <= 28'd0;
+      y_high_top11 <= 28'd0;
+      top11 <= 24'd0;
       use11 <= 1'b0;
       pixel11 <= 36'd0;
     end else begin
@@ -212,18 +226,18 @@ module ltm_gain_interp (
   end
 
   // Stage 12: vertical blend, or unity gain
-  logic signed [25:0] gain_sum;
+  logic [31:0] gain_sum;
 
-  assign gain_sum = $signed({2'b00, top11, 8'd0})
-                    + $signed({6'd0, y_low_bottom11}) + $signed({2'd0, y_high_bottom11, 4'd0})
-                    - $signed({6'd0, y_low_top11}) - $signed({2'd0, y_high_top11, 4'd0});
+  assign gain_sum = {top11, 8'd0}
+                    + {4'd0, y_low_bottom11} + {y_high_bottom11, 4'd0}
+                    - {4'd0, y_low_top11} - {y_high_top11, 4'd0};
 
   always_ff @(posedge stage_clk[5] or negedge rst_n) begin
     if (!rst_n) begin
-      gain <= 16'd0;
+      gain <= 24'd0;
       pixel_out <= 36'd0;
     end else begin
-      gain <= use11 ? 16'(gain_sum >>> 8) : ltm_pkg::GAIN_UNITY;
+      gain <= use11 ? 24'(gain_sum >> 8) : {ltm_pkg::GAIN_UNITY, 8'd0};
       pixel_out <= pixel11;
     end
   end

@@ -251,7 +251,7 @@ module ltm_pixel_pipe (
   end
 
   // Stages 7 to 12: gain
-  logic [15:0] gain12;
+  logic [23:0] gain12;
   logic [35:0] pixel12;
 
   ltm_gain_interp u_interp (
@@ -272,14 +272,14 @@ module ltm_pixel_pipe (
   );
 
   // Stage 13: colour products, split at bit 6 of the colour
-  logic [21:0] low13 [3];
-  logic [21:0] high13 [3];
+  logic [29:0] low13 [3];
+  logic [29:0] high13 [3];
 
   always_ff @(posedge back_clk[13] or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 3; c++) begin
-        low13[c] <= 22'd0;
-        high13[c] <= 22'd0;
+        low13[c] <= 30'd0;
+        high13[c] <= 30'd0;
       end
     end else begin
       for (int c = 0; c < 3; c++) begin
@@ -290,12 +290,12 @@ module ltm_pixel_pipe (
   end
 
   // Stage 14: round and clamp
-  logic [27:0] scaled [3];
+  logic [35:0] scaled [3];
   logic [11:0] colour14 [3];
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      scaled[c] = {6'd0, low13[c]} + {high13[c], 6'd0} + 28'd2048;
+      scaled[c] = {6'd0, low13[c]} + {high13[c], 6'd0} + 36'h8_0000;
     end
   end
 
@@ -306,7 +306,7 @@ module ltm_pixel_pipe (
       end
     end else begin
       for (int c = 0; c < 3; c++) begin
-        colour14[c] <= (scaled[c][27:24] != 4'd0) ? 12'hFFF : scaled[c][23:12];
+        colour14[c] <= (scaled[c][35:32] != 4'd0) ? 12'hFFF : scaled[c][31:20];
       end
     end
   end
