@@ -1,0 +1,3 @@
+# bignay_ltm, functional mode
+set mode func
+source constraints/bignay_ltm.sdc

@@ -1,0 +1,3 @@
+# bignay_ltm, memory BIST
+set mode mbist
+source constraints/bignay_ltm.sdc

@@ -1,0 +1,163 @@
+# bignay_ltm constraints, read after a mode file has set $mode (func, scan_shift, mbist or flow)
+
+# Mode pins
+# The flow leaves them free, so that functional, shift, capture and BIST paths are all timed and
+# repaired in one netlist.
+if {$mode ne "flow"} {
+  set mode_values [dict get {func {0 0 0} scan_shift {1 1 0} mbist {0 0 1}} $mode]
+  foreach port {test_mode scan_en mbist_mode} value $mode_values {
+    # static while the mode lasts
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+# Clock muxes outside test mode
+# With test_mode at 0 clk_test never passes the top's clock muxes, but OpenSTA's clock network ignores
+# that constant and would give every register behind them both clocks.
+if {$mode in {func mbist}} {
+  # the test clock's arc through each mux, which test_mode = 0 closes
+  set_disable_timing -from A1 -to X [get_cells {u_clock_pix/u_mux u_clock_reg/u_mux}]
+}
+
+# clk_pix
+if {$mode ne "scan_shift"} {
+  create_clock -name clk_pix -period 7.212 [get_ports clk_pix]
+  set_clock_uncertainty -setup 0.22 [get_clocks clk_pix]
+  set_clock_uncertainty -hold 0.05 [get_clocks clk_pix]
+}
+
+# clk_reg
+if {$mode ne "scan_shift"} {
+  create_clock -name clk_reg -period 20.0 [get_ports clk_reg]
+  set_clock_uncertainty -setup 0.22 [get_clocks clk_reg]
+  set_clock_uncertainty -hold 0.05 [get_clocks clk_reg]
+}
+
+# clk_test
+# In shift the partitions' own clock muxes put clk_test where clk_pix reaches their registers, but
+# their Liberty times every port against the clk_pix pin. clk_test is therefore also defined at the
+# clk_pix port, which then drives only those pins, since the top's own mux has selected clk_test.
+if {$mode eq "scan_shift"} {
+  create_clock -name clk_test -period 40.0 [get_ports {clk_test clk_pix}]
+} else {
+  create_clock -name clk_test -period 40.0 [get_ports clk_test]
+}
+set_clock_uncertainty -setup 0.22 [get_clocks clk_test]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_test]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+set pixel_inputs [get_ports pix_in*]
+set pixel_outputs [get_ports pix_out*]
+set status_outputs [get_ports status_*]
+set register_inputs [get_ports -filter "direction == input" reg_*]
+set register_outputs [get_ports -filter "direction == output" reg_*]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set mode_inputs [get_ports {test_mode scan_en mbist_mode}]
+
+# Pixel and status ports, clk_pix
+# The port registers of the pixel paths sit inside the partitions, so these budgets hold only if the
+# tree clocks the top's own registers about as late as the partitions' registers.
+if {$mode ne "scan_shift"} {
+  set pixel_outside [at_mean_arrival clk_pix]
+  set_input_delay {*}$pixel_outside -max 2.9 $pixel_inputs
+  set_input_delay {*}$pixel_outside -min 0.0 $pixel_inputs
+  set_output_delay {*}$pixel_outside -max 3.2 $pixel_outputs
+  set_output_delay {*}$pixel_outside -min 0.0 $pixel_outputs
+  set_output_delay {*}$pixel_outside -max 3.6 $status_outputs
+  set_output_delay {*}$pixel_outside -min 0.0 $status_outputs
+}
+
+# Register port, clk_reg
+if {$mode ne "scan_shift"} {
+  set register_outside [at_mean_arrival clk_reg]
+  set_input_delay {*}$register_outside -max 10.0 $register_inputs
+  set_input_delay {*}$register_outside -min 0.0 $register_inputs
+  set_output_delay {*}$register_outside -max 10.0 $register_outputs
+  set_output_delay {*}$register_outside -min 0.0 $register_outputs
+}
+
+# Test access port, clk_test
+# The tester's budgets are half the period for inputs and a quarter for tdo, which the TAP launches
+# on the falling edge for the tester's next rising edge.
+set test_outside [at_mean_arrival clk_test]
+set_input_delay {*}$test_outside -max 20.0 [get_ports {tms tdi}]
+set_input_delay {*}$test_outside -min 0.0 [get_ports {tms tdi}]
+set_output_delay {*}$test_outside -max 10.0 [get_ports tdo]
+set_output_delay {*}$test_outside -min 0.0 [get_ports tdo]
+
+# Scan ports, clk_test
+if {$mode in {scan_shift flow}} {
+  set_input_delay {*}$test_outside -max 20.0 $scan_inputs
+  set_input_delay {*}$test_outside -min 0.0 $scan_inputs
+  set_output_delay {*}$test_outside -max 20.0 $scan_outputs
+  set_output_delay {*}$test_outside -min 0.0 $scan_outputs
+}
+
+# Scan ports outside scan test, where the chains' flops run on their functional clocks
+if {$mode in {func mbist}} {
+  set_input_delay -clock clk_pix 0.0 $scan_inputs
+  set_output_delay -clock clk_pix 0.0 $scan_outputs
+}
+
+# Mode pins in the flow
+# They change only between tests, so they get no tester budget, and their paths into the functional
+# domains are bounded like any other crossing.
+if {$mode eq "flow"} {
+  set_input_delay -clock clk_test 0.0 $mode_inputs
+}
+
+# Functional ports, and the register clock that the mux shuts out, held still by the tester in shift
+if {$mode eq "scan_shift"} {
+  set_input_delay -clock clk_test 0.0 [concat $pixel_inputs $register_inputs [get_ports clk_reg]]
+  set_output_delay -clock clk_test 0.0 [concat $pixel_outputs $status_outputs $register_outputs]
+}
+
+# Resets
+set reset_clocks [expr {$mode eq "scan_shift" ? {clk_test clk_test clk_test} : {clk_pix clk_reg clk_test}}]
+foreach port {rst_pix_n rst_reg_n rst_test_n} clock $reset_clocks {
+  set_input_delay -clock $clock 0.0 [get_ports $port]
+}
+# Asserted asynchronously and released through a synchroniser (directly in test mode), so each reset
+# only needs to reach its flops within one pixel period.
+set_max_delay 7.212 -ignore_clock_latency -from [get_ports {rst_pix_n rst_reg_n rst_test_n}]
+# An asynchronous input has no hold relation to any clock
+set_false_path -hold -from [get_ports {rst_pix_n rst_reg_n rst_test_n}]
+
+# Clock domain crossings
+# Every crossing goes through a synchroniser or a four-phase handshake whose data is held stable while
+# the request crosses, so one pixel period bounds it and hold does not apply. The flow also times the
+# pairs that only meet through the clock muxes, where both clocks reach one register.
+set crossings {clk_reg clk_pix clk_pix clk_reg clk_test clk_pix clk_pix clk_test}
+if {$mode eq "flow"} {
+  lappend crossings clk_reg clk_test clk_test clk_reg
+}
+if {$mode ne "scan_shift"} {
+  foreach {launch capture} $crossings {
+    # asynchronous pair, bounded to one pixel period
+    set_max_delay 7.212 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    # asynchronous pair, no hold relation
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+}
+
+# Scan data in the flow
+# Scan data moves only on clk_test. Through the clock muxes the flow also clocks the chains' flops with
+# clk_pix and clk_reg, and would time those alternatives as crossings against the tester's budgets.
+if {$mode eq "flow"} {
+  # scan inputs into flops on the functional clocks, which see them only in shift
+  set_false_path -from $scan_inputs -to [get_clocks {clk_pix clk_reg}]
+  # functional clocks to the scan outputs, which only the tester reads in shift
+  set_false_path -from [get_clocks {clk_pix clk_reg}] -to $scan_outputs
+}

@@ -1,0 +1,3 @@
+# ltm_channel, functional mode
+set mode func
+source constraints/ltm_channel.sdc

@@ -1,0 +1,3 @@
+# ltm_channel, memory BIST
+set mode mbist
+source constraints/ltm_channel.sdc

@@ -1,0 +1,61 @@
+# bignay_ltm: curve engine, registers and test at the top, with four hardened ltm_channel partitions
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_COMMON = $(ROOT)/flow/common
+LEVEL = $(ROOT)/flow/bignay_ltm
+
+# Design
+# The partition's RTL stays among the files, but synthesis takes ltm_channel from its Liberty view and
+# keeps it as a black box.
+export DESIGN_NAME = bignay_ltm
+export DESIGN_NICKNAME = bignay_ltm
+RTL_FILES ?= $(wildcard $(ROOT)/rtl/*.sv)
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_BLACKBOXES = ltm_channel
+export SDC_FILE = $(ROOT)/constraints/bignay_ltm.flow.sdc
+export FLOW_CONSTRAINTS = $(SDC_FILE)
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Partition views
+# Written by the partition flow, one session a corner.
+CHANNEL_VIEWS ?= $(ROOT)/build/ltm_channel/results/ihp-sg13g2/ltm_channel/base
+export ADDITIONAL_LEFS += $(CHANNEL_VIEWS)/ltm_channel.lef
+BLOCK_VIEWS_SLOW = $(CHANNEL_VIEWS)/ltm_channel_slow.lib
+BLOCK_VIEWS_FAST = $(CHANNEL_VIEWS)/ltm_channel_fast.lib
+BLOCK_VIEWS_TYP = $(CHANNEL_VIEWS)/ltm_channel_typ.lib
+
+include $(FLOW_COMMON)/kit.mk
+
+# The partition's RTL names its histogram SRAM, which the top doesn't hold, so synthesis reads that
+# cell's view as well.
+export LIB_FILES += $(SRAM_HOME)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Floorplan
+# 1,900 x 3,800 um: a 100 um corridor, the 1,750 um partitions and a 50 um east margin across; two
+# 40 um edge strips for the supply buses, four 700 um partitions, two 30 um channels and an 860 um
+# engine band from north to south. The core ends on whole rows just outside the partitions, so the
+# strips stay free for the buses.
+export DIE_AREA = 0 0 1900 3800
+export CORE_AREA = 10 37.8 1890 3761.1
+export POST_FLOORPLAN_TCL = $(LEVEL)/floorplan.tcl
+export IO_CONSTRAINTS = $(LEVEL)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL)/macros.tcl
+# Curve SRAMs of channels 0 and 1 (north row of the band) and of channels 2 and 3 (south row), by
+# their escaped generate names, g_sram\[0\] and g_sram\[1\]
+export TOP_NORTH_SRAMS ?= *g_sram??0??*
+export TOP_SOUTH_SRAMS ?= *g_sram??1??*
+export TAPCELL_TCL = $(FLOW_COMMON)/rows.tcl
+export PDN_TCL = $(LEVEL)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL)/pdn_post.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+# Timing-driven placement stops while rebuffering rst_pix_n, which runs from the north edge to all
+# four partitions (RSZ-2008, wire step options empty). The top is placed for wire length, and repair
+# after placement and after the tree takes care of timing.
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(LEVEL)/place.tcl
+
+# Routing
+# Signals stay at TopMetal1 and below, and TopMetal2 carries the supply only.
+export MAX_ROUTING_LAYER = TopMetal1

@@ -1,0 +1,32 @@
+# Top level: bignay_ltm on the partition's views, included by the main Makefile
+
+CHANNEL_VIEWS ?= $(CURDIR)/$(CHANNEL)
+top_flow = $(call orfs,bignay_ltm,$(TOP_VARIANT)) CHANNEL_VIEWS=$(CHANNEL_VIEWS)
+
+# The partition's abstract and its Liberty of each corner come from the partition flow.
+$(CHANNEL_VIEWS)/ltm_channel.lef:
+	$(MAKE) --no-print-directory channel views-channel
+
+synth-top: | $(CHANNEL_VIEWS)/ltm_channel.lef
+	$(top_flow) synth
+
+floorplan-top: | $(CHANNEL_VIEWS)/ltm_channel.lef
+	$(top_flow) floorplan
+
+place-top: | $(CHANNEL_VIEWS)/ltm_channel.lef
+	$(top_flow) 3_3_place_gp
+	$(MAKE) --no-print-directory check-top
+
+# Constraints that match nothing, unconstrained endpoints, illegal macros and open supplies stop the run.
+check-top:
+	@for sdc in flow $(MODES); do \
+	  $(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl \
+	    RUN_LOG_NAME_STEM=check_placed_$$sdc CHECK_SDC=constraints/bignay_ltm.$$sdc.sdc || exit 1; \
+	  ! grep -E "STA-[0-9]+.*not found" $(call logs,bignay_ltm,$(TOP_VARIANT))/check_placed_$$sdc.log || exit 1; \
+	done
+
+cts-top: | $(CHANNEL_VIEWS)/ltm_channel.lef
+	$(top_flow) cts
+
+top: | $(CHANNEL_VIEWS)/ltm_channel.lef
+	$(top_flow) finish

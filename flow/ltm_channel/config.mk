@@ -1,0 +1,33 @@
+# ltm_channel: one camera's partition, hardened once and placed four times
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_COMMON = $(ROOT)/flow/common
+export LEVEL_FLOW = $(ROOT)/flow/ltm_channel
+
+# Design
+export DESIGN_NAME = ltm_channel
+export DESIGN_NICKNAME = ltm_channel
+RTL_FILES ?= $(wildcard $(ROOT)/rtl/*.sv)
+export VERILOG_FILES = $(filter-out %/bignay_ltm.sv,$(RTL_FILES))
+export SDC_FILE = $(ROOT)/constraints/ltm_channel.flow.sdc
+export FLOW_CONSTRAINTS = $(SDC_FILE)
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+include $(FLOW_COMMON)/kit.mk
+
+# Floorplan
+# 1,750 x 700 um, long side along the pixel flow; the core keeps 10 um for pins and their escape.
+export DIE_AREA = 0 0 1750 700
+export CORE_AREA = 10 10 1740 690
+export POST_FLOORPLAN_TCL = $(LEVEL_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS = $(LEVEL_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_FLOW)/macros.tcl
+export TAPCELL_TCL = $(FLOW_COMMON)/rows.tcl
+export PDN_TCL = $(LEVEL_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/place.tcl
+
+# Routing
+export MAX_ROUTING_LAYER = Metal5

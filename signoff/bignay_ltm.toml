@@ -1,0 +1,66 @@
+# bignay_ltm: the top with its four ltm_channel partitions
+include = "signoff/bignay_ltm.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/base/1_synth.v"
+odb = "build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/base/6_final.odb"
+gds = "build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/base/6_final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bignay_ltm.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/bignay_ltm.scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/bignay_ltm.mbist.sdc"]
+
+# Test ports, budgets of the tester in the specification (Timing budgets)
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Memories and partitions
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "ltm_channel"
+lef = "build/views/ltm_channel/ltm_channel.lef"
+gds = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/6_final.gds"
+lib = { slow = "build/views/ltm_channel/ltm_channel_slow.lib", typical = "build/views/ltm_channel/ltm_channel_typ.lib", fast = "build/views/ltm_channel/ltm_channel_fast.lib" }
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flops replace the flops after synthesis and are stitched after global placement"
+
+# Power: the workload run's window, fed only at the ten taps on TopMetal2
+[power]
+workload = "test=workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
+sources.VDD = [["TopMetal2", 475.00, 3794.00], ["TopMetal2", 950.00, 3794.00], ["TopMetal2", 1425.00, 3794.00], ["TopMetal2", 651.88, 26.80], ["TopMetal2", 1256.68, 26.80]]
+sources.VSS = [["TopMetal2", 475.48, 3772.10], ["TopMetal2", 929.08, 3772.10], ["TopMetal2", 1433.08, 3772.10], ["TopMetal2", 633.33, 6.00], ["TopMetal2", 1266.67, 6.00]]

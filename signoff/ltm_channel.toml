@@ -1,0 +1,90 @@
+# ltm_channel: one hardened partition, tested where it stands in the top's bench
+include = "signoff/ltm_channel.limits.toml"
+design = "designs/ltm_channel.json"
+patience = 3
+
+[files]
+synth = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/1_synth.v"
+odb = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/6_final.odb"
+gds = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/6_final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ltm_channel.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/ltm_channel.scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ltm_channel.mbist.sdc"]
+
+# Port budgets, derived from the top's in the specification (Timing budgets)
+
+[[timing.port]]
+name = "pix_in_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "pix_out_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Memories
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Crossings
+
+[[crossing]]
+scheme = "other"
+modes = ["scan_shift"]
+from = ["rst_pix_n"]
+reason = "in test mode the tester drives the reset directly, the synchroniser is bypassed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n"]
+reason = "asserted asynchronously, released through the partition's own synchroniser"
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flops replace the flops after synthesis and are stitched after global placement"
+
+# Power: the top's workload run, channel 0
+[power]
+workload = "test=workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"

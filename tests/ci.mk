@@ -1,0 +1,32 @@
+# Checks run on every landing (README: make ci)
+
+CI = $(BUILD)/ci
+PLACED_CHANNEL = $(CHANNEL)/3_3_place_gp.odb
+
+.PHONY: ci ci-bench ci-flow ci-floorplan ci-early
+
+ci: ci-bench ci-flow ci-floorplan ci-early
+
+# Bench and its design files at both levels
+ci-bench:
+	signoff run signoff/bignay_ltm.toml --only lock,design,bench --out $(CI)/bignay_ltm.bench
+	signoff run signoff/ltm_channel.toml --only lock,design,bench --out $(CI)/ltm_channel.bench
+
+# Partition through global placement, stopping on unconstrained endpoints, unmatched names,
+# illegal macros and open supplies
+ci-flow:
+	$(MAKE) --no-print-directory place-channel
+
+# Floorplan and scan targets of the placed partition, and the same check on a damaged copy
+ci-floorplan: ci-flow
+	LEVEL=ltm_channel ODB=$(PLACED_CHANNEL) CONFIG=flow/ltm_channel/config.mk \
+	  openroad -exit -no_init -no_splash tests/check_floorplan.tcl
+	mkdir -p $(CI)
+	ODB=$(PLACED_CHANNEL) DAMAGED=$(CI)/damaged.odb \
+	  openroad -exit -no_init -no_splash tests/damage_floorplan.tcl
+	! LEVEL=ltm_channel ODB=$(CI)/damaged.odb CONFIG=flow/ltm_channel/config.mk \
+	  openroad -exit -no_init -no_splash tests/check_floorplan.tcl
+
+# Constraints and taps before routing
+ci-early: ci-flow
+	signoff run signoff/ltm_channel.toml --early $(PLACED_CHANNEL) --out $(CI)/ltm_channel.early
