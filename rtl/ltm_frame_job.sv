@@ -154,7 +154,14 @@ module ltm_frame_job #(
   logic absolute_valid;
   logic [20:0] absolute;
   logic [5:0] summed;
+  logic [20:0] distance_low;
+  logic [5:0] distance_high;
+  logic distance_carry;
   logic [26:0] distance;
+
+  // The carry out of the low part reaches the high part a cycle later, which is still before the
+  // decision, because that waits a cycle for the count of 32 sums.
+  assign distance = {distance_high, distance_low};
 
   assign global_read = (job_state == J_DISTANCE) && !read_done && !global_busy;
   assign global_address = {read_index[0] ? !slot : slot, channel, read_index[5:1]};
@@ -171,13 +178,20 @@ module ltm_frame_job #(
       absolute_valid <= 1'b0;
       absolute <= 21'd0;
       summed <= 6'd0;
-      distance <= 27'd0;
+      distance_low <= 21'd0;
+      distance_high <= 6'd0;
+      distance_carry <= 1'b0;
     end else begin
+      if (distance_carry) begin
+        distance_high <= distance_high + 6'd1;
+      end
+
       if (queue_pop) begin
         read_index <= 6'd0;
         read_done <= 1'b0;
         summed <= 6'd0;
-        distance <= 27'd0;
+        distance_low <= 21'd0;
+        distance_high <= 6'd0;
       end else if (global_read) begin
         read_index <= read_index + 6'd1;
         read_done <= read_index == 6'd63;
@@ -195,8 +209,9 @@ module ltm_frame_job #(
       absolute_valid <= difference_valid;
       absolute <= difference[21] ? 21'(-difference) : difference[20:0];
 
+      distance_carry <= 1'b0;
       if (absolute_valid) begin
-        distance <= distance + {6'd0, absolute};
+        {distance_carry, distance_low} <= {1'b0, distance_low} + {1'b0, absolute};
         summed <= summed + 6'd1;
       end
     end
@@ -387,7 +402,10 @@ module ltm_frame_job #(
   logic a_update;
   logic a_load;
   logic [UNIT_W-1:0] load_unit;
+  logic [15:0][15:0] load_gains;
   logic a_clock;
+
+  assign load_gains = unit_gains[load_unit];
 
   ltm_clock_gate u_gate_a (
     .clk(clk),
@@ -399,7 +417,7 @@ module ltm_frame_job #(
   always_ff @(posedge a_clock) begin
     if (a_update) begin
       for (int i = 0; i < 16; i++) begin
-        gain_a[i] <= a_load ? unit_gains[load_unit][i] : gain_a[(i + 1) % 16];
+        gain_a[i] <= a_load ? load_gains[i] : gain_a[(i + 1) % 16];
       end
     end
   end
@@ -572,7 +590,11 @@ module ltm_frame_job #(
                 if (emit_seg == 4'd15) begin
                   emit_tile <= emit_tile + 5'd1;
                   a_loaded <= 1'b0;
-                  emit_state <= (emit_tile == 5'd31) ? E_END : E_LOAD;
+                  if (emit_tile == 5'd31) begin
+                    emit_state <= E_END;
+                  end else begin
+                    emit_state <= E_LOAD;
+                  end
                 end
               end
             end

@@ -1,9 +1,10 @@
 // Frame bin sums of the four channels, written to the global-histogram SRAM at frame end
 //
 // Each channel keeps its 32 bin sums in a ring that turns by one bin per histogram item, so the
-// head is always the bin of the item at hand. The first tile of a frame starts the sums afresh,
-// which is the overwrite of tile row 0. At frame end the tile path sends 32 flush items that turn
-// the ring once more and write each sum to the channel's slot.
+// head is always the bin of the item at hand. Every ring adds the item to its own head, which keeps
+// the channel select out of the adder. The first tile of a frame starts the sums afresh, which is the
+// overwrite of tile row 0. At frame end the tile path sends 32 flush items that turn the ring once
+// more and write each sum to the channel's slot.
 module ltm_global_hist (
   input  logic clk,
   input  logic rst_n,
@@ -24,15 +25,15 @@ module ltm_global_hist (
 );
 
   logic [3:0][20:0] head;
-  logic [20:0] sum;
-
-  assign sum = (item_restart ? 21'd0 : head[item_channel]) + {5'd0, item_count};
 
   // Rings, each on its own gated clock. The enable stays in the logic as well, because CTRL can
   // hold every gate open.
   for (genvar n = 0; n < 4; n++) begin : g_ring
     logic ring_clock;
     logic [31:0][20:0] ring;
+    logic [20:0] sum;
+
+    assign sum = item_restart ? {5'd0, item_count} : ring[0] + {5'd0, item_count};
 
     ltm_clock_gate u_gate (
       .clk(clk),

@@ -51,19 +51,28 @@ module ltm_node_unit (
     MODE_BOUND
   } mode_t;
 
-  // round(2^20 / k). Nodes 1 and 2 are fed as 4P and 2P times 2^18, which keeps the constant
-  // operand at 19 bits.
-  function automatic logic [15:0][18:0] gain_table();
-    logic [15:0][18:0] table_value;
-    table_value[0] = 19'h40000;
-    table_value[1] = 19'h40000;
-    for (int k = 3; k <= 16; k++) begin
-      table_value[k-1] = 19'(((1 << 21) / k + 1) / 2);
-    end
-    return table_value;
+  // round(2^20 / k) for node k = index + 1. Nodes 1 and 2 are fed as 4P and 2P times 2^18, which
+  // keeps the constant operand at 19 bits.
+  function automatic logic [18:0] gain_constant(logic [3:0] index);
+    case (index)
+      4'd0: gain_constant = 19'h40000;
+      4'd1: gain_constant = 19'h40000;
+      4'd2: gain_constant = 19'h55555;
+      4'd3: gain_constant = 19'h40000;
+      4'd4: gain_constant = 19'h33333;
+      4'd5: gain_constant = 19'h2AAAB;
+      4'd6: gain_constant = 19'h24925;
+      4'd7: gain_constant = 19'h20000;
+      4'd8: gain_constant = 19'h1C71C;
+      4'd9: gain_constant = 19'h1999A;
+      4'd10: gain_constant = 19'h1745D;
+      4'd11: gain_constant = 19'h15555;
+      4'd12: gain_constant = 19'h13B14;
+      4'd13: gain_constant = 19'h12492;
+      4'd14: gain_constant = 19'h11111;
+      4'd15: gain_constant = 19'h10000;
+    endcase
   endfunction
-
-  localparam logic [15:0][18:0] GAIN_CONSTANT = gain_table();
 
   // Gate enable and the events that open it
   logic active;
@@ -122,8 +131,8 @@ module ltm_node_unit (
   logic [3:0] m1_index;
   logic m1_negative;
   logic [15:0] m1_node;
-  logic [25:0] product_low;
-  logic [22:0] product_high;
+  logic [2:0][20:0] partial;
+  logic [17:0] partial_top;
   logic m2_valid;
   mode_t m2_mode;
   logic [3:0] m2_index;
@@ -134,18 +143,26 @@ module ltm_node_unit (
   assign pipeline_empty = !op_valid && !m1_valid && !m2_valid;
 
   // One read port serves every issue, and the rewrite once the gains are done. The node read
-  // here travels with the operation, so the result needs no second port.
+  // here travels with the operation, so the result needs no second port. The read index and the
+  // operand select take registered state flags to keep the state decode off the multiplier's
+  // operand paths.
+  logic filtering;
+  logic gaining;
   logic [3:0] issue_index;
   logic [15:0] issue_node;
 
   always_comb begin
-    case (state)
-      FILTER: issue_index = {filter_word, lane};
-      GAIN: issue_index = index;
-      GAIN_DRAIN: issue_index = 4'd14;
-      DONE: issue_index = read_index;
-      default: issue_index = m2_index - 4'd1;
-    endcase
+    if (filtering) begin
+      issue_index = {filter_word, lane};
+    end else if (gaining) begin
+      issue_index = index;
+    end else if (state == GAIN_DRAIN) begin
+      issue_index = 4'd14;
+    end else if (state == DONE) begin
+      issue_index = read_index;
+    end else begin
+      issue_index = m2_index - 4'd1;
+    end
   end
 
   assign issue_node = node[issue_index];
@@ -212,7 +229,11 @@ module ltm_node_unit (
       end
       WRITEBACK: begin
         if (writeback_grant && writeback_word == 2'd3) begin
-          state_next = filter_only ? DONE : GAIN;
+          if (filter_only) begin
+            state_next = DONE;
+          end else begin
+            state_next = GAIN;
+          end
         end
       end
       GAIN: begin
@@ -242,6 +263,8 @@ module ltm_node_unit (
   always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      filtering <= 1'b0;
+      gaining <= 1'b0;
       fetch_request <= 1'b0;
       fetch_word <= 2'd0;
       deliver_word <= 2'd0;
@@ -254,6 +277,8 @@ module ltm_node_unit (
       running_max <= 12'd0;
     end else begin
       state <= state_next;
+      filtering <= state_next == FILTER;
+      gaining <= state_next == GAIN;
 
       // Word fetches: all four at once for a cut, else one word ahead of the filter
       if (state == IDLE && start_q) begin
@@ -323,13 +348,13 @@ module ltm_node_unit (
       op_valid <= 1'b0;
       op_index <= issue_index;
       op_node <= issue_node;
-      if (state == FILTER) begin
+      if (filtering) begin
         op_valid <= 1'b1;
         op_mode <= MODE_FILTER;
         op_negative <= difference[16];
         op_a <= {7'd0, alpha};
         op_b <= {{2{difference[16]}}, difference};
-      end else if (state == GAIN) begin
+      end else if (gaining) begin
         op_valid <= 1'b1;
         op_mode <= MODE_GAIN;
         case (index)
@@ -337,27 +362,28 @@ module ltm_node_unit (
           4'd1: op_a <= {3'd0, projected, 1'b0};
           default: op_a <= {4'd0, projected};
         endcase
-        op_b <= GAIN_CONSTANT[index];
+        op_b <= gain_constant(index);
       end else if (state == GAIN_DRAIN && pipeline_empty) begin
         op_valid <= 1'b1;
         op_mode <= MODE_BOUND;
         op_a <= node[15];
-        op_b <= {2'd0, ltm_pkg::MONO_LIMIT[15]};
+        op_b <= {2'd0, ltm_pkg::mono_limit(5'd15)};
       end else if (state == BOUND && m2_valid && m2_index != 4'd0) begin
         op_valid <= 1'b1;
         op_mode <= MODE_BOUND;
         op_a <= result;
-        op_b <= {2'd0, ltm_pkg::MONO_LIMIT[{1'b0, m2_index}]};
+        op_b <= {2'd0, ltm_pkg::mono_limit({1'b0, m2_index})};
       end
     end
   end
 
-  // Two-stage multiply. For a negative difference the 19-bit two's complement operand adds
-  // alpha x 2^19, which the second stage takes off again.
+  // Two-stage multiply, by 5-bit slices of op_b in the first stage. For a negative difference the
+  // 19-bit two's complement operand adds alpha x 2^19, which the second stage takes off again.
   logic [32:0] correction;
   logic [32:0] product_sum;
 
-  assign product_sum = {7'd0, product_low} + {product_high, 10'd0} + correction;
+  assign product_sum = {12'd0, partial[0]} + {7'd0, partial[1], 5'd0} + {2'd0, partial[2], 10'd0}
+                     + {partial_top, 15'd0} + correction;
 
   always_comb begin
     correction = 33'd0;
@@ -375,8 +401,8 @@ module ltm_node_unit (
       m1_index <= 4'd0;
       m1_negative <= 1'b0;
       m1_node <= 16'd0;
-      product_low <= 26'd0;
-      product_high <= 23'd0;
+      partial <= '0;
+      partial_top <= 18'd0;
       m2_valid <= 1'b0;
       m2_mode <= MODE_FILTER;
       m2_index <= 4'd0;
@@ -388,8 +414,10 @@ module ltm_node_unit (
       m1_index <= op_index;
       m1_negative <= op_negative;
       m1_node <= op_node;
-      product_low <= {10'd0, op_a} * {16'd0, op_b[9:0]};
-      product_high <= 23'({9'd0, op_a} * {16'd0, op_b[18:10]});
+      partial[0] <= {5'd0, op_a} * {16'd0, op_b[4:0]};
+      partial[1] <= {5'd0, op_a} * {16'd0, op_b[9:5]};
+      partial[2] <= {5'd0, op_a} * {16'd0, op_b[14:10]};
+      partial_top <= 18'({4'd0, op_a} * {16'd0, op_b[18:15]});
       m2_valid <= m1_valid;
       m2_mode <= m1_mode;
       m2_index <= m1_index;

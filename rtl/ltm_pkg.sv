@@ -57,27 +57,29 @@ package ltm_pkg;
   localparam logic [31:0] IDCODE_VALUE = 32'h1B16A001;
   localparam int SRAM_COUNT = 17;
 
-  // Monotonic bound of gain conversion, g[k] <= (g[k+1] * MONO_LIMIT[k]) >> 16 for k = 1 to 15.
+  // Monotonic bound of gain conversion, g[k] <= (g[k+1] * mono_limit(k)) >> 16 for k = 1 to 15.
   // floor(65536 * (k + 2) / (k + 1)); tests/mono_limit.py sweeps every grey ramp through the
   // partition's arithmetic with it. Entries 0 and 16 are not used.
-  localparam logic [16:0] MONO_LIMIT [17] = '{
-    17'd65536,
-    17'd98304,
-    17'd87381,
-    17'd81920,
-    17'd78643,
-    17'd76458,
-    17'd74898,
-    17'd73728,
-    17'd72817,
-    17'd72089,
-    17'd71493,
-    17'd70997,
-    17'd70577,
-    17'd70217,
-    17'd69905,
-    17'd69632,
-    17'd65536
-  };
+  function automatic logic [16:0] mono_limit(logic [4:0] k);
+    case (k)
+      5'd0: mono_limit = 17'd65536;
+      5'd1: mono_limit = 17'd98304;
+      5'd2: mono_limit = 17'd87381;
+      5'd3: mono_limit = 17'd81920;
+      5'd4: mono_limit = 17'd78643;
+      5'd5: mono_limit = 17'd76458;
+      5'd6: mono_limit = 17'd74898;
+      5'd7: mono_limit = 17'd73728;
+      5'd8: mono_limit = 17'd72817;
+      5'd9: mono_limit = 17'd72089;
+      5'd10: mono_limit = 17'd71493;
+      5'd11: mono_limit = 17'd70997;
+      5'd12: mono_limit = 17'd70577;
+      5'd13: mono_limit = 17'd70217;
+      5'd14: mono_limit = 17'd69905;
+      5'd15: mono_limit = 17'd69632;
+      default: mono_limit = 17'd65536;
+    endcase
+  endfunction
 
 endpackage

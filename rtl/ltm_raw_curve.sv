@@ -56,6 +56,7 @@ module ltm_raw_curve (
   logic [3:0] candidate;
   logic grant_valid;
   logic [1:0] grant;
+  logic [7:0] grant_index;
   logic take_flush;
   logic take_item;
 
@@ -72,6 +73,7 @@ module ltm_raw_curve (
     end
   end
 
+  assign grant_index = item_index[grant];
   assign take_flush = grant_valid && flushing[grant];
   assign take_item = grant_valid && !flushing[grant];
 
@@ -180,10 +182,10 @@ module ltm_raw_curve (
       s1_valid <= grant_valid;
       s1_channel <= grant;
       s1_count <= take_flush ? 16'd0 : rx_count[grant];
-      s1_bin <= take_flush ? flush_bin[grant] : item_index[grant][4:0];
-      s1_col <= item_index[grant][7:5];
+      s1_bin <= take_flush ? flush_bin[grant] : grant_index[4:0];
+      s1_col <= grant_index[7:5];
       s1_row <= rx_row[grant];
-      s1_restart <= take_item && (rx_row[grant] == 2'd0) && (item_index[grant][7:5] == 3'd0);
+      s1_restart <= take_item && (rx_row[grant] == 2'd0) && (grant_index[7:5] == 3'd0);
       s1_flush <= take_flush;
       s1_keep <= take_item && !discard[grant];
       s1_frame_last <= take_flush && (flush_bin[grant] == 5'd31);
@@ -199,6 +201,7 @@ module ltm_raw_curve (
   logic [15:0] s2_clipped;
   logic [15:0] s2_excess;
   logic [4:0] s2_bin;
+  logic s2_first;
   logic [2:0] s2_col;
   logic [1:0] s2_row;
   logic s2_restart;
@@ -219,6 +222,7 @@ module ltm_raw_curve (
       s2_clipped <= 16'd0;
       s2_excess <= 16'd0;
       s2_bin <= 5'd0;
+      s2_first <= 1'b0;
       s2_col <= 3'd0;
       s2_row <= 2'd0;
       s2_restart <= 1'b0;
@@ -234,6 +238,7 @@ module ltm_raw_curve (
       s2_clipped <= clipped;
       s2_excess <= s1_count - clipped;
       s2_bin <= s1_bin;
+      s2_first <= s1_bin == 5'd0;
       s2_col <= s1_col;
       s2_row <= s1_row;
       s2_restart <= s1_restart;
@@ -280,8 +285,8 @@ module ltm_raw_curve (
         cumulative[n] <= 21'd0;
         excess[n] <= 21'd0;
       end else if (s2_select[n]) begin
-        cumulative[n] <= (s2_bin == 5'd0 ? 21'd0 : cumulative[n]) + {5'd0, s2_clipped};
-        excess[n] <= (s2_bin == 5'd0 ? 21'd0 : excess[n]) + {5'd0, s2_excess};
+        cumulative[n] <= s2_first ? {5'd0, s2_clipped} : cumulative[n] + {5'd0, s2_clipped};
+        excess[n] <= s2_first ? {5'd0, s2_excess} : excess[n] + {5'd0, s2_excess};
       end
     end
   end
@@ -357,6 +362,7 @@ module ltm_raw_curve (
   logic ev_job;
   logic [1:0] ev_channel;
   logic [3:0] ev_index;
+  logic [4:0] ev_number;
   logic [20:0] ev_cdf;
   logic [15:0] ev_excess;
   logic [20:0] ev_total;
@@ -370,6 +376,7 @@ module ltm_raw_curve (
       ev_job <= 1'b0;
       ev_channel <= 2'd0;
       ev_index <= 4'd0;
+      ev_number <= 5'd0;
       ev_cdf <= 21'd0;
       ev_excess <= 16'd0;
       ev_total <= 21'd0;
@@ -381,6 +388,7 @@ module ltm_raw_curve (
       ev_job <= s3_frame_last;
       ev_channel <= s3_channel;
       ev_index <= s3_bin[4:1];
+      ev_number <= {1'b0, s3_bin[4:1]} + 5'd1;
       ev_cdf <= cdf_head[s3_channel];
       ev_excess <= pending_excess[s3_channel];
       ev_total <= pending_total[s3_channel];
@@ -405,9 +413,6 @@ module ltm_raw_curve (
   logic [TAG_W-1:0] n7_tag;
   logic [32:0] n7_dividend;
   logic [20:0] n7_total;
-  logic [4:0] node_number;
-
-  assign node_number = {1'b0, ev_index} + 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -425,7 +430,7 @@ module ltm_raw_curve (
     n5_tag <= {ev_node, ev_job, ev_channel, ev_index, ev_row, ev_col};
     n5_cdf <= ev_cdf;
     n5_total <= ev_total;
-    n5_spread <= {4'd0, ev_excess} * {15'd0, node_number};
+    n5_spread <= {4'd0, ev_excess} * {15'd0, ev_number};
     n6_tag <= n5_tag;
     n6_node <= n5_cdf + {n5_spread, 1'b0};
     n6_total <= n5_total;
