@@ -4,8 +4,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it. Rows DR-01 to DR-12 are the findings of the first review, and rows R2-1 to
-R2-6 those of a second review. Each fix is part of the specification. Testbench runs are
-runs of the top-level bench, selected with ``+test=NAME``.
+R2-6 those of a second review. Rows FP-1 and FP-2 re-review the floorplan after the partition
+outline was set from its placed run. Each fix is part of the specification, and where the RTL
+reached the same end by another route than the fix first stated, the row says so.
+Testbench runs are runs of the top-level bench, selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +40,9 @@ runs of the top-level bench, selected with ``+test=NAME``.
        counts. Row 0 of the next frame counts on top (103,200 in a tile of 64,800).
      - high
      - After each release of ``rst_pix_n`` and after BIST the partition zeroes all 256 words and
-       takes no ``sof`` before that. The engine clears its global histogram by the row-0
-       overwrite.
+       takes no ``sof`` before that. The engine's frame sums start afresh at row 0, and the
+       first frame after reset or BIST is a scene cut, so the undefined global histogram is
+       never used.
      - ``reset_pix``, ``mbist``
    * - DR-04
      - One set of stage-4 counters cannot serve both uses. Bank indices in the histogram give
@@ -53,7 +56,10 @@ runs of the top-level bench, selected with ``+test=NAME``.
      - The single-port global-histogram SRAM would need a read and a write for each count at
        one count per clock.
      - medium
-     - The engine sums each tile row in 32 bin registers and adds them once per row.
+     - The review's fix was to sum each tile row in 32 bin registers and add them once per
+       row. The RTL keeps each channel's frame sums in 32 registers instead and writes each
+       bin once at frame end, because a read-modify-write per row would stall readout. The
+       SRAM holds the same values at every frame end.
      - ``workload`` (global histogram against the model at each frame end), and the SRAM
        wrapper's check that no cycle asks for two accesses
    * - DR-06
@@ -92,8 +98,9 @@ runs of the top-level bench, selected with ``+test=NAME``.
        after. SRAM input hold of 0.85 to 1.05 ns at the slow corner would add hundreds of hold
        buffers.
      - high
-     - Partition of about 1,750 x 700 um, sized at 53% after scan, tree and repair. SRAM clocks
-       advanced by about 0.7 ns.
+     - Partition sized at 53% after scan, tree and repair, first as about 1,750 x 700 um from
+       the estimate, now 1,900 x 760 um from the placed run (FP-1). SRAM clocks advanced by
+       about 0.7 ns.
      - partition floorplan run (utilisation and hold-buffer count)
    * - DR-11
      - A 64x32 bench frame with long blanking has pixels valid 13 to 33% of the time, so the
@@ -115,10 +122,13 @@ runs of the top-level bench, selected with ``+test=NAME``.
        reference model uses the same arithmetic, so comparison alone passes.
      - high
      - Monotonic bound in the gain conversion: from node 15 down to 1,
-       ``g[k] = min(g[k], (g[k+1] x M[k]) >> 16)``, with ``M[k]`` the largest constant that an
-       exhaustive sweep passes.
-     - ``margins`` (grey ramps checked to be non-decreasing), and the exhaustive sweep of
-       every luma value in ``tests/mono_limit.py``
+       ``g[k] = min(g[k], (g[k+1] x M[k]) >> 16)``, with ``M[k] = floor(65536 (k + 2) / (k + 1))``.
+       The bound holds only with the gain path in Q4.20. With the tile gain truncated to
+       Q4.12, a gain falling across a segment still stepped bright grey ramps down by one
+       code, which the exhaustive sweep ``tests/mono_limit.py`` found, so the tile gain, the
+       blends and the scale keep every fraction bit.
+     - ``tests/mono_limit.py`` (every luma value of every segment for every ``g[k+1]``), and
+       ``margins`` (grey ramps checked to be non-decreasing)
    * - R2-2
      - Scan capture (``test_mode = 1``, ``scan_en = 0``) is timed in no mode. In capture
        ``clk_test`` clocks both ends of each ``clk_reg`` to ``clk_pix`` crossing. With the
@@ -147,7 +157,10 @@ runs of the top-level bench, selected with ``+test=NAME``.
      - high
      - An early ``sof`` sends ``evt_abort``. The engine discards the channel's partial frame and
        makes the next frame a scene cut. The partition sweeps both halves and counts again
-       from the first ``sof`` after the sweep, while pixels keep flowing.
+       from the first ``sof`` after the sweep, while pixels keep flowing. In the RTL the engine
+       drops only the rest of a readout under way at the abort. Rows of the cut frame that
+       arrive later only build raw curves that the next frame rebuilds. No job follows, and
+       the frame sums restart at the next row 0.
      - ``scene_cut``
    * - R2-5
      - ``rst_reg_n`` falls just before a pixel shadow loads a crossing clip-limit write. The
@@ -167,3 +180,22 @@ runs of the top-level bench, selected with ``+test=NAME``.
        read only that set, and a later commit is held until the set has been sent.
      - ``reset_pix`` (working registers written without a commit before the reset),
        ``registers`` (a second commit while one is pending)
+   * - FP-1
+     - At the plan's 1,750 x 700 um the placed partition, with about 20,600 cells against the
+       estimated 15,000, reached 62% utilisation after the tree and repair, against the 53%
+       the outline was sized for, which leaves too little room for routing and later repair.
+     - high
+     - The outline is set from the placed run with scan, tree and repair in. The run's
+       724,328 um2 of cells and macros need a core of 1.37 mm2 at 53%, so the partition
+       becomes 1,900 x 760 um (core 1,880 x 740 um, 52.1%). The macro strips, pin sides and
+       logic band keep their arrangement.
+     - partition floorplan run
+   * - FP-2
+     - The larger partitions no longer fit the 1.9 x 3.8 mm die, and the top's own logic of
+       about 31,000 cells against 15,000 no longer fits the 860 um band.
+     - high
+     - The die grows around the new partitions, with the 100 um corridor, the 40 um strips and
+       channels of at most 30 um kept. It is 2,050 um wide, and the band is sized from the
+       top's placed run (1,300 um in the top floorplan run). The clock route to partition 0
+       grows with the die and is checked against the top clock latency budget.
+     - top floorplan run

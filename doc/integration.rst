@@ -2,8 +2,10 @@
 Bignay-LTM integration notes
 ==============================
 
-``bignay_ltm`` is a hard block of about 1.9 x 3.8 mm. It routes signals up to TopMetal1
-inside its outline and uses TopMetal2 for its power straps and edge buses.
+``bignay_ltm`` is a hard block 2,050 um wide. Its height is about 4.5 mm in the current
+floorplan and is fixed by the routed run, from which the hand-off views take the final
+outline. It routes signals up to TopMetal1 inside its outline and uses TopMetal2 for its
+power straps and edge buses.
 
 Pins
 ====
@@ -30,9 +32,10 @@ Resets and modes
 ``rst_pix_n``, ``rst_reg_n`` and ``rst_test_n`` are active low, asserted asynchronously and
 synchronised inside. Each may be pulsed alone while the others run. Its clock must run for
 the release to take effect, and the pulse should last at least two cycles of that clock.
-After ``rst_pix_n`` rises, frames pass at unity gain for up to 1,000 ``clk_pix`` cycles while
-the block reloads its configuration, and the first processed frame builds the curves that the
-next one uses.
+Pixels are dropped while ``rst_pix_n`` is low and at the first two ``clk_pix`` edges after it
+rises, and ``pix_out<n>_valid`` stays low for them. After that, frames pass at unity gain for
+up to 1,000 ``clk_pix`` cycles while the block reloads its configuration, and the first
+processed frame builds the curves that the next one uses.
 
 ``test_mode``, ``scan_en`` and ``mbist_mode`` are static in functional use (all 0). During
 scan tests ``test_mode`` is 1, ``scan_en`` toggles between shift and capture, and the three

@@ -315,9 +315,14 @@ For example, a line of a frame 4 pixels wide looks like this at ``pix_in0``: in 
 ``valid`` and ``sof`` are high with pixel (0, 0), in cycles 1 and 2 ``valid`` is high, in cycle
 3 ``valid`` and ``eol`` are high, and then ``valid`` stays low for the horizontal blanking.
 The same pattern leaves ``pix_out0`` 16 cycles later with the scaled colours. An input
-sampled at rising edge *t* is driven after edge *t* + 15, in all channels and in all states
-of the block, reset included (``FIGURE latency_cycles`` is 16). ``valid``, ``sof`` and ``eol``
-are delayed unchanged, and the colours of a cycle with ``valid`` low are not specified.
+sampled at rising edge *t* is driven after edge *t* + 15, in all channels, at unity gain as
+with curves (``FIGURE latency_cycles`` is 16). ``valid``, ``sof`` and ``eol`` are delayed
+unchanged. In a cycle with ``valid`` low the colours keep the values of the last valid pixel,
+and they are 0 after reset until the first pixel leaves.
+
+While a partition is in reset, and at the first two ``clk_pix`` edges after ``rst_pix_n``
+rises, input pixels are dropped. Pixels in flight when the reset is asserted are lost as
+well, and ``pix_out_valid`` stays low for all of them.
 
 The stream must keep the least idle time of the specification: at least 1,088 idle cycles
 per channel between two tile row ends, which a line with *B* cycles of horizontal blanking
@@ -379,7 +384,8 @@ after edge 1. The master drops the request before edge 2, and ``reg_ack`` falls 
      - ``GEOM_COMMIT``
      - W, R
      - 0
-     - write [0] = 1 to commit, read [0] = commit pending or held
+     - write [0] = 1 to commit (a write of 0 does nothing), read [0] = commit pending or
+       held
    * - 0x06
      - ``CLIP_LIMIT``
      - RW
@@ -394,7 +400,8 @@ after edge 1. The master drops the request before edge 2, and ``reg_ack`` falls 
      - ``ALPHA``
      - RW
      - 64
-     - [8:0] filter weight in 1/256 (256 means no smoothing)
+     - [8:0] filter weight in 1/256 (256 means no smoothing, larger values overshoot and
+       wrap as the specification describes)
    * - 0x09
      - ``CUT_THRESHOLD``
      - RW
@@ -425,12 +432,22 @@ after edge 1. The master drops the request before edge 2, and ``reg_ack`` falls 
 Unused bits read 0. Other addresses read 0 and ignore writes, and writes to read-only
 registers are ignored. All accesses are acknowledged.
 
-``STATUS[4]`` is high while a frame-end job is queued or running. ``STATUS[5]`` is high while a
-written or committed value, or a reload, has not yet reached the partitions. The three
-counts are 8 bits a channel and wrap. ``CUT_COUNT`` includes the forced scene cuts of the first
-frame after reset, BIST or an aborted frame. ``FRAME_COUNT`` counts each frame-end job,
-including one whose rewrite was dropped. The counts and the pixel-domain status bits follow the
-pixel domain: ``rst_pix_n`` clears them, and ``rst_reg_n`` does not.
+``STATUS[4]`` is high while a frame end is still in the engine's tile path (flush items
+not yet built) or a frame-end job is queued or running. ``STATUS[5]`` is high while the
+register side is busy (an item marked for transfer, a commit pending or held, a transfer in
+its handshake, or a reload asked for), or the pixel side is busy (reloading, an item in
+flight, or geometry or ``CTRL`` waiting to be forwarded to the partitions).
+
+The three counts are 8 bits a channel and wrap from 255 to 0. ``OVERRUN_COUNT`` counts dropped
+rewrites. ``CUT_COUNT`` counts scene cuts, including the forced ones of the first completed
+frame after reset, BIST or an aborted frame, and including those of jobs whose rewrite was
+dropped. ``FRAME_COUNT`` counts frame-end jobs whose rewrite was completed, so a job whose
+rewrite was dropped counts in ``OVERRUN_COUNT`` and not here. The counts are pixel-domain
+state: ``rst_pix_n`` clears them, and ``rst_reg_n`` alone does not. The status synchronisers
+in ``clk_reg`` are reset by ``rst_reg_n``, however, so a read whose request is sampled at the
+first ``clk_reg`` edge after the register reset ends returns 0 for the counts and for
+``STATUS`` bits 0 to 4, 6 and 7, and 1 for ``STATUS[5]``. Later reads return the values in
+use.
 
 Configuration values
 --------------------
@@ -441,7 +458,9 @@ their transfer, and ``CTRL.bypass`` at the following ``sof``. ``FRAME_SIZE``, ``
 ``GEOM_COMMIT[0]`` copies them as one group into the committed set. The group is sent to the
 pixel domain, forwarded to the four partitions, and loaded by each partition at its first ``sof``
 after the group has arrived complete. A group that was not committed is not used, even
-after a reload.
+after a reload. A commit written while the committed set is still being sent is held with
+the working registers as they are at that write, and it is taken once the set has been
+sent. A further commit before then replaces the held one.
 
 Histogram link
 ==============
@@ -473,10 +492,11 @@ Histogram link
      - registered permit from the engine
 
 Both ends register their ports. The receiver asserts ``hist_ready`` only while its buffer has
-room for every item that can still arrive (at least 4 free entries). The sender sends in a
-cycle only if its registered copy of ``hist_ready`` is high, and each cycle with
+room for every item that can still arrive (at least 4 free entries of its 6). The sender
+sends in a cycle only if its registered copy of ``hist_ready`` is high, and each cycle with
 ``hist_valid`` high at the receiver's input register is a transfer. There is no other
-acknowledge.
+acknowledge. The engine takes one item a clock over the four links together, granted round
+robin item by item.
 
 For example, when the engine decides in cycle 9 to drop ready, ``hist_ready`` falls at edge
 10, and the partition's copy of it falls at edge 11. Items can still reach the engine's input
@@ -511,8 +531,9 @@ Curve link
      - registered permit from the partition
 
 The permit rule is the same as on the histogram link. The partition acts on each item in the
-cycle after its input register and does not stall, so it holds ``curve_ready`` high from the
-first cycle after its reset.
+cycle after its input register and never stalls, so ``curve_ready`` is 0 in reset and 1 from
+the first cycle after the partition's reset has been released. On each link the engine sends
+``CTRL`` first, then geometry, then rewrite items.
 
 .. list-table:: Curve link addresses
    :header-rows: 1
@@ -526,9 +547,13 @@ first cycle after its reset.
        only while the write window is open.
    * - [10] = 1, [3:0] = 0 to 5
      - ``FRAME_W``, ``FRAME_H``, ``TILE_W``, ``TILE_H`` (data [10:0]), ``STEP_X``, ``STEP_Y``
-       (data [15:0]), into the pending geometry group
+       (data [15:0]), into the pending geometry group. ``FRAME_W`` is accepted but neither
+       stored nor used. Each of the six withdraws the pending group until the next
+       ``GEOM_DONE``.
    * - [10] = 1, [3:0] = 6
-     - ``GEOM_DONE``: the pending group is complete, load it at the next ``sof``
+     - ``GEOM_DONE``: the pending group is complete, load it at the next ``sof``. The first
+       ``GEOM_DONE`` after reset also lets the partition start taking ``sof``, and it is
+       remembered through BIST.
    * - [10] = 1, [3:0] = 7
      - ``REWRITE_BEGIN``: clear curves valid (only while the window is open)
    * - [10] = 1, [3:0] = 8
@@ -538,7 +563,8 @@ first cycle after its reset.
 
 Index values 10 to 15 are ignored. A rewrite of one channel is ``REWRITE_BEGIN``, 1,024 half
 writes in increasing address, and ``REWRITE_END``. The partition accepts the half writes in
-any order.
+any order. A bank write or rewrite command is applied only if its item is in the partition's
+input register in a cycle in which the write window is open.
 
 Events
 ======
@@ -550,40 +576,57 @@ Events
    * - Signal
      - Meaning
    * - ``evt_row_end``
-     - one-cycle pulse when a tile row has finished counting, including the last row at the
-       frame end
+     - one-cycle pulse when a counted tile row has finished counting and is queued for
+       readout, including the last row at the frame end. Rows of uncounted frames give none.
    * - ``evt_frame_end``
-     - one-cycle pulse at the frame end of each tracked frame
+     - one-cycle pulse at the frame end of every frame whose ``sof`` was taken since reset,
+       counted or not
    * - ``evt_abort``
-     - one-cycle pulse at an early ``sof`` during a counted frame
+     - one-cycle pulse at every early ``sof``, whether the cut frame was counted or not
    * - ``evt_window``
-     - high while the write window is open, from the cycle after the frame-end pixel has read
-       the banks to the cycle in which the next ``sof`` is registered
+     - the write window, one cycle late. The window is open from the cycle in which the
+       frame-end pixel is in stage 7 to the cycle in which the next ``sof`` is in stage 1,
+       and does not open if that ``sof`` reaches stage 1 within five cycles after the
+       frame-end pixel.
    * - ``evt_curves_valid``
-     - level of the curves-valid flag
+     - level of the curves-valid flag, one cycle late
+
+``evt_row_end``, ``evt_frame_end`` and ``evt_abort`` pulse in the cycle in which the pixel
+that causes them (the row-end, frame-end or early ``sof`` pixel) is in stage 7, and
+``evt_window`` rises one cycle after ``evt_frame_end``. The engine uses ``evt_abort`` and
+``evt_window``, and takes ``evt_curves_valid`` only for the status outputs.
 
 BIST and direct access (partition)
 ==================================
 
-``bist_start`` is a one-cycle pulse in ``mbist`` mode that starts the partition's March engine
-on its three SRAMs. A start while the engine runs is ignored. ``bist_done`` falls at the start
-and rises when the run ends, and ``bist_fail`` holds the sticky fail of each SRAM until the next
-start.
+The ``bist_*`` ports are ordinary ``clk_pix`` ports, registered at the partition boundary and
+with no synchroniser. ``bist_start`` is a one-cycle pulse in ``mbist`` mode that starts the
+partition's March engine on its three SRAMs. A start outside ``mbist`` mode, while the engine
+runs or while a direct access is under way is ignored. ``bist_done`` falls at the start and
+rises when the run ends, and ``bist_fail`` holds the sticky fail of each SRAM until the next
+start. The engine judges each read 3 cycles after it is issued.
 
 Direct access is a four-phase handshake in ``clk_pix``. The top raises ``bist_req`` with
 ``bist_we``, ``bist_sel``, ``bist_addr``, ``bist_half`` and ``bist_wdata`` stable. The partition
 makes the access through the SRAM's BIST port, raises ``bist_ack``, and for a read holds
 ``bist_rdata`` while ``bist_ack`` is high. The top drops ``bist_req`` and the partition drops
 ``bist_ack``. ``bist_half`` selects the 32-bit half of a curve-bank word, and a write to one half
-leaves the other unchanged. The histogram SRAM ignores ``bist_half``. Access is made only in
-``mbist`` mode.
+leaves the other unchanged. The histogram SRAM ignores ``bist_half`` and is written whole. A
+request that arrives while the March engine runs waits for the run to end. A request outside
+``mbist`` mode, or with ``bist_sel = 3``, is acknowledged with ``bist_rdata = 0`` and accesses no
+SRAM. After a write, ``bist_rdata`` keeps its previous value.
 
 Test access port
 ================
 
 The TAP follows IEEE 1149.1 on ``clk_test``, with TRST on ``rst_test_n`` and ``tdo`` changing on
 the falling edge. The instruction register has 4 bits, captures 0b0001 and resets to
-``IDCODE``. The block has no boundary register, which is the chip's.
+``IDCODE``. The block has no boundary register, which is the chip's. It departs from the
+standard in two details that a testbench will see. The instruction register, and the command
+of an Update-DR, are updated on the rising edge that leaves Update-IR or Update-DR, rather
+than on the falling edge within the state. ``tdo`` is driven low outside Shift-IR and
+Shift-DR, because the block has no three-state output and the chip's TAP multiplexer
+selects it.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -634,7 +677,8 @@ the falling edge. The instruction register has 4 bits, captures 0b0001 and reset
      - write data
 
 Capture-DR of ``MEM_ACCESS`` returns the last read data in [31:0] and in [32] a done flag, which
-an Update-DR clears and the completed access sets. The other bits capture 0.
+an accepted Update-DR clears and the completed access sets. Bits [47:33] capture 0. After a
+write, [31:0] holds whatever the sequencer returned for it, which is not specified.
 
 .. list-table:: SRAM index
    :header-rows: 1
@@ -655,9 +699,16 @@ an Update-DR clears and the completed access sets. The other bits capture 0.
    * - 16
      - global histograms
 
-``BIST_START`` and ``MEM_ACCESS`` act only in ``mbist`` mode, and the TAP takes a new command only
-when the previous one has been acknowledged by the sequencer on ``clk_pix``. A run takes about
-2,570 ``clk_pix`` cycles, after which ``BIST_STATUS[17]`` reads 1.
+``BIST_START`` and ``MEM_ACCESS`` act only in ``mbist`` mode. An Update-DR of either is ignored
+outside ``mbist`` mode, and also while the previous command is still in flight, that is until
+the sequencer on ``clk_pix`` has acknowledged it and the acknowledge has fallen again. A
+memory access waits in the sequencer until a running BIST has ended. A run takes about
+2,570 ``clk_pix`` cycles, after which ``BIST_STATUS[17]`` reads 1. An accepted ``BIST_START``
+sets the captured status to running at once, so a capture right after it does not show the
+previous run as done.
+
+The sequencer runs on ``clk_pix`` and is reset by ``rst_test_n`` or by ``rst_pix_n``. A command
+whose request is still up across a pixel reset is taken again after the release.
 
 Status outputs
 ==============
@@ -680,7 +731,7 @@ Status outputs
      - one-cycle pulse when a channel's frame-end job declares a scene cut
    * - ``status_busy``
      - 1
-     - a frame-end job is queued or running
+     - a frame end is in the engine's tile path, or a frame-end job is queued or running
    * - ``status_bist_done``
      - 1
      - the last BIST run has ended
@@ -701,13 +752,17 @@ through the domain's synchroniser. The end of a reset is that release.
    * - Reset
      - Seen at the ports
    * - ``rst_pix_n``
-     - ``pix_out`` keeps the 16-cycle latency at unity gain. Status outputs, link ``valid`` and
-       ``ready`` and all events are 0. After release, frames pass at unity gain until the
-       partitions run (at most 1,000 cycles with ``clk_reg`` running and ``rst_reg_n`` high),
-       the first counted frame is a scene cut, and the frame after it uses the new curves.
+     - ``pix_out_valid`` is 0 and input pixels are dropped until two edges after the pin
+       rises. Status outputs, link ``valid`` and ``ready``, all events and the pixel-domain
+       counts are 0. After release, frames pass at unity gain with the 16-cycle latency
+       until the partitions run (at most 1,000 cycles with ``clk_reg`` running and
+       ``rst_reg_n`` high), the first counted frame is a scene cut, and the frame after it
+       uses the new curves.
    * - ``rst_reg_n``
-     - ``reg_ack`` stays 0 and no request is taken. Reads after release return reset values,
-       while the pixel domain keeps the values in use.
+     - ``reg_ack`` stays 0 and no request is taken. Reads after release return reset values
+       of the registers, while the pixel domain keeps the values in use. The counts are kept,
+       but a read sampled at the first edge after release returns the status
+       synchronisers' reset values (see the register map).
    * - ``rst_test_n``
      - The TAP is in Test-Logic-Reset with ``IDCODE`` selected. BIST done reads 0 until the next
        run ends.
@@ -725,29 +780,36 @@ Where requests meet
      - All pixels count. Each update takes the newest count from the updates in flight,
        and a count saturates at 65,535.
    * - Readout, clearing or sweep against counting
-     - Counting goes first. Readout, clearing and sweep use only idle cycles and cannot change
-       a count being made. With the least idle time kept, each row is read and cleared before
-       its half is counted again. A stream that breaks the rule gives counts that are not
-       specified.
+     - Counting goes first. Readout, clearing and sweep use only idle cycles (no counted pixel
+       in stages 4 to 6) and cannot change a count being made. With the least idle time kept,
+       each row is read and cleared before its half is counted again. A stream that breaks
+       the rule gives counts that are not specified, and a row that finishes while two rows
+       already wait for readout is dropped.
    * - Curve bank write against bank read
      - They cannot meet. Writes are made only while the window is open, and reads only for
        in-frame pixels, the first of which reads four cycles after the window has closed.
    * - Bank write, ``REWRITE_BEGIN`` or ``REWRITE_END`` outside the window
      - The link accepts the item, and the partition drops it. Configuration items and
        ``GEOM_DONE`` are taken at any time.
-   * - Early ``sof`` during a rewrite
+   * - ``sof`` during a rewrite
      - The window closes, the rest of the rewrite is dropped and counted as an overrun. The new
        frame runs at unity gain if ``REWRITE_BEGIN`` was taken, and with the old curves if not.
+   * - Early ``sof`` while a readout of the same channel is under way
+     - ``evt_abort`` is sent. The engine drops the rest of the readout up to its ``hist_last``
+       item, which queues no job even if it is the last row of the previous frame. Rows that
+       start after the abort are taken as usual.
    * - ``GEOM_DONE`` and ``sof`` arriving together
      - The order is free. The group is loaded at that ``sof`` or at the next one, and no frame
        mixes two groups.
+   * - Geometry item after ``GEOM_DONE`` and before the ``sof``
+     - The pending group is withdrawn and is not loaded until the next ``GEOM_DONE``.
    * - Register write during a configuration transfer
      - A write to the item in flight marks it again, and the new value is sent after the one
        in flight. The pixel side ends with the last value written.
    * - Second ``GEOM_COMMIT`` while one is pending
-     - It is held and ``GEOM_COMMIT[0]`` reads 1. It copies the working registers when it is
-       taken, after the first set has been sent. A third commit before then merges with the
-       held one.
+     - It is held with the working registers as they are at that write, and
+       ``GEOM_COMMIT[0]`` reads 1. It is taken after the pending set has been sent. A third
+       commit before then replaces the held one.
    * - Register access during ``rst_reg_n``
      - Not acknowledged. A request held by the master is acknowledged once the reset has
        ended, and a request raised in the first cycle after the end is taken normally.
@@ -756,6 +818,9 @@ Where requests meet
        status reads its reset value.
    * - Register access during ``rst_test_n``
      - Completes normally. ``STATUS[6]`` reads 0.
+   * - Register read in the first cycle after ``rst_reg_n``
+     - The request is taken. Registers read their reset values, and the counts and status
+       bits read the synchronisers' reset values (counts 0, ``STATUS[5]`` 1).
    * - ``rst_reg_n`` asserted during a transfer
      - The pixel shadow keeps its old value or takes the complete new one, not a mix. It
        takes the new one only if the synchronised reset stayed inactive for 4 ``clk_pix``
@@ -765,13 +830,20 @@ Where requests meet
        empty.
    * - BIST access against functional access
      - In ``mbist`` mode the SRAMs' BIST ports take over. The partitions are not running: they
-       pass the stream at unity gain, do not count, and the engine sends no rewrite. After
-       ``mbist_mode`` falls the curves are invalid and the histograms are swept.
+       pass the stream at unity gain, do not count, and the engine sends no rewrite. Rows
+       waiting for readout and items in the partition's link buffer are discarded. After
+       ``mbist_mode`` falls the curves are invalid, the histograms are swept before counting
+       starts again, and the next completed frame of each channel is a scene cut.
+   * - ``rst_pix_n`` during a TAP command
+     - The sequencer is reset. The TAP keeps its request up, and the sequencer takes the
+       command again after the release.
    * - ``MEM_ACCESS`` during a BIST run
      - Waits until the run has ended, then is made.
    * - ``BIST_START`` during a run
      - No effect on the engines. The run in progress ends and reports.
-   * - TAP access outside ``mbist`` mode
+   * - Direct access with ``bist_sel = 3``, or outside ``mbist`` mode
+     - Acknowledged with ``bist_rdata = 0``. No SRAM is accessed.
+   * - TAP access outside ``mbist`` mode, or while a command is in flight
      - ``IDCODE``, ``BYPASS`` and the status capture work. An Update-DR of ``BIST_START`` or
        ``MEM_ACCESS`` is ignored, and the ``MEM_ACCESS`` done flag keeps its value.
    * - ``MEM_ACCESS`` with an index above 16

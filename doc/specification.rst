@@ -57,19 +57,22 @@ count only with ``valid``, and there is no back-pressure. ``sof`` starts a frame
 column 0. The column counter counts valid pixels and restarts after ``eol``, and the line
 counter advances at each ``eol``. The frame end is the ``eol`` of line ``frame_h - 1``.
 Pixels after the frame end and before the next ``sof`` are out of frame. A ``sof`` that
-arrives before the frame end of a counted frame is an early ``sof`` (see `Frame cut short`_).
+arrives before the frame end of the frame in progress, counted or not, is an early ``sof``
+(see `Frame cut short`_).
 
 The geometry is specified for ``frame_w = 8 x tile_w`` and ``frame_h = 4 x tile_h`` (the
 reset values are 1920x1080 with 240x270 tiles). The counters saturate, so other settings do
-no harm, but their curves are not specified.
+no harm, but their curves are not specified. The partition needs no frame width, because the
+column counters restart at each ``eol``. It accepts ``FRAME_W`` on the curve link but neither
+stores nor uses it.
 
 Stages
 ------
 
-The latency is 16 clocks pin to pin in all channels and in all cases, including
-unity gain and reset. An input sampled at rising edge *t* is driven at the output after edge
-*t* + 15. The top adds no register on the pixel path. Each partition port is registered at
-the boundary (except clocks, resets and mode pins), so the top adds only wire.
+The latency is exactly 16 clocks pin to pin in all channels, at unity gain as with curves.
+An input sampled at rising edge *t* is driven at the output after edge *t* + 15. The top adds
+no register on the pixel path. Each partition port is registered at the boundary (except
+clocks, resets and mode pins), so the top adds only wire.
 
 .. list-table:: Pixel stages
    :header-rows: 1
@@ -82,11 +85,11 @@ the boundary (except clocks, resets and mode pins), so the top adds only wire.
      - input register at the west edge
      -
    * - 2, 3
-     - luma, segment, fraction and bin
-     -
+     - luma, segment, fraction and bin, with the position tags from stage 1
+     - counting tags
    * - 4
-     - position sets, bank and histogram address registers
-     -
+     - bank address registers
+     - histogram address register
    * - 5
      - curve bank read
      - read on port A
@@ -112,9 +115,18 @@ the boundary (except clocks, resets and mode pins), so the top adds only wire.
      - output register at the east edge
      -
 
-``valid``, ``sof`` and ``eol`` travel with the data through all 16 stages. The colour
-components are delayed alongside the gain lookup, and those delay registers are free to
-spread across the west half, so one dedicated transport stage serves the east half.
+``valid``, ``sof`` and ``eol`` travel with the data through all 16 stages. Every multiply
+takes two stages (the tile gain, the two blends and the colour product), which leaves one
+stage without logic. That is stage 15, the transport register that carries the result across
+the east half. The colour components are delayed alongside the gain lookup, and those delay
+registers are free to spread across the west half.
+
+The data registers of stages 2 to 14 are clocked only when the stage before holds a valid
+pixel, so while ``valid`` is low ``pix_out_r``, ``pix_out_g`` and ``pix_out_b`` keep the
+result of the last valid pixel. After reset they are 0 until the first pixel arrives. The
+partition is held in reset until its synchroniser releases, two ``clk_pix`` edges after
+``rst_pix_n`` rises. Pixels sampled at those two edges, and pixels in flight when the reset is
+asserted, are dropped and give no output (``pix_out_valid`` stays low for them).
 
 Luma
 ----
@@ -130,8 +142,9 @@ example R = G = B = 1000 gives Y = 1000, segment 3, fraction 232 and bin 7.
 Position sets
 -------------
 
-Stage 4 keeps two position sets, because the histogram and the banks divide the frame
-differently.
+The frame tracking at stage 1 keeps two position sets, because the histogram and the banks
+divide the frame differently. Each pixel takes its tags from both at stage 2, and they are
+used at stage 4.
 
 The histogram set gives the tile that contains the pixel: ``hc = min(x / tile_w, 7)`` and
 ``hr = min(y / tile_h, 3)``. It is made with counters compared against ``tile_w`` and
@@ -194,8 +207,11 @@ and the differences are signed.
    stage 11 to 12   gain = Gt + (((Gb - Gt) x wy) >>> 8)               unsigned 24 bits, Q4.20
    stage 13 to 14   out  = min(4095, (c x gain + 2^19) >> 20)          for c in R, G, B
 
-Each result lies between the two values it interpolates, so the gain stays within 24
-unsigned bits. The tile gain is not truncated to Q4.12 because one code of truncation costs
+Each blend result lies between the two values it interpolates, so the gain stays within 24
+unsigned bits. The tile gain is formed modulo 2^24. An entry whose gain leaves the range
+0 to 2^24 - 1 within its segment wraps there, but the engine never writes such an entry.
+
+The tile gain is not truncated to Q4.12 because one code of truncation costs
 up to one output code at bright luma. With it, a curve whose gain falls across a segment
 made bright grey ramps step down by one code even where the curve itself rises.
 
@@ -222,8 +238,8 @@ port B in stage 7. The macro does not define a read of an address that the other
 in the same cycle, and the write lands two cycles after the read. The increment therefore
 takes the newest count of its word half from the updates in flight: first the one written
 in the cycle after its read, then the one written in the same cycle as its read, and only
-then the SRAM data. This way back-to-back pixels in one bin all count. For example, a flat field adds one to a
-single count on each clock.
+then the SRAM data. This way back-to-back pixels in one bin all count. For example, a flat
+field adds one to a single count on each clock.
 
 Tile row end and readout
 ------------------------
@@ -232,9 +248,16 @@ A tile row ends at the ``eol`` of its last line (line ``(hr + 1) x tile_h - 1`` 
 ``hr < 3``), and the last counted row of a frame ends at the frame end. The finished half
 is then read out in address order ``{column, bin}`` (0 to 255). Each word is read on port A,
 and its finished half is later written to zero on port B. Reads, clears and sweep writes use
-only idle cycles, in which no counting pixel reads port A, waits in the data register or
-writes port B, so they cannot meet a pixel's access. A line with *B* cycles of horizontal
-blanking gives *B* - 2 idle cycles, because the last two updates of the line must drain.
+only idle cycles, in which no counted pixel is in stages 4 to 6 (reading port A, waiting in
+the data register or writing port B), so they cannot meet a pixel's access. Pixels that are
+not counted, such as those of an uncounted frame, leave the cycle idle. A line with *B*
+cycles of horizontal blanking gives *B* - 2 idle cycles, because the last two updates of the
+line must drain.
+
+Up to two finished rows wait for readout behind the one being read. A row that finishes while
+both places are taken is dropped (no readout, no ``evt_row_end``), which can happen only when
+the least idle time below is not kept. Items that have been read wait in a buffer of 4
+entries for the link permit.
 
 Least idle time
 ---------------
@@ -257,18 +280,25 @@ Clearing sweep
 
 The histogram SRAM powers up, and leaves scan and BIST, with arbitrary contents. After each
 release of ``rst_pix_n``, and when ``mbist_mode`` falls, the partition writes zero to all 256
-words through port B (256 cycles) with counting disabled. It takes no ``sof`` until the
-sweep has ended and, after a reset, until it has received a geometry group and ``CTRL`` over
-the curve link. Frames that start before that pass at unity gain and are not counted.
+words through port B (256 idle cycles) with counting disabled. It takes no ``sof`` until the
+sweep has ended and, after a reset, until it has received ``GEOM_DONE`` over the curve link.
+The engine sends ``CTRL`` ahead of the geometry group on each link, so ``CTRL`` has arrived by
+then. ``GEOM_DONE`` is remembered through BIST, so after BIST only the sweep is waited for.
+Frames that start before that pass at unity gain and are not counted.
+
+Raising ``mbist_mode`` stops the partition at once. The rows waiting for readout, the
+readout in progress and the items in the link buffer are discarded, and the sweep is
+scheduled for the fall of ``mbist_mode``.
 
 Frame cut short
 ---------------
 
-An early ``sof`` sends the pulse ``evt_abort``. The partition stops counting and discards
-the counts of the cut frame. A readout that has started or is waiting is finished first, and
-the engine discards it. The partition then clears both halves by a sweep and counts again
-from the first ``sof`` after the sweep. Pixels keep flowing with the curves in use, and a
-frame that is not counted produces no readout and no frame-end job.
+Every early ``sof`` sends the pulse ``evt_abort``, whether the cut frame was counted or not.
+The partition stops counting and discards the counts of the cut frame. Rows that finished
+before the cut are still read out, a readout in progress first. The partition then clears
+both halves by a sweep and counts again from the first ``sof`` after the sweep. Pixels keep
+flowing with the curves in use, and a frame that is not counted produces no readout and no
+frame-end job. The engine's side is described under `Abort, reset and BIST`_.
 
 For example, with 240x270 tiles a camera that restarts after 600 lines leaves 60 lines of
 tile row 2 (14,400 pixels a tile) in the even half. Without the sweep, tile row 0 of the
@@ -280,17 +310,21 @@ Curve banks and write window
 The two banks (RM_IHPSG13_1P_256x64_c2_bm_bist) are read in stage 5 for each pixel that
 uses curves, and their data is registered at the macro pins in stage 6.
 
-The write window of a partition opens in the cycle after the frame-end pixel has passed
-stage 5, and closes in the cycle in which the next ``sof`` is registered at stage 1.
-``evt_window`` is high while it is open. A bank write from the curve link is made only in a
-cycle in which the window is open, and a write that arrives outside it is dropped. Bank
-reads happen only for in-frame pixels, and the ``sof`` pixel reads four cycles after the
-window has closed, so a write cannot meet a read.
+The write window of a partition opens in the cycle in which the frame-end pixel is in
+stage 7, after its bank data has been registered. The last cycle in which it is open is the
+one in which the next ``sof`` is in stage 1. If that ``sof`` reaches stage 1 within five
+cycles after the frame-end pixel, the window does not open for that frame. ``evt_window``
+follows the window one cycle later. A bank write from the curve link is made only if its
+item is in the link's input register in a cycle in which the window is open, and a write
+that arrives outside it is dropped. The bank is written at the end of the following cycle,
+and the ``sof`` pixel reads the bank two edges after the last such write (at the edge that
+takes it into stage 5), so a write cannot meet a read.
 
 The curves-valid flag (``evt_curves_valid``) is cleared by the curve-link command
 ``REWRITE_BEGIN`` and set by ``REWRITE_END``, both taken only inside the window. A frame whose
 ``sof`` finds the flag clear runs entirely at unity gain, so a rewrite cut short by an early
-``sof`` cannot mix old and new curves. Reset and BIST clear the flag.
+``sof`` cannot mix old and new curves. Reset clears the flag, and it is held clear while
+``mbist_mode`` is high.
 
 Links
 =====
@@ -298,9 +332,12 @@ Links
 Link and event ports are registered at both ends, so the receiver sees ``valid`` two
 cycles after the sender decided, and the sender sees ``ready`` two cycles late. Ready is
 therefore a registered permit. The receiver asserts ready only while its buffer has room for
-every item that can still arrive, which means at least 4 free entries, and a buffer of 8 is
-enough. A transfer is any cycle in which ``valid`` is high at the receiver's input register.
-The sender sends only in a cycle in which its registered copy of ready is high.
+every item that can still arrive, which means at least 4 free entries. The engine's
+histogram receivers hold 6 items each. The partition's curve receiver acts on every item in
+the cycle after its input register and never stalls, so it needs no buffer and holds ready
+high from the first cycle after its reset. A transfer is any cycle in which ``valid`` is high
+at the receiver's input register. The sender sends only in a cycle in which its registered
+copy of ready is high.
 
 This rule fixes a real hazard. With ready used as a plain handshake, a sender granted on two
 consecutive cycles would send one item twice (257 items for 256) or drop one.
@@ -313,16 +350,18 @@ specification.
 Curve engine
 ============
 
-The engine runs on ``clk_pix`` at the top. ``NODE_UNITS`` (1 to 4, default 2) sets the
+The engine runs on ``clk_pix`` at the top. Its parameter ``NODE_UNITS`` (1 to 4) sets the
 number of node units that work in parallel in the frame-end pass, and is the main sizing
-parameter of the top.
+parameter of the top. The top sets it to 1 (see `Size`_).
 
 Tile-row build
 --------------
 
-The engine reads the four histogram links in turn, one item per clock, and tile-row readout
-always goes before curve writes. For each tile, with counts ``h[b]`` for b = 0 to 31 and
-``CLIP`` and ``SLOPE_MAX`` from the registers:
+The engine takes one histogram item per clock in total. It grants the four links round robin
+item by item, among the channels that have an item waiting, so each channel keeps its own
+running sums and four rows can arrive interleaved. Tile-row readout always goes before curve
+writes. For each tile, with counts ``h[b]`` for b = 0 to 31 and ``CLIP`` and ``SLOPE_MAX``
+from the registers:
 
 ::
 
@@ -336,30 +375,49 @@ always goes before curve writes. For each tile, with counts ``h[b]`` for b = 0 t
    6 slope bound    T'[0]  = 0
                     T'[k]  = min(T[k], T'[k-1] + SLOPE_MAX)   k = 1 to 16
 
+In the RTL the clip, the excess and the cumulative sums are formed as the items arrive. Each
+channel keeps its own running sums, the 16 node sums of its last finished tile and its 32
+frame bin sums (below). A finished tile's nodes wait until they are pushed out, one node per odd bin, by the next tile of the same
+channel, or, after the last row of a frame, by 32 flush items that the engine inserts for
+that channel. Each node then passes a pipelined divider of 12 stages and the slope bound.
+
 The 16 nodes of the raw curve are written to a raw-curve SRAM (channels 0 and 1 in one,
 2 and 3 in the other) at ``{channel[0], row[1:0], column[2:0], word[1:0]}``. Word *w* holds
 nodes 4w + 1 to 4w + 4, 16 bits each, with node 4w + 1 in bits [15:0].
 
-The counts of a tile row are also summed per bin over its 8 tiles in 32 registers, and these
-are added into the global-histogram SRAM once per tile row at
-``{frame parity, channel[1:0], bin[4:0]}``. That SRAM has a single port, so adding each count
-as it arrives would need a read and a write on each clock. Tile row 0 of a frame overwrites
-the slot instead of adding to it. A global bin reaches at most 1920 x 1080, which is below
-2^22.
+Global histogram
+----------------
+
+Each channel also sums its items per bin over the whole frame in 32 registers of 21 bits. The
+items of the first tile of tile row 0 start the sums afresh. A global bin is at most
+32 x 65,535 = 2,097,120, because each tile count saturates, and this is below 2^21. At the
+channel's frame end the 32 flush items write each sum once into the global-histogram SRAM at
+``{frame parity, channel[1:0], bin[4:0]}``, and the channel's parity then toggles.
+
+The plan added each tile row's sums into the SRAM instead. That SRAM has a single port, and
+a read-modify-write of 32 bins per row and channel would compete with the readout, which
+must take one item a clock, so we keep the frame sums in registers and write once per frame.
+At every frame end the SRAM holds the same values as under the plan. Only its contents in
+mid-frame differ, and those are visible only through ``MEM_ACCESS``.
 
 Frame-end job
 -------------
 
-A job for channel *n* is queued when the row that carries ``hist_eof`` has been read. Jobs are
-served one at a time, in the order they were queued, and each has these steps:
+A job for channel *n* is queued when the last node of the frame's last tile has been
+written to the raw-curve SRAM. Jobs are served one at a time, in the order they were queued.
+A job first reads both global histograms of the channel and decides the scene cut, then
+hands the 32 tiles in rewrite order to the node units. Each node unit takes one tile through
+the filter, the write-back of the smoothed curve, the projection, the gain conversion and the
+monotonic bound. The steps are:
 
 #. Distance. ``D`` is the sum over the 32 bins of ``|G_cur[b] - G_prev[b]|``. The frame is a
    scene cut if ``D > CUT_THRESHOLD``, or if the channel has no previous frame since reset,
    BIST or an aborted frame.
 #. Filter. For each of the 32 tiles and each node, ``S[k] = R[k]`` on a scene cut, and
-   otherwise ``S[k] = S[k] + ((ALPHA x (R[k] - S[k])) >>> 8)``. ``S`` is written back to the
-   smoothed-curve SRAM, laid out like the raw one.
-#. Projection. ``P[0] = 0`` and ``P[k] = min(4095, max(P[k-1], S[k]))``, the running maximum.
+   otherwise ``S[k] = S[k] + ((ALPHA x (R[k] - S[k])) >>> 8)``. ``S`` is a 16-bit signed
+   value, written back to the smoothed-curve SRAM, laid out like the raw one.
+#. Projection. ``P[0] = 0`` and ``P[k] = min(4095, max(P[k-1], S[k]))``, the running maximum,
+   with ``S[k]`` compared as a signed value.
 #. Gain. ``g[k] = (P[k] x C[k] + 32768) >> 16`` with ``C[k] = round(2^20 / k)``, which is
    ``T(Y)/Y`` at ``Y = 256 k`` in Q4.12. The node luma is fixed, so the division becomes a
    constant multiply.
@@ -370,6 +428,10 @@ served one at a time, in the order they were queued, and each has these steps:
    (bank, row pair, column, segment, half), then ``REWRITE_END``. Half 0 of word (column *c*)
    is the entry of column *c*, and half 1 the entry of column ``min(c + 1, 7)``.
 
+With ``ALPHA`` up to 256 the smoothed nodes stay between 0 and 4,095. A larger ``ALPHA``
+overshoots, and ``S`` then wraps modulo 2^16 as a signed value. The reference model does the
+same, so such settings are still checked bit for bit, but their curves are not useful.
+
 The projection alone is not enough, because the partition interpolates the gain linearly.
 For example, a curve with T(256) = 512 and T(512) = 576 is monotonic, but its gains of 2.0
 and 1.125 give a grey 420 an output of 605 and a grey 511 an output of 577. ``M[k]`` is the
@@ -377,76 +439,75 @@ bound at which the output derivative inside segment *k* stays non-negative with 
 interpolation, ``floor(65536 x (k + 2) / (k + 1))``. The script ``tests/mono_limit.py`` sweeps
 every luma value of the segment for every ``g[k+1]`` through the partition's arithmetic and
 confirms that no grey ramp falls with this table, and that one a quarter looser fails. The
-constants stand in ``ltm_pkg``. With the bound, a step stays within signed 16 bits: a rise is at most
-``g[s+1] <= 65520 / (s + 1) <= 32760``, and a fall is at most ``g[s+1] / (s + 1)``.
+constants stand in ``ltm_pkg``. With the bound, a step stays within signed 16 bits. A rise is
+at most ``g[s+1] <= 65520 / (s + 1) <= 32760``, and a fall is at most ``g[s+1] / (s + 1)``.
+
+A job reads the raw curves of its channel while it filters. The next frame of the same
+channel overwrites them row by row, so the job must have read a tile row before that
+frame's readout of the row builds it again. This holds whenever the vertical blanking is at
+least the frame-end time (see `Frame-end cycle budget`_). The RTL does not check it.
 
 Overrun
 -------
 
-The engine never waits on a closed window. The filter steps (1 and 2) always finish for all
-32 tiles, so the smoothed curves and the scene-cut state follow the frames. If the
-channel's window is closed when the rewrite would start, or closes (``evt_window`` falls)
-during it, the rest of the rewrite is dropped, the channel's overrun count increments and
-``status_overrun`` pulses. The next frame end rewrites the whole channel as usual. A frame
-that starts after a dropped rewrite runs at unity gain if ``REWRITE_BEGIN`` had been taken,
-and with the old curves otherwise. Readout of the other channels is not held up.
+The engine never waits on a closed window. If the channel's window is closed when the
+rewrite would start, closes while the job waits in the queue, or closes (``evt_window``
+falls) before ``REWRITE_END`` has gone out, the job stops sending and rewrite items already
+queued for the link are thrown away. The job still runs the filter for all 32 tiles, so the
+smoothed curves and the scene-cut state follow the frames. ``status_overrun`` pulses once for
+the channel and its overrun count increments, and the job does not count as a completed frame
+(see ``FRAME_COUNT`` in the interface specification). The channel's next frame-end job
+rewrites the whole channel as usual, from its own filter step. A frame that starts after a
+dropped rewrite runs at unity gain if ``REWRITE_BEGIN`` had been taken, and with the old
+curves otherwise. Readout of the other channels is not held up.
 
 Abort, reset and BIST
 ---------------------
 
-On ``evt_abort`` from channel *n*, the engine discards the histogram items of that channel
-until the channel's next ``evt_row_end``, drops that channel's global histogram of the
-current frame (the next row 0 overwrites it) and marks the channel as having no previous
-frame. Raw curves of rows already built stay, and the next complete frame rebuilds all of
-them.
+On ``evt_abort`` from channel *n*, the engine marks the channel as having no previous frame,
+so its next completed frame is a scene cut. A readout of that channel already under way
+(at least one item taken, or items waiting in the receiver) is dropped up to and including
+its ``hist_last`` item. Dropped items build no raw curve and queue no job. Rows of the cut
+frame that start arriving after the abort are built as usual, which changes only raw curves
+that the next frame builds again. No job follows for the cut frame, because it has no last
+row, and the next frame's row 0 restarts the frame sums. Note that if the readout under way
+is the last row of the previous frame (a frame cut within about 1,100 cycles of its ``sof``),
+that frame's job is lost as well.
 
-After ``rst_pix_n`` the contents of the engine's SRAMs are undefined. The row-0 overwrite
-rule clears the global histogram, and the first frame of each channel is a scene cut. The
-same holds when ``mbist_mode`` falls.
+After ``rst_pix_n`` the contents of the engine's SRAMs are undefined. The first job of each
+channel reads an undefined previous histogram, but that frame is a scene cut in any case, and
+the frame sums in registers start afresh at row 0. While ``mbist_mode`` is high every channel is marked as
+having no previous frame, so the next completed frame of each channel is a scene cut.
 
 Frame-end cycle budget
 ----------------------
 
 The frame-end pass must end within the 64,480 cycles of vertical blanking, counted from the
 last pixel of the frame to the last bank write, with all four channels ending together. The
-real gap to the next ``sof`` is 160 cycles longer, which we keep as margin. The table gives
-our estimate for ``NODE_UNITS = 2``.
+real gap to the next ``sof`` is 160 cycles longer, which we keep as margin.
 
-.. list-table:: Frame-end pass, four channels ending together (estimate)
+Per channel the pass moves the last tile row over the link (256 items), the 32 flush items,
+64 global-histogram reads for the distance, 32 tiles through the node unit and 1,026 items
+over the curve link. The unit bench figure below is about 3,950 cycles a channel, or about
+123 cycles for each of its 32 tiles, while the curve-link items alone need 1,026 cycles, so
+the single node unit rather than the link sets the pace.
+
+.. list-table:: Frame-end time, four channels ending together, ``NODE_UNITS = 1`` (measured)
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 50 20 30
 
-   * - Step
+   * - Where
      - Cycles
-     - Total
-   * - last tile row of four channels over the links, built at link rate
-     - 4 x 256 + 64
-     - 1,088
-   * - four row sums added to the global histogram (32 reads and 32 writes each)
-     - 4 x 64
-     - 256
-   * - distance (32 bins of this frame and of the last)
-     - 4 x 64
-     - 256
-   * - filter pass (4 reads and 4 writes of smoothed curves a tile, 32 tiles)
-     - 4 x 256
-     - 1,024
-   * - rewrite (1,024 half writes and 2 commands at one a clock)
-     - 4 x 1,026
-     - 4,104
-   * - pipeline fill and job hand-over
-     - 4 x 100
-     - 400
-   * - **all four channels**
-     -
-     - **7,128**
+     - Share of 64,480
+   * - engine unit bench
+     - 15,804
+     - 25%
+   * - top testbench, ``workload`` run (``FIGURE frame_end_cycles``)
+     - 19,275
+     - 30%
 
-This is 11% of the blanking. With ``NODE_UNITS = 1`` the filter pass takes 512 node updates
-a channel instead of 256, and the total becomes 8,152 (13%). More node units do not shorten
-the filter pass below 256 cycles, because the smoothed SRAM is then the limit. The rewrite
-keeps the link busy only if the engine produces a tile's 16 entries in 32 cycles. At twice
-that time the total is still about 11,200 cycles. The workload run measures the figure
-(``FIGURE frame_end_cycles``), and the limit is 64,480.
+The top figure includes the arrival of the bench frame's last tile rows. The limit holds with a
+margin of more than three times. The plan had estimated 7,128 cycles with two node units.
 
 Register file and clock-domain crossings
 ========================================
@@ -467,11 +528,12 @@ follows. Items are sent in the order ``CTRL``, ``CLIP_LIMIT``, ``SLOPE_MAX``, ``
 
 ``FRAME_SIZE``, ``TILE_SIZE`` and ``TILE_STEP`` are working registers. A write to
 ``GEOM_COMMIT`` copies all three into the committed set and marks the set pending, and the set
-is sent as three items. A commit written while a set is pending is held, and copies the
-working registers when it is taken, after the first set has been sent. Transfers and reloads
-read only the committed set, so a group that was not committed does not reach the pixel
-domain. The value read back is the working register, and the value in use is the committed
-set.
+is sent as three items. The committed set stays still while it is being sent. A commit
+written meanwhile is held: it captures the working registers as they are at that write, and
+a later commit before it is taken replaces it. The held set becomes the committed set once
+the last item of the pending one has been sent. Transfers and reloads read only the
+committed set, so a group that was not committed does not reach the pixel domain. The value
+read back is the working register, and the value in use is the committed set.
 
 On the pixel side, a request that has passed its synchroniser is captured in a staging
 register. The staged value is copied into its shadow only if the synchronised ``rst_reg_n``
@@ -483,9 +545,12 @@ its copy of ``rst_reg_n`` is asserted.
 The shadows are ``CTRL``, ``CLIP_LIMIT``, ``SLOPE_MAX``, ``ALPHA``, ``CUT_THRESHOLD`` and the
 geometry group. Once a complete group is in the shadows, the engine forwards it to all four
 partitions over the curve links (``FRAME_W`` to ``STEP_Y``, then ``GEOM_DONE``), and it
-forwards ``CTRL`` the same way. A partition loads a complete group at the first ``sof`` after
-``GEOM_DONE``, so no frame runs with mixed geometry. ``CTRL.bypass`` also takes effect at the
-next ``sof``, while ``CTRL.gates_open`` takes effect at once.
+forwards ``CTRL`` the same way. On each link configuration goes ahead of rewrite items, and
+``CTRL`` ahead of geometry. A write of any of ``FRAME_W`` to ``STEP_Y`` withdraws the
+partition's pending group until the next ``GEOM_DONE``, and a partition loads a complete group
+at the first ``sof`` after ``GEOM_DONE``, so no frame runs with mixed geometry.
+``CTRL.bypass`` also takes effect at the next ``sof``, while ``CTRL.gates_open`` takes effect
+at once.
 
 Reload
 ------
@@ -505,8 +570,12 @@ Status crossing
 
 Curves-valid and busy flags reach ``clk_reg`` through two-flop synchronisers. The 8-bit
 overrun, scene-cut and frame counters live in the pixel domain, cross as Gray codes through
-two-flop synchronisers and are converted to binary in ``clk_reg``. These synchronisers are
-not reset by ``rst_reg_n``, so the counts stay readable through a register reset.
+two-flop synchronisers and are converted to binary in ``clk_reg``. The counters are cleared
+by ``rst_pix_n`` only, so they keep counting through a register reset. The synchronisers
+themselves are reset by ``rst_reg_n``, however, so a read whose request is sampled at the
+first ``clk_reg`` edge after the register reset ends returns the synchronisers' reset values
+(the counts and ``STATUS`` bits 0, ``STATUS[5]`` 1). From the second edge on, reads return
+the pixel-domain values.
 
 Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most 7.212 ns with
 ``set_false_path -hold``. A multicycle or false path within one clock needs a proof or a
@@ -530,9 +599,11 @@ domains as it is.
    * - ``rst_pix_n``
      - Partitions, engine, BIST sequencer and March engines restart. SRAM contents become
        undefined, the curves-valid flags clear and the pixel-domain counters return to 0.
-       The output keeps its 16-clock latency and passes at unity gain. After release the
+       Pixels in flight and pixels arriving before the release are dropped (see `Stages`_).
+       After release the stream passes at unity gain with the 16-clock latency, the
        partitions sweep their histograms, the pixel side reloads all registers and no
-       ``sof`` is taken before that is done. Register storage keeps its values and register
+       ``sof`` is taken before that is done. A TAP command that was in flight is taken again
+       by the sequencer after the release. Register storage keeps its values and register
        accesses complete normally.
    * - ``rst_reg_n``
      - Register storage and the committed set return to their reset values, and a held
@@ -540,8 +611,9 @@ domains as it is.
        pixel domain keeps running, so reads return reset values while the pixel side still
        uses the old ones until software writes and commits again.
    * - ``rst_test_n``
-     - The TAP and the BIST sequencer reset. Functional domains are unaffected. A March run
-       in progress finishes in the engines, but the sequencer no longer reports it as done.
+     - The TAP and the BIST sequencer reset (the sequencer is reset by either ``rst_test_n``
+       or ``rst_pix_n``). Functional domains are unaffected. A March run in progress
+       finishes in the engines, but the sequencer no longer reports it as done.
 
 No port accepts a transfer while the logic behind it is in reset. ``reg_ack`` stays low
 during ``rst_reg_n``. Link ``valid`` and ``ready`` registers reset to 0 at both ends, and the
@@ -608,12 +680,20 @@ The BIST is one controller design: a sequencer at the top and a March C- engine
 {down r0 w1} {down r1 w0} {down r0} over addresses 0 to 255 with solid all-zero and all-one
 words, one access a cycle. A run therefore takes 10 x 256 = 2,560 accesses, about 2,570
 ``clk_pix`` cycles or 18.5 us. A fail is sticky per SRAM until the next start. The two-port
-histogram SRAM is read on port A and written on port B.
+histogram SRAM is read on port A and written on port B. Read data comes back through the data
+registers at the macro pins and is reduced to all-zero and all-one flags in one more
+register, so each engine judges a read a fixed number of cycles after it: 3 in the
+partitions, and 4 at the top, where the engine's SRAM outputs are registered once more on
+their way to the sequencer.
 
 The TAP on ``clk_test`` starts the BIST, reads its result for each SRAM, and in ``mbist`` mode
-reads and writes any word of any of the 17 SRAMs. Its requests cross to ``clk_pix`` by a
-four-phase handshake. After BIST the SRAM contents are undefined to the functional logic, so
-the curves-valid flags are cleared, and the histogram sweep runs when ``mbist_mode`` falls.
+reads and writes any word of any of the 17 SRAMs. Its commands cross to ``clk_pix`` by a
+four-phase handshake, one at a time. The sequencer reaches a partition over its ``bist_*``
+ports, which are plain ``clk_pix`` ports registered at the boundary, with a four-phase
+handshake of their own. A memory access waits until a BIST run has ended. After BIST the
+SRAM contents are undefined to the functional logic, so the curves-valid flags are held
+clear while ``mbist_mode`` is high, the next completed frame of every channel is a scene cut,
+and the histogram sweep runs when ``mbist_mode`` falls.
 
 Clocks and clock gating
 =======================
@@ -690,11 +770,12 @@ Top clock latency
 -----------------
 
 ``clk_pix`` enters on the north edge, runs down the west corridor to a root in the engine band
-and comes back to the partitions' clock pins, about 3.1 mm in all for partition 0. The pixel
-port registers of the top are inside the partitions, behind this tree. We therefore give the
-top a latency budget from its ``clk_pix`` pin to the partition clock pins, and the partition's
-port constraints use it as source latency, so each level meets its ports with the other's
-share included.
+and comes back to the partitions' clock pins, about 3.1 mm in all for partition 0 in the
+plan's die and somewhat more in the grown one (see `Floorplan`_). The pixel port registers of
+the top are inside the partitions, behind this tree. We therefore give the top a latency
+budget from its ``clk_pix`` pin to the partition clock pins, and the partition's port
+constraints use it as source latency, so each level meets its ports with the other's share
+included.
 
 .. list-table:: Top clock latency budget to the partition clock pins
    :header-rows: 1
@@ -714,6 +795,11 @@ remain for the partition's own tree, the output register's clock-to-output and i
 the pin. The same latency acts against the hold check of ``pix_in``, whose minimum input
 delay is 0 ns, so the partition adds about 0.5 ns plus its own tree latency of delay on each
 pixel input at the fast corner.
+
+Sign-off counts port budgets from the mean clock arrival, so the source latency cancels in
+the top's own checks of the link registers in the band. The budgets therefore hold across the
+two levels only if the top's tree clocks the band's registers as late as a partition clock
+pin plus the partition's own insertion delay, and the top tree is balanced that way.
 
 Partition ports
 ---------------
@@ -773,12 +859,18 @@ Floorplan
 Partition
 ---------
 
-The partition is about 1,750 x 700 um (2.5:1), with its long side west to east along the pixel
-flow. We size it for 53% utilisation, counted as cell and macro area over core area, after
-scan replacement, the clock tree and repair. Those add about 12% and 15 to 20% to the
-synthesised cell area.
+The partition is 1,900 x 760 um (2.5:1), with its long side west to east along the pixel flow,
+and its core keeps 10 um at each edge for the pins. We size it for 53% utilisation, counted
+as cell and macro area over core area, after scan replacement, the clock tree and repair.
+The rule is that the outline is set from the placed run with scan, the tree and repair in,
+not from synthesis alone, because those add about a quarter to the synthesised cell area.
 
-.. list-table:: Partition area (estimate)
+The plan's outline of 1,750 x 700 um was sized from the estimate of 15,000 cells. The placed
+run of the RTL reached 62% there after the tree and repair, and we resized the outline from
+that run. This changes the plan's floorplan of both levels, and the design review carries
+the re-review of the new outline.
+
+.. list-table:: Partition area, from the partition floorplan run
    :header-rows: 1
    :widths: 60 40
 
@@ -788,25 +880,31 @@ synthesised cell area.
      - 96,267 um2
    * - two curve banks, 784.48 x 118.78 um each
      - 186,361 um2
-   * - synthesised cells (15,000 cells at about 18.6 um2)
-     - 278,900 um2
-   * - after scan (x 1.12), tree and repair (x 1.15 to 1.20)
-     - 359,200 to 374,900 um2
-   * - utilisation of 1,750 x 700 um
-     - 52.4 to 53.7%
+   * - synthesised cells (about 20,600 cells)
+     - 348,300 um2
+   * - after scan, tree and repair (x 1.27)
+     - 441,700 um2
+   * - cells and macros
+     - 724,328 um2
+   * - utilisation of the 1,730 x 680 um core of the plan's outline
+     - 62%
+   * - core needed for 53%
+     - 1.37 mm2
+   * - utilisation of the 1,880 x 740 um core of the 1,900 x 760 um outline
+     - 52.1%
 
-The first outline, 1,630 x 650 um, gave 53% before scan, tree and repair but 61 to 62%
-after. The outline is therefore set from the first placed run with those in, not from
-synthesis alone.
+The final utilisation is taken from the routed run. An earlier outline, 1,630 x 650 um, had
+already shown the same effect in the plan (53% before scan, tree and repair, 61 to 62%
+after).
 
-The histogram SRAM and the even bank form a strip along the north edge (R0, pins facing
-south), with the histogram flush with the west end and the even bank flush with the east end.
-The strip is 1,487 um long, which leaves a gap of 263 um between them. The odd bank sits
-along the south edge below the even bank (MX, pins facing north), and the interpolator lies
-between the two banks. The logic band between the strips is 700 - 137 - 119 = 444 um high,
-and it carries the pixel flow on Metal1 to Metal5 without crossing an SRAM, which blocks
-Metal1 to Metal4. The colour delay registers of stages 1 to 10 spread over the 1 mm from the
-west edge to the banks, and the transport stages 14 and 15 take the result to the east
+The histogram SRAM and the even bank form a strip along the north edge of the core (R0, pins
+facing south), with the histogram flush with the west end and the even bank flush with the
+east end. The strip is 1,487 um long, which leaves a gap of 393 um between them. The odd bank
+sits along the south edge below the even bank (MX, pins facing north), and the interpolator
+lies between the two banks. The logic band between the strips is 740 - 137 - 119 = 484 um
+high, and it carries the pixel flow on Metal1 to Metal5 without crossing an SRAM, which
+blocks Metal1 to Metal4. The colour delay registers of stages 1 to 10 spread over the 1.1 mm
+from the west edge to the banks, and the transport stage 15 takes the result to the east
 pins.
 
 The pixel inputs are on the west edge at mid-height and the outputs on the east edge at
@@ -822,13 +920,15 @@ engine band, partition 2 and partition 3 (MX, so that their link pins face the b
 second 40 um edge strip. The channels between partitions 0 and 1 and between 2 and 3 are
 plain channels of at most 30 um. A corridor about 100 um wide on the west side carries the
 links of partitions 0 and 3 and the north-edge pins down to the band, and the pixel inputs
-cross it. Partitions 1 and 2 have their link pins at the band.
+cross it. Partitions 1 and 2 have their link pins at the band. The larger partitions make the
+die grow, and the corridor, the channels and the strips keep their sizes.
 
 The band holds two 256x64 SRAMs along its north edge and two along its south edge, the 256x32
 in the west and the engine between them. Its four 256x64 SRAMs (1,569 um side by side) and the
-256x32 add up to 422,211 um2, and the engine's cells come to about 360,000 to 375,000 um2 after
-scan, tree and repair (estimate, as for the partition). At 53% that needs about 1.5 mm2, or a
-band 860 um high across the 1,750 um of the partitions.
+256x32 add up to 422,211 um2. The top's own logic is about 31,000 cells, twice the plan's
+estimate (see `Size`_), so the band is sized by the partition's rule from the top's placed
+run. The top floorplan run uses a band of 1,300 um. The final band height and die size are
+taken from the routed run.
 
 .. list-table:: Die size
    :header-rows: 1
@@ -837,17 +937,18 @@ band 860 um high across the 1,750 um of the partitions.
      - Parts
      - Size
    * - West to east
-     - corridor 100, partition 1,750, east margin 50
-     - 1,900 um
+     - corridor 100, partition 1,900, east margin 50
+     - 2,050 um
    * - North to south
-     - strips 2 x 40, partitions 4 x 700, channels 2 x 30, band 860
-     - 3,800 um
+     - strips 2 x 40, partitions 4 x 760, channels 2 x 30, band (1,300 in the top floorplan
+       run)
+     - 3,180 um plus the band (4,480 um in that run)
 
 Beside partition 1 the corridor carries about 290 signals: the 155 link, event and BIST
 signals of partition 0, and the register, status, test, scan, clock, reset and mode signals
 on their way from the north edge. A 100 um corridor has about 450 vertical tracks on Metal2,
-Metal4 and TopMetal1 at their LEF pitches, so it is about 65% full (estimate). The north-edge pins therefore sit
-at the west end of the north edge, above the corridor.
+Metal4 and TopMetal1 at their LEF pitches, so it is about 65% full (estimate). The north-edge
+pins therefore sit at the west end of the north edge, above the corridor.
 
 The top routes up to TopMetal1 outside the partitions and not over them. The tree of
 ``clk_pix`` balances the partitions' clock pins, with their insertion delays from the
@@ -906,28 +1007,52 @@ which gives 92.3% valid and 16 x 158 = 2,528 idle cycles a tile row.
 Size
 ====
 
-.. list-table:: Cells and macros (estimate)
+The cell counts below are measured on synthesis (Yosys, typical library) of the RTL, against
+the plan's estimates. Macro areas are those of the SRAM views.
+
+.. list-table:: Cells and macros
    :header-rows: 1
 
    * - Level
-     - Cells
+     - Plan (cells)
+     - Synthesis (cells)
      - SRAMs
      - Macro area
    * - ``ltm_channel``
      - 15,000
+     - about 20,600
      - 1 x 2P 256x32, 2 x 1P 256x64
      - 0.283 mm2
-   * - ``bignay_ltm`` own logic
-     - 15,000, set by ``NODE_UNITS``
+   * - ``bignay_ltm`` own logic (engine, register file, test)
+     - 15,000
+     - about 31,000
      - 4 x 1P 256x64, 1 x 1P 256x32
      - 0.422 mm2
    * - Whole block
      - 75,000 placed, 30,000 unique
+     - about 113,400 placed, 51,600 unique
      - 17
      - 1.553 mm2
 
-The cell counts are the trial sizing. After the first synthesis ``NODE_UNITS`` is set within 1
-to 4 to bring the top nearest 15,000 cells.
+``NODE_UNITS`` sets the size of the engine, which is most of the top's own logic.
+
+.. list-table:: Engine cells by ``NODE_UNITS`` (Yosys, typical library)
+   :header-rows: 1
+
+   * - ``NODE_UNITS``
+     - 1
+     - 2
+     - 4
+   * - ``ltm_curve_engine``
+     - 26,091
+     - 30,778
+     - 39,002
+
+The plan was to choose ``NODE_UNITS`` after the first synthesis so that the top comes nearest
+15,000 cells. We set it to 1, which comes nearest, and the frame-end pass still holds its
+limit with margin (see `Frame-end cycle budget`_). Even so, both levels are well above the
+plan, the partition by about 37% and the top by about twice. This size gap is open. The
+floorplan follows the measured sizes (see `Floorplan`_).
 
 Verification
 ============
