@@ -81,17 +81,25 @@ if {$mode in {scan_shift flow}} {
   set_output_delay {*}$test_outside -min 0.0 $test_outputs
 }
 
-# Ports held still by the tester in shift, and clk_pix, which the clock mux stops
+# Ports held still by the tester in shift, and clk_pix, which the clock mux stops. They keep the
+# test ports' budget, so that no path through them goes untimed.
 if {$mode eq "scan_shift"} {
-  set_input_delay {*}$test_outside 0.0 [concat $pixel_inputs $link_inputs [get_ports clk_pix]]
-  set_output_delay {*}$test_outside 0.0 [concat $pixel_outputs $link_outputs]
+  set held_inputs [concat $pixel_inputs $link_inputs [get_ports clk_pix]]
+  set held_outputs [concat $pixel_outputs $link_outputs]
+  set_input_delay {*}$test_outside -max 2.0 $held_inputs
+  set_input_delay {*}$test_outside -min 0.0 $held_inputs
+  set_output_delay {*}$test_outside -max 2.0 $held_outputs
+  set_output_delay {*}$test_outside -min 0.0 $held_outputs
 }
 
 # Test ports under case analysis or unused in the functional modes, and clk_test, which the clock
 # mux stops
 if {$mode in {func mbist}} {
-  set_input_delay {*}$outside 0.0 [concat $test_inputs [get_ports clk_test]]
-  set_output_delay {*}$outside 0.0 $test_outputs
+  set idle_inputs [concat $test_inputs [get_ports clk_test]]
+  set_input_delay {*}$outside -max 2.0 $idle_inputs
+  set_input_delay {*}$outside -min 0.0 $idle_inputs
+  set_output_delay {*}$outside -max 2.0 $test_outputs
+  set_output_delay {*}$outside -min 0.0 $test_outputs
 }
 
 # Reset

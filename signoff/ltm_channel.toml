@@ -3,10 +3,13 @@ include = "signoff/ltm_channel.limits.toml"
 design = "designs/ltm_channel.json"
 patience = 3
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/1_synth.v"
-odb = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/6_final.odb"
-gds = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/6_final.gds"
+synth = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/$variant/1_2_yosys.v"
+odb = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/$variant/6_final.odb"
+gds = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/$variant/6_final.gds"
 
 # Modes
 
@@ -38,6 +41,23 @@ output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Test ports carry nothing in the functional modes, where scan_en and test_mode are held at 0 and
+# clk_test stops at the partition's clock mux. They keep the test budget so that no path goes untimed.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_test"
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
@@ -46,6 +66,7 @@ output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Every other port is held still by the tester while the chains shift.
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]
@@ -61,6 +82,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The top's global-histogram SRAM, for the top's bench only
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # Crossings
 
