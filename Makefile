@@ -83,9 +83,16 @@ handoff: channel views-channel top
 	cp constraints/bignay_ltm.*.sdc constraints/bignay_ltm.sdc $(HANDOFF)/bignay_ltm/
 
 # Every level from a clean checkout to GDS, then sign-off of each; it takes hours and runs outside CI.
+# The command's verdict at both levels, then the project's own checks; run with make -k to see all.
 signoff: handoff
 	signoff run signoff/ltm_channel.toml
 	signoff run signoff/bignay_ltm.toml
+	tests/four_state/run.sh
+	python3 tests/scan_shift/scan_shift.py ltm_channel
+	python3 tests/scan_shift/scan_shift.py bignay_ltm
+	tests/flat_timing/run.sh
+	python3 tests/power_grid/power_grid.py ltm_channel
+	python3 tests/power_grid/power_grid.py bignay_ltm
 
 include tests/ci.mk
 

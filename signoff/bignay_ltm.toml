@@ -4,7 +4,7 @@ design = "design.json"
 patience = 6
 
 [files]
-synth = "build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/base/1_synth.v"
+synth = "build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/base/1_2_yosys.v"
 odb = "build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/base/6_final.odb"
 gds = "build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/base/6_final.gds"
 
@@ -45,9 +45,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "ltm_channel"
-lef = "build/views/ltm_channel/ltm_channel.lef"
+lef = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/ltm_channel.lef"
 gds = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/6_final.gds"
-lib = { slow = "build/views/ltm_channel/ltm_channel_slow.lib", typical = "build/views/ltm_channel/ltm_channel_typ.lib", fast = "build/views/ltm_channel/ltm_channel_fast.lib" }
+lib = { slow = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/ltm_channel_slow.lib", typical = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/ltm_channel_typ.lib", fast = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/ltm_channel_fast.lib" }
 
 # Scan
 
@@ -62,5 +62,5 @@ reason = "mux-D scan flops replace the flops after synthesis and are stitched af
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
-sources.VDD = [["TopMetal2", 475.00, 3794.00], ["TopMetal2", 950.00, 3794.00], ["TopMetal2", 1425.00, 3794.00], ["TopMetal2", 651.88, 26.80], ["TopMetal2", 1256.68, 26.80]]
-sources.VSS = [["TopMetal2", 475.48, 3772.10], ["TopMetal2", 929.08, 3772.10], ["TopMetal2", 1433.08, 3772.10], ["TopMetal2", 633.33, 6.00], ["TopMetal2", 1266.67, 6.00]]
+sources.VDD = [["TopMetal2", 512.50, 4474.00], ["TopMetal2", 1025.00, 4474.00], ["TopMetal2", 1537.50, 4474.00], ["TopMetal2", 702.28, 26.80], ["TopMetal2", 1357.48, 26.80]]
+sources.VSS = [["TopMetal2", 525.88, 4452.50], ["TopMetal2", 1029.88, 4452.50], ["TopMetal2", 1533.88, 4452.50], ["TopMetal2", 683.33, 6.00], ["TopMetal2", 1366.67, 6.00]]

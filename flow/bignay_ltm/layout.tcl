@@ -5,7 +5,8 @@
 namespace eval layout {
   variable corridor 100.0
   variable edge_strip 40.0
-  variable channel 30.0
+  # 29.5 um, so that the partitions' snap to the routing tracks keeps each channel within 30 um
+  variable channel 29.5
 
   variable partition_master [[ord::get_db] findMaster ltm_channel]
   if {$partition_master eq "NULL"} {

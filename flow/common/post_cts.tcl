@@ -1,3 +1,5 @@
+source $::env(FLOW_COMMON)/sram_clock.tcl
+
 # Port budgets after the tree
 # The budgets count from the registers' mean clock arrival, which exists only now, so the flow's SDC is
 # read again before timing repair.

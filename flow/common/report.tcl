@@ -9,7 +9,10 @@ read_sdc $::env(REPORT_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-if {[string index $::env(REPORT_STAGE) 0] >= 5} {
+set spef $::env(RESULTS_DIR)/$::env(REPORT_STAGE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} elseif {[string index $::env(REPORT_STAGE) 0] >= 5} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

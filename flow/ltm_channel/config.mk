@@ -16,9 +16,12 @@ SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 include $(FLOW_COMMON)/kit.mk
 
 # Floorplan
-# 1,750 x 700 um, long side along the pixel flow; the core keeps 10 um for pins and their escape.
-export DIE_AREA = 0 0 1750 700
-export CORE_AREA = 10 10 1740 690
+# 1,900 x 760 um (2.5:1), long side along the pixel flow; the core keeps 10 um for pins and their
+# escape. Synthesis gives 348,300 um2 of cells beside the SRAMs' 282,628 um2. Scan, the clock tree
+# and repair bring the cells to 441,700 um2 (x 1.27), so 53% needs a core of 1.37 mm2. The
+# 1,880 x 740 um core has 1.39 mm2, and the placed run reads 52.3% after the tree and repair.
+export DIE_AREA = 0 0 1900 760
+export CORE_AREA = 10 10 1890 750
 export POST_FLOORPLAN_TCL = $(LEVEL_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_FLOW)/macros.tcl
