@@ -4,6 +4,7 @@ module bignay_ltm_tb;
   import ltm_model_pkg::*;
 
   localparam int LATENCY = 16;
+  localparam int RESET_HOLD_EDGES = 2;
   localparam int CHANNELS = 4;
   localparam int VERTICAL_BLANKING_LIMIT = 64480;
 
@@ -210,6 +211,21 @@ module bignay_ltm_tb;
   int wait_cycles [CHANNELS];
   int frames_sent [CHANNELS];
   longint last_pixel_cycle [CHANNELS];
+  int stray_pixels [CHANNELS];
+
+  // Pixel reset as the partitions see it, through their synchronisers
+  int release_edges = 0;
+
+  always @(posedge clk_pix or negedge rst_pix_n)
+    if (!rst_pix_n)
+      release_edges <= 0;
+    else if (release_edges < RESET_HOLD_EDGES)
+      release_edges <= release_edges + 1;
+
+  // True when the next rising edge drops the pixel driven now
+  function automatic bit partitions_held();
+    return rst_pix_n !== 1'b1 || release_edges < RESET_HOLD_EDGES;
+  endfunction
 
   function automatic int unsigned mix(int unsigned value);
     value = value ^ (value >> 16);
@@ -363,7 +379,6 @@ module bignay_ltm_tb;
     int got_r = int'(out_r[ch]);
     int got_g = int'(out_g[ch]);
     int got_b = int'(out_b[ch]);
-    bit unity;
     int keep;
 
     if (out_valid[ch] === 1'b1 && out_sof[ch] === 1'b1 && sof_out_cycle[ch] < 0)
@@ -380,10 +395,6 @@ module bignay_ltm_tb;
     if (!expected.valid)
       return;
     output_valid_count[ch]++;
-
-    unity = got_r == expected.in_r && got_g == expected.in_g && got_b == expected.in_b;
-    if (expected.unity_ok && unity)
-      return;
 
     if (expected.variants == 1) begin
       keep = got_r == expected.r[0] && got_g == expected.g[0] && got_b == expected.b[0];
@@ -431,8 +442,7 @@ module bignay_ltm_tb;
     expected_queue[ch].push_back(model[ch].drive(pixel));
   endfunction
 
-  function automatic void drive_pixel(int ch);
-    pixel_t pixel = make_pixel(plan[ch], ch, column[ch], line[ch]);
+  function automatic void drive_pixel(int ch, pixel_t pixel);
     expected_t expected;
     in_valid[ch] = 1;
     in_sof[ch] = pixel.sof;
@@ -443,6 +453,12 @@ module bignay_ltm_tb;
     input_valid_count[ch]++;
     if (pixel.sof && sof_in_cycle[ch] < 0)
       sof_in_cycle[ch] = pix_cycle;
+    if (partitions_held()) begin
+      expected.check = 1;
+      expected.valid = 0;
+      expected_queue[ch].push_back(expected);
+      return;
+    end
     expected = model[ch].drive(pixel);
     expected_queue[ch].push_back(expected);
 
@@ -461,6 +477,13 @@ module bignay_ltm_tb;
       if (wait_cycles[ch] > 0) begin
         wait_cycles[ch]--;
         drive_idle(ch);
+        return;
+      end
+      if (stray_pixels[ch] > 0) begin
+        pixel_t pixel = grey(1000 + 300 * stray_pixels[ch]);
+        pixel.valid = 1;
+        stray_pixels[ch]--;
+        drive_pixel(ch, pixel);
         return;
       end
       if (plan_queue[ch].size() == 0) begin
@@ -482,7 +505,7 @@ module bignay_ltm_tb;
       return;
     end
 
-    drive_pixel(ch);
+    drive_pixel(ch, make_pixel(plan[ch], ch, column[ch], line[ch]));
     column[ch]++;
     if (column[ch] == plan[ch].width) begin
       column[ch] = 0;
@@ -809,9 +832,12 @@ module bignay_ltm_tb;
     $display("rst_pix_n asserted at cycle %0d", pix_cycle);
     foreach (model[ch]) begin
       model[ch].reset();
-      foreach (expected_queue[ch][i])
-        expected_queue[ch][i].unity_ok = 1;
+      foreach (expected_queue[ch][i]) begin
+        expected_queue[ch][i].check = 1;
+        expected_queue[ch][i].valid = 0;
+      end
     end
+    clear_pulse_counts();
   endtask
 
   // Release, then wait until the partitions must be running
@@ -1061,7 +1087,7 @@ module bignay_ltm_tb;
     frame_together(geometry, PATTERN_TILE_NOISE, 1);
     frame_together(geometry, PATTERN_NOISE, 2);
 
-    // Reset in the middle of a frame, with the stream flowing on at unity gain
+    // Reset in the middle of a frame, whose remaining pixels are all dropped
     foreach (frames[ch])
       frames[ch] = frame_of(geometry, PATTERN_NOISE, 3);
     foreach (frames[ch])
@@ -1069,7 +1095,6 @@ module bignay_ltm_tb;
     wait_line(0, 10);
     #(pix_period * 0.3);
     assert_pix_reset();
-    clear_pulse_counts();
     wait_pix(3);
     if (status_curves_valid !== 4'd0 || status_busy !== 1'b0 || status_scene_cut !== 4'd0)
       fail("status outputs not cleared during rst_pix_n");
@@ -1086,11 +1111,14 @@ module bignay_ltm_tb;
     if (status_curves_valid !== 4'd0 || status_busy !== 1'b0)
       fail("status outputs not cleared during rst_pix_n");
 
-    // A sof, and a register read, in the first cycle after the release
+    // Stray pixels at the two held edges, then a sof and a register read in the first cycle after
+    // the release
     @(posedge clk_pix);
     #1.0;
     rst_pix_n = 1;
     $display("rst_pix_n released at cycle %0d", pix_cycle);
+    foreach (stray_pixels[ch])
+      stray_pixels[ch] = RESET_HOLD_EDGES;
     @(posedge clk_pix);
     @(posedge clk_pix);
     foreach (frames[ch]) begin
@@ -1223,8 +1251,9 @@ module bignay_ltm_tb;
     end
     wait_streams_idle();
 
-    // Back to curves. Every second burst is counted, so after an even number of bursts the next
-    // full frame is counted and is a scene cut.
+    // Back to curves. Every sof that cuts a frame is early, counted or not, so only the first burst
+    // was counted. The first full frame cuts the last burst and is not counted either; the second
+    // is counted and is a scene cut.
     write_ctrl(0, 0);
     frame_together(geometry, PATTERN_NOISE, 6);
     frame_together(geometry, PATTERN_TILE_NOISE, 7);
@@ -1409,6 +1438,7 @@ module bignay_ltm_tb;
     #(pix_period * 0.6);
     assert_pix_reset();
     wait_pix(40);
+    #(pix_period * 0.3);
     release_pix_reset();
     foreach (model[ch])
       model[ch].geometry = last;

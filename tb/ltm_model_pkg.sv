@@ -50,7 +50,6 @@ package ltm_model_pkg;
     int r [2];
     int g [2];
     int b [2];
-    bit unity_ok;
     int frame;
     int x;
     int y;
@@ -361,7 +360,7 @@ package ltm_model_pkg;
 
     // Variants of a frame, chosen at its sof
     function void start_frame();
-      bit early = in_frame && counted;
+      bit early = in_frame;
       geometry_t geometry_before = geometry;
       curve_set curves_before;
       bit valid_before;
@@ -385,6 +384,8 @@ package ltm_model_pkg;
       if (job_done) begin
         job_done = 0;
         if (short_blanking) begin
+          // The sof cut the job's rewrite off, so it counts as an overrun and not as a frame
+          engine.frames--;
           bank_known = 0;
           curves_valid = 1;
         end else begin
@@ -458,7 +459,6 @@ package ltm_model_pkg;
       expected.in_r = pixel.r;
       expected.in_g = pixel.g;
       expected.in_b = pixel.b;
-      expected.unity_ok = 0;
       expected.variants = 1;
 
       if (!pixel.valid) begin
