@@ -14,9 +14,10 @@ channel_sram_clock     ltm_channel 4_cts        +0.06     0         +0.05       
 channel_route          ltm_channel 5_1 grt      -0.465    -         +0.050         0        -     flow SDC
 channel_route          ltm_channel 6_final      -0.362    -2.440    -0.028 (slow)  0        0     727,969 um2, 52.5%
 channel_signoff_1      ltm_channel sign-off     -0.403    -         -0.010 (slow)  0        0     1.444 mm2 die
+channel_route_2        ltm_channel 6_final      +0.168    0         +0.050         0        0     727,990 um2, 52.5%
 top_place (1)          bignay_ltm  3_5 placed   -6.05     -2,195    -              -        -     1,900 x 3,800 um
 top_place (2)          bignay_ltm  3_5 placed   -5.048    -2,991.9  -              -        -     2,050 x 4,480 um, 46.0%
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
-``ltm_channel.png`` is the routed partition of ``channel_route``, drawn from its GDS by
+``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by
 ``klayout -zz -r flow/common/picture.py -rd gds=GDS -rd out=runs/ltm_channel.png``.

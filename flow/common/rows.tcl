@@ -4,8 +4,8 @@ set halo_y 8.0
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Macro keep-outs
-# Global placement sees cut rows only as density and would still put cells against a macro's edge, so
-# each macro also gets a hard blockage over the same halo, clipped to the core.
+# A hard blockage over the same halo, clipped to the core, keeps the placement steps that ignore rows
+# (repair buffers, the tree) off each macro's edge as well.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

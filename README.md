@@ -12,7 +12,7 @@ SRAMs. The specification is `doc/specification.rst`, the ports and registers are
 
 ![ltm_channel, routed](runs/ltm_channel.png)
 
-The routed partition, 1,900 x 760 um (run `channel_route`). The histogram SRAM and the even curve
+The routed partition, 1,900 x 760 um (run `channel_route_2`). The histogram SRAM and the even curve
 bank lie along the north edge, the odd bank along the south edge, and the pixels flow west to east
 through the band between them.
 
