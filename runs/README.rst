@@ -15,6 +15,7 @@ channel_route          ltm_channel 5_1 grt      -0.465    -         +0.050      
 channel_route          ltm_channel 6_final      -0.362    -2.440    -0.028 (slow)  0        0     727,969 um2, 52.5%
 channel_signoff_1      ltm_channel sign-off     -0.403    -         -0.010 (slow)  0        0     1.444 mm2 die
 channel_route_2        ltm_channel 6_final      +0.168    0         +0.050         0        0     727,990 um2, 52.5%
+channel_signoff_2      ltm_channel sign-off     +0.071    0         +0.026         0        0     1.444 mm2 die, 52.5%
 top_place (1)          bignay_ltm  3_5 placed   -6.05     -2,195    -              -        -     1,900 x 3,800 um
 top_place (2)          bignay_ltm  3_5 placed   -5.048    -2,991.9  -              -        -     2,050 x 4,480 um, 46.0%
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================

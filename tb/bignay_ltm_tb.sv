@@ -559,13 +559,17 @@ module bignay_ltm_tb;
   end
 
   logic [1:0] request_seen = '0;
+  bit register_reset_acted = 0;
 
-  // The acknowledge may only rise after two edges that sampled the request high
+  // The acknowledge may only rise after two edges that sampled the request high. Nothing is judged
+  // before the first edge with rst_reg_n low, because a netlist can start with any state.
   always @(posedge clk_reg) begin
-    if (reg_ack === 1'b1 && !ack_before && request_seen != 2'b11)
+    if (register_reset_acted && reg_ack === 1'b1 && !ack_before && request_seen != 2'b11)
       fail("reg_ack rose without a request held for two edges");
     ack_before = reg_ack === 1'b1;
     request_seen = {request_seen[0], reg_req};
+    if (!rst_reg_n)
+      register_reset_acted = 1;
   end
 
   always @(posedge clk_test) begin
