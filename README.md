@@ -18,25 +18,28 @@ through the band between them.
 
 ## Status
 
-The design is **not signed off**. The partition is routed to GDS and has had one whole sign-off run
-(19 checks pass, 10 fail). The top is placed but misses the placement goal, and has no clock tree
-or routing yet. The figures below are from the commit that added them, named in each row, and from
-the runs recorded in `runs/`.
+The design is **not signed off**. The partition is routed to GDS, and its second whole sign-off run
+passes 25 checks; mutants, two SRAM pin limits and the recorded figures are open. The top is placed
+but misses the placement goal, and has no clock tree, routing or sign-off run yet. Figures come from
+the runs recorded in `runs/`, made on the commits that those records name; this table was written
+at commit 995fda1.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Pixel clock at the slow corner, 5% OCV, 220/50 ps | 7.212 ns, slack >= 0 | partition setup -0.403 ns, hold -0.010 ns (sign-off); top -5.05 ns after placement, before repair | `channel_signoff_1`, `top_place` |
-| Pixels per clock, each channel | 1 | 1.000 | bench `workload`, `channel_signoff_1` |
+| Pixel clock at the slow corner, 5% OCV, 220/50 ps | 7.212 ns, slack >= 0 | partition setup +0.071 ns, hold +0.026 ns over every mode and corner (sign-off); top -5.05 ns after placement, before repair | `channel_signoff_2`, `top_place` |
+| Pixels per clock, each channel | 1 | 1.000 | bench `workload` |
 | Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` |
 | Frame-end pass, four channels ending together | at most 64,480 cycles | 19,275 | bench `workload` |
-| Partition outline and utilisation | about 2.5:1, 53% | 1,900 x 760 um (2.50), 52.5% | `channel_signoff_1` |
+| Partition outline and utilisation | about 2.5:1, 53% | 1,900 x 760 um (2.50), 52.5% | `channel_signoff_2` |
 | Channels between partitions | at most 30 um | 29.2 and 29.6 um (placed) | `top_place` |
-| Partition routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | met, no signal on TopMetal1 | `channel_signoff_1` |
-| Static IR drop, partition share | 0.6% at peak | 0.12% at peak, fed over its TopMetal1 pins | `channel_signoff_1` |
+| Partition routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | met, no signal on TopMetal1 | `channel_signoff_2` |
+| Static IR drop, partition share | 0.6% at peak | 0.115% at peak, fed over its TopMetal1 pins | `channel_signoff_2` |
 | Strap and via current at 1.25 x peak, partition | under 70% of the DC limit | 25.0% (Metal1 rail) | `tests/power_grid` on `channel_signoff_1` |
-| DRC and LVS, partition | clean | DRC 0, LVS pass | `channel_signoff_1` |
-| Cells | 15,000 each level, about 75,000 placed | partition 25,608 synthesised, 28,918 placed; top's own logic 47,700 synthesised | `channel_signoff_1`, `top_place` |
-| Top IR drop, current density, DRC, LVS | 1.0% share, 70%, clean | not run (top not routed) | |
+| DRC, LVS, antennas, partition | clean | clean | `channel_signoff_2` |
+| Bench coverage, partition | 90% lines and branches | 99.2% lines, 96.5% branches | `channel_signoff_2` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 70% and 70%; top 66.7% | `channel_signoff_2`, CI |
+| Cells | 15,000 each level, about 75,000 placed | partition 25,608 synthesised, 28,943 placed; top's own logic about 47,700 synthesised | `channel_signoff_2`, `top_place` |
+| Top IR drop, current density, DRC, LVS, flat timing | 1.0% share, 70%, clean, slack >= 0 | not run (top not routed) | |
 
 ## Closed
 
@@ -46,26 +49,30 @@ the runs recorded in `runs/`.
   planned size).
 - The gain path keeps every fraction bit (Q4.20), and the monotonic bound keeps every grey ramp
   non-decreasing. `tests/mono_limit.py` sweeps every luma value for every gain.
+- The self-checking top bench: all eleven runs pass on the RTL in 28 s, and on the partition's
+  synthesised and routed netlists from random and all-ones starts.
 - Four-state run of the whole top in Icarus (`tests/four_state/run.sh`), scan shift through every
   chain of the partition (`tests/scan_shift/scan_shift.py ltm_channel`), current density of the
   partition's grid, and the floorplan and scan targets of the placed partition
   (`tests/check_floorplan.tcl`). Each has a damaged input that fails.
-- Partition placed, clock tree with the SRAM clocks advanced (hold buffers 354 to 177), routed with
-  no DRC or antenna violation, LVS clean in sign-off.
+- Partition: placed, clock tree with the SRAM clocks advanced 0.8 ns (hold buffers 354 to 183),
+  routed with no DRC or antenna violation; timing, clocks, crossings, equivalence, LVS, DRC, IR and
+  coverage pass in sign-off.
 
 ## Open
 
 Every open item stands in `signoff/pending` with its figure.
 
-- Top-level bench: 7 of 11 runs pass. `reset_pix`, `reset_reg`, `offset_overrun` and `geometry` fail,
-  so coverage, mutants and gate-level simulation have not been judged.
-- Partition timing: 11 curve-link inputs miss setup by up to 0.403 ns through hold-repair delay
-  cells, and the odd bank's data-in misses hold by 0.010 ns. SRAM pin slew and capacitance and one
-  clock buffer's fanout break their limits, and one clock pin's slew is 155 ps at the typical corner.
-- Top: placement misses by -5.05 ns before repair (buffer trees of the fanout repair, the engine's
-  `rewrite_channel` fanout and the reset release); no clock tree, routing, sign-off or flat timing.
-- Size: the partition has 25,608 cells and the top's own logic 47,700, against the plan's 15,000 each.
-- Scan capture timing (second review, case 2) is timed only in the flow's own constraints.
+- Mutants: the partition's draw catches 70% of 30 and the top's 66.7%, against 85%. The survivors
+  need tests that reach them.
+- Partition electrical limits: SRAM data-in slew 0.656 ns (limit 0.595) and data-out load 98 fF
+  (limit 64) on both banks, and one clock-gate root buffer with fanout 16.
+- Top: placement misses by -5.05 ns before repair (fanout trees of the smallest buffer, the
+  engine's `rewrite_channel` fanout and the reset release); no clock tree, routing, sign-off, flat
+  timing, scan shift or current-density run.
+- Size: the partition has 25,608 cells and the top's own logic about 47,700, against the plan's
+  15,000 each.
+- Scan capture timing is checked only by the flow's own constraints.
 - `runs/signoff.csv` has no recorded row yet.
 
 ## Tools
@@ -78,7 +85,7 @@ NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench at both levels, partition through global placement with its checks, floorplan check on a good and a damaged database, early sign-off of the partition |
+| `make ci` | the test command: bench at both levels and mutants at the top, partition through global placement with its checks, floorplan check on a good and a damaged database, early sign-off of the partition |
 | `make channel views-channel` | partition to GDS, then its timing views, one corner a session |
 | `make top` | top to GDS on the partition's views |
 | `make -k signoff` | every level from a clean checkout, then `signoff run` at both levels and the project's own checks |
