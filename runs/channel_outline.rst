@@ -7,6 +7,9 @@ at that outline, with RTL that was still changing, reached 62% after the tree an
 port buffering, the tree and repair bring the cells to 441,700 um2 (1.27 times synthesis), and
 53% of cells and SRAMs needs a core of 1.37 mm2.
 
+The 1,900 x 760 um rows ran on the RTL of commit 71557a7 with the engine's long-path edits then
+in progress (final form 0183a99), and on the flow files later committed as 4e10021.
+
 Fix: die 1,900 x 760 um, core 1,880 x 740 um (aspect 2.50). The macro, pin and grid scripts are
 relative to the die and needed no change. The derivation stands in ``flow/ltm_channel/config.mk``.
 

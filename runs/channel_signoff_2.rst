@@ -2,8 +2,8 @@ ltm_channel sign-off, second whole run
 ======================================
 
 ``signoff run signoff/ltm_channel.toml -D variant=snap2 -j 6`` on a copy of the partition of
-``channel_route_2``, with the RTL of commit 0183a99 and the bench of the commit that made all eleven
-runs pass. It took 25 minutes. Apart from pending rows that no longer had a failure under them,
+``channel_route_2``, with the RTL of commit 0183a99 and the bench of commit a223897, which made all
+eleven runs pass. It took 25 minutes. Apart from pending rows that no longer had a failure under them,
 which are now removed, the misses were mutants, electrical and record, and gate-level simulation.
 
 Passed: lock, design, size, structure, placement, equiv, grid, crossings, routing, coverage (lines
@@ -19,8 +19,8 @@ mutants     all: 70 % (at least 85), 21 of 30 caught;           survivors in reg
 electrical  SRAM A_DIN slew 0.656 ns (at most 0.595), A_DOUT     data registers and their drivers too far
             98.39 fF (at most 64), clock buffer fanout 16        from the SRAM pins; flow fix open
 gatesim     every run from all ones: "reg_ack rose without a     the bench judged reg_ack before
-            request held for two edges" at 13.3 ns               rst_reg_n acted; fixed in the bench, and
-                                                                 a gatesim-only rerun then passed 22 of 22
+            request held for two edges" at 13.3 ns               rst_reg_n acted; fixed in the bench at
+                                                                 995fda1; a gatesim-only rerun then passed 22 of 22
 record      runs/signoff.csv has no row for ltm_channel          needs a --record run
 =========== =================================================== ========================================
 

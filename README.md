@@ -21,8 +21,9 @@ through the band between them.
 The design is **not signed off**. The partition is routed to GDS, and its second whole sign-off run
 passes 25 checks; mutants, two SRAM pin limits and the recorded figures are open. The top is placed
 but misses the placement goal, and has no clock tree, routing or sign-off run yet. Figures come from
-the runs recorded in `runs/`, made on the commits that those records name; this table was written
-at commit 995fda1.
+the runs recorded in `runs/`, made on the commits that those records name. The bench figures
+(pixels per clock, latency, frame-end cycles) come from the `workload` run at commit 995fda1, the
+top's mutant figure from the CI run on that commit.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
