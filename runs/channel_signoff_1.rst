@@ -10,26 +10,21 @@ parasitics, corners, power (73.4 mW), drc, macros, exceptions, constrained, rtl,
 
 Failed, with the cause and what follows:
 
-=========== ================================================ =========================================
-check       tool's line                                      cause and next step
-=========== ================================================ =========================================
-design      1 macros of the RTL are missing from "macros"     the top's SRAM in the top's bench; added
-bench       4 of 11 runs fail (reset_pix, reset_reg,          bench and RTL disagree; listed as open
-            offset_overrun, geometry)
-slack       setup -0.403 ns, curve_addr[6] to link_addr[6];   delay cells from the hold repair at
-            hold -0.010 ns, odd bank A_DIN[17]               global route; SRAM advance of 0.615 ns
-electrical  SRAM A_DIN slew 0.70 ns (at most 0.595), SRAM     data registers too far from the SRAM
-            A_DOUT 98 fF (at most 64), a clock buffer with    pins, a gated clock's root buffer
-            fanout 16                                         unsplit; flow fix open
-clocks      clock slew 155.3 ps at typical (at most 150) at   one leaf of the bank tree; flow fix open
-            u_banks/read_done
-sdc         test ports with [0, 0] ns budgets                 fixed: every port has a budget in every
-                                                              mode (early run passes)
-coverage,   need every bench run to pass                      follow the bench
-mutants,
-gatesim
-record      runs/signoff.csv has no row for ltm_channel       needs a --record run
-=========== ================================================ =========================================
+- design: "1 macros of the RTL are missing from "macros"". The top's SRAM is used by the top's
+  bench; added.
+- bench: 4 of 11 runs failed (reset_pix, reset_reg, offset_overrun, geometry). The bench and the
+  specification disagreed; the bench was corrected later and all runs pass.
+- slack: setup -0.403 ns, curve_addr[6] to link_addr[6]; hold -0.010 ns at the odd bank's
+  A_DIN[17]. Delay cells from the hold repair at global route, and an SRAM advance of 0.615 ns;
+  fixed in ``channel_route_2``.
+- electrical: SRAM A_DIN slew 0.70 ns (at most 0.595), SRAM A_DOUT 98 fF (at most 64), a clock
+  buffer with fanout 16. The data registers lie too far from the SRAM pins and a gated clock's root
+  buffer is not split; open.
+- clocks: clock slew 155.3 ps at typical (at most 150) at u_banks/read_done; gone in
+  ``channel_route_2``.
+- sdc: test ports with [0, 0] ns budgets; fixed, every port has a budget in every mode.
+- coverage, mutants, gatesim: need every bench run to pass.
+- record: runs/signoff.csv has no row for ltm_channel; needs a --record run.
 
 Figures from ``report.json``: synth_cells 25,608, die 1.444 mm2, core 1.386 mm2, cell area
 445,340 um2, wire length 1.288 m, power 73.4 mW in the workload's window, setup slack -0.403 ns,
