@@ -22,7 +22,7 @@ CHANNEL_VARIANT ?= base
 TOP_VARIANT ?= base
 CHANNEL = $(call results,ltm_channel,$(CHANNEL_VARIANT))
 TOP = $(call results,bignay_ltm,$(TOP_VARIANT))
-MODES = func scan_shift mbist
+MODES = func scan_shift scan_capture mbist
 
 .PHONY: all synth-channel floorplan-channel place-channel check-channel cts-channel channel \
 	views-channel synth-top floorplan-top place-top check-top cts-top top handoff signoff clean \

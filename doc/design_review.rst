@@ -135,11 +135,11 @@ Testbench runs are runs of the top-level bench, selected with ``+test=NAME``.
        ``clk_reg`` branch at 0.8 ns and the ``clk_pix`` branch at 2 ns, a shadow captures the new
        value, so good chips fail their capture patterns.
      - high
-     - Capture is timed in the ``scan_shift`` mode with ``scan_en`` left unconstrained in the
-       flow, so shift and capture paths are timed on ``clk_test`` for setup and hold at both
-       corners, without the functional crossing exceptions.
-     - Flow timing of both levels with the mode pins free. Sign-off of capture timing is
-       open.
+     - Capture gets a sign-off mode of its own, ``scan_capture`` (``test_mode = 1``,
+       ``scan_en = 0``), timed on ``clk_test`` for setup and hold at both corners without the
+       functional crossing exceptions. The flow repairs it with the mode pins free.
+     - Sign-off mode ``scan_capture`` at both levels. The partition passes it; the top's
+       figures come with its routed sign-off run.
    * - R2-3
      - ``pix_out`` has 3.79 ns from the top's clock pin, latency included. A partition budget
        that subtracts only the top's wire lets the partition sign off with 3.5 ns from its own

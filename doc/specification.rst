@@ -646,6 +646,12 @@ Modes
      - 1, or free
      - 0
      - ``clk_test`` at 25 MHz on every register, through the clock muxes
+   * - ``scan_capture``
+     - 1
+     - 0
+     - 0
+     - ``clk_test`` at 25 MHz on every register through the functional logic, with
+       ``clk_pix`` and ``clk_reg`` held low by the tester
    * - ``mbist``
      - 0
      - 0
@@ -655,10 +661,10 @@ Modes
 The mode pins are static within a mode, with one exception. During a scan test ``scan_en``
 falls for capture (``test_mode = 1``, ``scan_en = 0``), and in capture ``clk_test`` clocks
 both ends of every crossing between ``clk_reg`` and ``clk_pix``, where functional mode has a
-false hold path. Capture is therefore timed in the ``scan_shift`` mode with ``scan_en`` left
-unconstrained in the flow, so that shift and capture paths are both timed on ``clk_test`` for
-setup and hold at both corners, without the functional crossing exceptions. The sign-off of
-capture timing is open.
+false hold path. The flow leaves ``scan_en`` unconstrained, so that it repairs shift and
+capture paths together on ``clk_test``. Sign-off times capture in a mode of its own,
+``scan_capture``, at both corners and without the functional crossing exceptions. Capture runs
+at the shift rate, since no at-speed capture is asked for.
 
 Scan
 ----

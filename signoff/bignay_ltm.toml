@@ -22,11 +22,38 @@ sdc = ["constraints/bignay_ltm.scan_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/bignay_ltm.mbist.sdc"]
 
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/bignay_ltm.scan_capture.sdc"]
+
+# The test clock in capture, at the specification's period and uncertainty
+[[timing.clock]]
+name = "clk_test"
+modes = ["scan_capture"]
+period_ns = 40.0                   # capture at the scan shift rate, 25 MHz
+uncertainty_ns = [0.05, 0.22]
+
 # Test ports, budgets of the tester in the specification (Timing budgets)
 
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# In capture the tester drives and strobes every port, tdo a quarter period after its falling edge
+[[timing.port]]
+name = "tdo"
+modes = ["scan_capture"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["scan_capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
@@ -48,6 +75,14 @@ name = "ltm_channel"
 lef = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/ltm_channel.lef"
 gds = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/6_final.gds"
 lib = { slow = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/ltm_channel_slow.lib", typical = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/ltm_channel_typ.lib", fast = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/ltm_channel_fast.lib" }
+
+# Crossings
+
+[[crossing]]
+scheme = "other"
+modes = ["scan_capture"]
+from = ["rst_pix_n", "rst_reg_n", "rst_test_n"]
+reason = "the tester holds the resets high through capture, and test mode bypasses their synchronisers"
 
 # Scan
 

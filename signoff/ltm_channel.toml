@@ -25,6 +25,17 @@ sdc = ["constraints/ltm_channel.scan_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/ltm_channel.mbist.sdc"]
 
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/ltm_channel.scan_capture.sdc"]
+
+# The test clock in capture, at the specification's period and uncertainty
+[[timing.clock]]
+name = "clk_test"
+modes = ["scan_capture"]
+period_ns = 40.0                   # capture at the scan shift rate, 25 MHz
+uncertainty_ns = [0.05, 0.22]
+
 # Port budgets, derived from the top's in the specification (Timing budgets)
 
 [[timing.port]]
@@ -75,6 +86,45 @@ output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# In capture the functional ports keep their budgets on clk_test, and the scan ports and the held
+# clk_pix keep the test budget.
+[[timing.port]]
+name = "pix_in_*"
+modes = ["scan_capture"]
+input_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "pix_out_*"
+modes = ["scan_capture"]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_pix"
+modes = ["scan_capture"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["scan_capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # Memories
 
 [[macro]]
@@ -94,6 +144,12 @@ scheme = "other"
 modes = ["scan_shift"]
 from = ["rst_pix_n"]
 reason = "in test mode the tester drives the reset directly, the synchroniser is bypassed"
+
+[[crossing]]
+scheme = "other"
+modes = ["scan_capture"]
+from = ["rst_pix_n"]
+reason = "the tester holds the reset high through capture, and test mode bypasses the synchroniser"
 
 [[crossing]]
 scheme = "reset"

@@ -58,7 +58,7 @@ for corner in slow_1p08V_125C fast_1p32V_m40C; do
   python3 tests/flat_timing/merge_spef.py $work/$(basename $top).$corner.spef $work/$(basename $partition).$corner.spef \
     u_channel0 u_channel1 u_channel2 u_channel3 -o $flat_spef || fail "could not join the parasitics at $corner"
 
-  for mode in func scan_shift mbist; do
+  for mode in func scan_shift scan_capture mbist; do
     log=$work/$mode.$corner.log
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBERTY="$liberty" FLAT_DAMAGED=$damaged \
       FLAT_PARTITION_NETLIST=$partition/layout/final.v FLAT_TOP_NETLIST=$top/layout/final.v FLAT_SPEF=$flat_spef \
