@@ -19,6 +19,14 @@ if {$mode in {func mbist}} {
   set_disable_timing -from A1 -to X [get_cells {u_clock_pix/u_mux u_clock_reg/u_mux}]
 }
 
+# Partitions' test clock outside test mode
+# With test_mode at 0 each partition's clock mux shuts clk_test out, but the partition's timing view
+# still checks its ports against its clk_test pin as well.
+if {$mode in {func mbist}} {
+  # test clock held off the partitions' registers by their own muxes
+  set_case_analysis 0 [get_pins {u_channel0/clk_test u_channel1/clk_test u_channel2/clk_test u_channel3/clk_test}]
+}
+
 # clk_pix
 if {$mode ne "scan_shift"} {
   create_clock -name clk_pix -period 7.212 [get_ports clk_pix]
@@ -105,23 +113,39 @@ if {$mode in {scan_shift flow}} {
   set_output_delay {*}$test_outside -min 0.0 $scan_outputs
 }
 
-# Scan ports outside scan test, where the chains' flops run on their functional clocks
+# Scan ports outside scan test
+# They carry nothing here, but keep the tester's clock and budgets so that no path goes untimed. The
+# chains' flops run on their functional clocks, so these paths are crossings to clk_test.
 if {$mode in {func mbist}} {
-  set_input_delay -clock clk_pix 0.0 $scan_inputs
-  set_output_delay -clock clk_pix 0.0 $scan_outputs
+  set_input_delay {*}$test_outside -max 20.0 $scan_inputs
+  set_input_delay {*}$test_outside -min 0.0 $scan_inputs
+  set_output_delay {*}$test_outside -max 20.0 $scan_outputs
+  set_output_delay {*}$test_outside -min 0.0 $scan_outputs
+  # crossing between clk_test at the ports and the chains' functional clocks, bounded to one test period
+  set_max_delay 40.0 -ignore_clock_latency -from $scan_inputs
+  # the same crossing on the way out
+  set_max_delay 40.0 -ignore_clock_latency -to $scan_outputs
 }
 
 # Mode pins in the flow
 # They change only between tests, so they get no tester budget, and their paths into the functional
-# domains are bounded like any other crossing.
+# domains are bounded like any other crossing. Against the built tree an ideal input would show
+# several ns of hold on scan_en and test_mode, which hold repair must not pad.
 if {$mode eq "flow"} {
   set_input_delay -clock clk_test 0.0 $mode_inputs
+  # static through a test, so no hold relation to any register
+  set_false_path -hold -from $mode_inputs
 }
 
 # Functional ports, and the register clock that the mux shuts out, held still by the tester in shift
+# with the budgets of its test ports
 if {$mode eq "scan_shift"} {
-  set_input_delay -clock clk_test 0.0 [concat $pixel_inputs $register_inputs [get_ports clk_reg]]
-  set_output_delay -clock clk_test 0.0 [concat $pixel_outputs $status_outputs $register_outputs]
+  set held_inputs [concat $pixel_inputs $register_inputs [get_ports clk_reg]]
+  set held_outputs [concat $pixel_outputs $status_outputs $register_outputs]
+  set_input_delay {*}$test_outside -max 20.0 $held_inputs
+  set_input_delay {*}$test_outside -min 0.0 $held_inputs
+  set_output_delay {*}$test_outside -max 20.0 $held_outputs
+  set_output_delay {*}$test_outside -min 0.0 $held_outputs
 }
 
 # Resets
@@ -137,17 +161,25 @@ set_false_path -hold -from [get_ports {rst_pix_n rst_reg_n rst_test_n}]
 
 # Clock domain crossings
 # Every crossing goes through a synchroniser or a four-phase handshake whose data is held stable while
-# the request crosses, so one pixel period bounds it and hold does not apply. The flow also times the
-# pairs that only meet through the clock muxes, where both clocks reach one register.
+# the request crosses, so one pixel period bounds it and hold does not apply.
 set crossings {clk_reg clk_pix clk_pix clk_reg clk_test clk_pix clk_pix clk_test}
-if {$mode eq "flow"} {
-  lappend crossings clk_reg clk_test clk_test clk_reg
-}
 if {$mode ne "scan_shift"} {
   foreach {launch capture} $crossings {
     # asynchronous pair, bounded to one pixel period
     set_max_delay 7.212 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     # asynchronous pair, no hold relation
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+}
+
+# The flow also times clk_reg against clk_test, a pair that only meets where the register clock mux
+# hands the register file to the test clock. Its paths run on clk_reg in function and on clk_test in
+# capture, so the register period bounds them.
+if {$mode eq "flow"} {
+  foreach {launch capture} {clk_reg clk_test clk_test clk_reg} {
+    # pair joined only through the clock mux, bounded to one register period
+    set_max_delay 20.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    # pair joined only through the clock mux, no hold relation
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
   }
 }

@@ -20,6 +20,7 @@ SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 # Written by the partition flow, one session a corner.
 CHANNEL_VIEWS ?= $(ROOT)/build/ltm_channel/results/ihp-sg13g2/ltm_channel/base
 export ADDITIONAL_LEFS += $(CHANNEL_VIEWS)/ltm_channel.lef
+export ADDITIONAL_GDS += $(CHANNEL_VIEWS)/6_final.gds
 BLOCK_VIEWS_SLOW = $(CHANNEL_VIEWS)/ltm_channel_slow.lib
 BLOCK_VIEWS_FAST = $(CHANNEL_VIEWS)/ltm_channel_fast.lib
 BLOCK_VIEWS_TYP = $(CHANNEL_VIEWS)/ltm_channel_typ.lib
@@ -57,7 +58,9 @@ export PLACE_DENSITY = 0.55
 # after placement and after the tree takes care of timing.
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(LEVEL)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL)/place_repair.tcl
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL)/partition_antennas.tcl
 # Signals stay at TopMetal1 and below, and TopMetal2 carries the supply only.
 export MAX_ROUTING_LAYER = TopMetal1

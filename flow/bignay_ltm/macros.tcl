@@ -65,3 +65,18 @@ set x [expr {ceil($layout::partition_left / $site) * $site}]
 set y [expr {($layout::band_bottom + $layout::band_top - [height $global_histogram]) / 2.0}]
 place_macro -macro_name [$global_histogram getName] -orientation R0 -exact -location [list $x $y]
 $global_histogram setPlacementStatus FIRM
+
+# Corridor
+# Beside the partitions the corridor carries the links of partitions 0 and 3 and the north-edge pins,
+# and the cells that placement put there overflowed its tracks at global route. A soft blockage keeps
+# global placement out and still takes repair buffers.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach {south north} {3 2 1 0} {
+  set bottom [dict get $layout::partition_bottom $south]
+  set top [expr {[dict get $layout::partition_bottom $north] + $layout::partition_height}]
+  set corridor [odb::dbBlockage_create $block [$core xMin] [expr {round($bottom * $micron)}] \
+    [expr {round($layout::partition_left * $micron)}] [expr {round($top * $micron)}]]
+  $corridor setSoft
+}
