@@ -24,7 +24,7 @@ CHANNEL = $(call results,ltm_channel,$(CHANNEL_VARIANT))
 TOP = $(call results,bignay_ltm,$(TOP_VARIANT))
 MODES = func scan_shift scan_capture mbist
 
-.PHONY: all synth-channel floorplan-channel place-channel check-channel cts-channel channel \
+.PHONY: all channel-final synth-channel floorplan-channel place-channel check-channel cts-channel channel \
 	views-channel synth-top floorplan-top place-top check-top cts-top top handoff signoff clean \
 	report-channel report-top
 
@@ -66,16 +66,24 @@ views-channel:
 	    VIEW_DIR=$(CURDIR)/$(CHANNEL) VIEW_CONSTRAINTS=constraints/ltm_channel.sdc || exit 1; \
 	done
 
+# The partition's final result is the electrical ECO on its routed base variant.
+include flow/ltm_channel/eco.mk
+CHANNEL_FINAL = $(call results,ltm_channel,$(ECO_VARIANT))
+
 include flow/bignay_ltm/top.mk
 
 # Hand-off views of each level: GDS, LEF, Liberty, netlist, parasitics and constraints
 HANDOFF = $(BUILD)/handoff
-handoff: channel views-channel top
+channel-final:
+	$(MAKE) --no-print-directory channel eco-channel
+	$(MAKE) --no-print-directory views-channel CHANNEL_VARIANT=$(ECO_VARIANT)
+
+handoff: channel-final top
 	mkdir -p $(HANDOFF)/ltm_channel $(HANDOFF)/bignay_ltm
-	cp $(CHANNEL)/6_final.gds $(HANDOFF)/ltm_channel/ltm_channel.gds
-	cp $(CHANNEL)/ltm_channel.lef $(CHANNEL)/ltm_channel_*.lib $(HANDOFF)/ltm_channel/
-	cp $(CHANNEL)/6_final.v $(HANDOFF)/ltm_channel/ltm_channel.v
-	cp $(CHANNEL)/6_final.spef $(HANDOFF)/ltm_channel/ltm_channel.spef
+	cp $(CHANNEL_FINAL)/6_final.gds $(HANDOFF)/ltm_channel/ltm_channel.gds
+	cp $(CHANNEL_FINAL)/ltm_channel.lef $(CHANNEL_FINAL)/ltm_channel_*.lib $(HANDOFF)/ltm_channel/
+	cp $(CHANNEL_FINAL)/6_final.v $(HANDOFF)/ltm_channel/ltm_channel.v
+	cp $(CHANNEL_FINAL)/6_final.spef $(HANDOFF)/ltm_channel/ltm_channel.spef
 	cp constraints/ltm_channel.*.sdc constraints/ltm_channel.sdc $(HANDOFF)/ltm_channel/
 	cp $(TOP)/6_final.gds $(HANDOFF)/bignay_ltm/bignay_ltm.gds
 	cp $(TOP)/6_final.v $(HANDOFF)/bignay_ltm/bignay_ltm.v

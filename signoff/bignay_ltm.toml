@@ -110,9 +110,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "ltm_channel"
-lef = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/ltm_channel.lef"
-gds = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/6_final.gds"
-lib = { slow = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/ltm_channel_slow.lib", typical = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/ltm_channel_typ.lib", fast = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/base/ltm_channel_fast.lib" }
+lef = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/eco/ltm_channel.lef"
+gds = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/eco/6_final.gds"
+lib = { slow = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/eco/ltm_channel_slow.lib", typical = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/eco/ltm_channel_typ.lib", fast = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/eco/ltm_channel_fast.lib" }
 
 # Crossings
 

@@ -17,8 +17,8 @@ export FLOW_CONSTRAINTS = $(SDC_FILE)
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # Partition views
-# Written by the partition flow, one session a corner.
-CHANNEL_VIEWS ?= $(ROOT)/build/ltm_channel/results/ihp-sg13g2/ltm_channel/base
+# Written by the partition flow after its electrical ECO, one session a corner.
+CHANNEL_VIEWS ?= $(ROOT)/build/ltm_channel/results/ihp-sg13g2/ltm_channel/eco
 export ADDITIONAL_LEFS += $(CHANNEL_VIEWS)/ltm_channel.lef
 export ADDITIONAL_GDS += $(CHANNEL_VIEWS)/6_final.gds
 BLOCK_VIEWS_SLOW = $(CHANNEL_VIEWS)/ltm_channel_slow.lib

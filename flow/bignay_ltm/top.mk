@@ -1,11 +1,11 @@
 # Top level: bignay_ltm on the partition's views, included by the main Makefile
 
-CHANNEL_VIEWS ?= $(CURDIR)/$(CHANNEL)
+CHANNEL_VIEWS ?= $(CURDIR)/$(CHANNEL_FINAL)
 top_flow = $(call orfs,bignay_ltm,$(TOP_VARIANT)) CHANNEL_VIEWS=$(CHANNEL_VIEWS)
 
 # The partition's abstract and its Liberty of each corner come from the partition flow.
 $(CHANNEL_VIEWS)/ltm_channel.lef:
-	$(MAKE) --no-print-directory channel views-channel
+	$(MAKE) --no-print-directory channel-final
 
 synth-top: | $(CHANNEL_VIEWS)/ltm_channel.lef
 	$(top_flow) synth

@@ -1,0 +1,14 @@
+# Electrical ECO of the routed partition, as a variant of its own: make eco-channel, then
+# make views-channel CHANNEL_VARIANT=eco
+
+ECO_SOURCE_VARIANT ?= base
+ECO_VARIANT ?= eco
+ECO_SOURCE = $(CURDIR)/$(call results,ltm_channel,$(ECO_SOURCE_VARIANT))
+
+.PHONY: eco-channel
+eco-channel:
+	mkdir -p $(call results,ltm_channel,$(ECO_VARIANT))
+	cp $(ECO_SOURCE)/1_2_yosys.v $(call results,ltm_channel,$(ECO_VARIANT))/
+	$(call orfs,ltm_channel,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/ltm_channel/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(ECO_SOURCE)
+	$(call orfs,ltm_channel,$(ECO_VARIANT)) do-6_report do-gds
