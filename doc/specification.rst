@@ -62,7 +62,9 @@ arrives before the frame end of the frame in progress, counted or not, is an ear
 
 The geometry is specified for ``frame_w = 8 x tile_w`` and ``frame_h = 4 x tile_h`` (the
 reset values are 1920x1080 with 240x270 tiles). The counters saturate, so other settings do
-no harm, but their curves are not specified. The partition needs no frame width, because the
+no harm, but their curves are not specified beyond what the saturating counts and the
+engine's arithmetic give. A frame taller than the grid, for example, keeps counting into tile
+row 3, which then ends only at the frame end. The partition needs no frame width, because the
 column counters restart at each ``eol``. It accepts ``FRAME_W`` on the curve link but neither
 stores nor uses it.
 
@@ -123,7 +125,9 @@ registers are free to spread across the west half.
 
 The data registers of stages 2 to 14 are clocked only when the stage before holds a valid
 pixel, so while ``valid`` is low ``pix_out_r``, ``pix_out_g`` and ``pix_out_b`` keep the
-result of the last valid pixel. After reset they are 0 until the first pixel arrives. The
+result of the last valid pixel. After reset they are 0 until the first pixel arrives. This
+holds with the clock gates closed. With ``CTRL.gates_open`` set, or in test mode, every stage
+is clocked and the colours follow the idle inputs. The
 partition is held in reset until its synchroniser releases, two ``clk_pix`` edges after
 ``rst_pix_n`` rises. Pixels sampled at those two edges, and pixels in flight when the reset is
 asserted, are dropped and give no output (``pix_out_valid`` stays low for them).
@@ -1082,7 +1086,8 @@ with ``+test=NAME``.
    * - ``same_bin``
      - Flat fields at Y = 0, 40 and 4,000, so back-to-back pixels fall in one bin
    * - ``reset_pix``, ``reset_reg``, ``reset_test``
-     - Each reset alone in mid-traffic, with an access in the first cycle after it ends
+     - Each reset alone in mid-traffic, with an access in the first cycle after it ends, a
+       mid-line reset with the gates open, and pixels through test mode on ``clk_test``
    * - ``offset_overrun``
      - Channels out of frame alignment, and one short vertical blanking
    * - ``geometry``
@@ -1090,6 +1095,7 @@ with ``+test=NAME``.
    * - ``scene_cut``
      - Scene changes, and a frame cut short by an early ``sof``
    * - ``mbist``
-     - BIST and memory access through the TAP in ``mbist`` mode, and the TAP outside it
+     - BIST and memory access through the TAP in ``mbist`` mode, the global histogram read
+       back, a reset during BIST, a frame started during the sweep, and the TAP outside it
    * - ``registers``
      - Register map, reset values and commit rules

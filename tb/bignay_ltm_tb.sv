@@ -213,6 +213,18 @@ module bignay_ltm_tb;
   longint last_pixel_cycle [CHANNELS];
   int stray_pixels [CHANNELS];
 
+  // Colours while valid is low
+  bit gates_closed = 1;
+  logic [31:0] ctrl_written = '0;
+  bit idle_zero = 0;
+  bit since_reset [CHANNELS];
+  int hold_r [CHANNELS];
+  int hold_g [CHANNELS];
+  int hold_b [CHANNELS];
+
+  // The functional checks pause while test_mode clocks every register from clk_test
+  bit scan_phase = 0;
+
   // Pixel reset as the partitions see it, through their synchronisers
   int release_edges = 0;
 
@@ -362,6 +374,7 @@ module bignay_ltm_tb;
       in_g[ch] = '0;
       in_b[ch] = '0;
       ramp_frame[ch] = -1;
+      since_reset[ch] = 1;
       sof_in_cycle[ch] = -1;
       sof_out_cycle[ch] = -1;
     end
@@ -380,6 +393,25 @@ module bignay_ltm_tb;
     int got_g = int'(out_g[ch]);
     int got_b = int'(out_b[ch]);
     int keep;
+
+    // With the gates closed the colours hold the last valid pixel, or 0 since reset. With every gate
+    // open, idle inputs of 0 after a reset must still leave them at 0.
+    if (out_valid[ch] === 1'b1) begin
+      hold_r[ch] = got_r;
+      hold_g[ch] = got_g;
+      hold_b[ch] = got_b;
+      since_reset[ch] = 0;
+    end else if (out_valid[ch] === 1'b0 && (gates_closed || (idle_zero && since_reset[ch])) &&
+                 (got_r != hold_r[ch] || got_g != hold_g[ch] || got_b != hold_b[ch])) begin
+      string source = since_reset[ch] ? "since reset" : "held";
+      note_mismatch(ch);
+      if (mismatches[ch] <= 3)
+        fail($sformatf("channel %0d cycle %0d: colours (%0d, %0d, %0d) with valid low, expected (%0d, %0d, %0d) %s",
+                       ch, pix_cycle, got_r, got_g, got_b, hold_r[ch], hold_g[ch], hold_b[ch], source));
+      hold_r[ch] = got_r;
+      hold_g[ch] = got_g;
+      hold_b[ch] = got_b;
+    end
 
     if (out_valid[ch] === 1'b1 && out_sof[ch] === 1'b1 && sof_out_cycle[ch] < 0)
       sof_out_cycle[ch] = pix_cycle;
@@ -439,6 +471,11 @@ module bignay_ltm_tb;
     in_valid[ch] = 0;
     in_sof[ch] = 0;
     in_eol[ch] = 0;
+    if (idle_zero) begin
+      in_r[ch] = '0;
+      in_g[ch] = '0;
+      in_b[ch] = '0;
+    end
     expected_queue[ch].push_back(model[ch].drive(pixel));
   endfunction
 
@@ -526,22 +563,24 @@ module bignay_ltm_tb;
   // the block uses, so no gated or muxed clock inside can race the bench.
   always @(negedge clk_pix) begin
     pix_cycle++;
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      check_output(ch);
-      if (status_scene_cut[ch] === 1'b1)
-        cut_pulses[ch]++;
-      if (status_overrun[ch] === 1'b1)
-        overrun_pulses[ch]++;
-    end
-    if (window_open) begin
-      window_cycles++;
-      if (status_busy !== 1'b0)
-        window_busy++;
-    end
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      step_stream(ch);
-      if (window_open && in_valid[ch])
-        window_valid++;
+    if (!scan_phase) begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        check_output(ch);
+        if (status_scene_cut[ch] === 1'b1)
+          cut_pulses[ch]++;
+        if (status_overrun[ch] === 1'b1)
+          overrun_pulses[ch]++;
+      end
+      if (window_open) begin
+        window_cycles++;
+        if (status_busy !== 1'b0)
+          window_busy++;
+      end
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        step_stream(ch);
+        if (window_open && in_valid[ch])
+          window_valid++;
+      end
     end
   end
 
@@ -551,7 +590,7 @@ module bignay_ltm_tb;
   logic ack_before = 0;
 
   always @(negedge clk_pix) begin
-    if ((status_scene_cut & scene_cut_before) != 0 || (status_overrun & overrun_before) != 0)
+    if (!scan_phase && ((status_scene_cut & scene_cut_before) != 0 || (status_overrun & overrun_before) != 0))
       fail($sformatf("status pulse longer than one cycle: scene cut %b overrun %b", status_scene_cut,
                      status_overrun));
     scene_cut_before = status_scene_cut;
@@ -578,6 +617,31 @@ module bignay_ltm_tb;
     if (tdo !== tdo_at_edge)
       fail("tdo changed after the rising edge of clk_test");
   end
+
+  // Every output is launched by the rising edge of clk_pix, so none may change at any other time
+  // except when a reset is asserted.
+  realtime last_rise = 0;
+  realtime last_async_change = 0;
+  logic [170:0] output_pins;
+
+  always @(posedge clk_pix)
+    last_rise = $realtime;
+
+  always @(rst_pix_n or rst_test_n or test_mode or mbist_mode)
+    last_async_change = $realtime;
+
+  always_comb begin
+    for (int ch = 0; ch < CHANNELS; ch++)
+      output_pins[39*ch +: 39] = {out_valid[ch], out_sof[ch], out_eol[ch], out_r[ch], out_g[ch], out_b[ch]};
+    output_pins[170:156] = {status_curves_valid, status_overrun, status_scene_cut, status_busy, status_bist_done,
+                            status_bist_fail};
+  end
+
+  always @(output_pins)
+    if (!scan_phase && test_mode === 1'b0 && rst_pix_n === 1'b1 && rst_test_n === 1'b1 && $realtime != last_rise &&
+        $realtime != last_async_change)
+      fail($sformatf("outputs changed at %0.3f ns, away from the rising edge of clk_pix at %0.3f ns", $realtime,
+                     last_rise));
 
   // Clocks and common waits
 
@@ -623,6 +687,11 @@ module bignay_ltm_tb;
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, input bit exact = 1);
     int cycles = 0;
+    if (write && address == ADDR_CTRL) begin
+      ctrl_written = data;
+      if (data[1])
+        gates_closed = 0;
+    end
     @(negedge clk_reg);
     reg_req = 1;
     reg_we = write;
@@ -678,6 +747,8 @@ module bignay_ltm_tb;
     end while (status[5] && polls < 500);
     if (status[5])
       fail("STATUS[5] (configuration transfer busy) stuck high");
+    else if (!ctrl_written[1])
+      gates_closed = 1;
   endtask
 
   task automatic write_engine_config(engine_config_t settings);
@@ -829,12 +900,50 @@ module bignay_ltm_tb;
                      status_bist_fail));
   endtask
 
+  // The global-histogram SRAM holds each channel's frame sums at {frame parity, channel, bin}, so one
+  // of the channel's two slots must hold the sums of its last counted frame
+  longint global_expected [CHANNELS][BINS];
+
+  task automatic check_global_histograms();
+    logic [63:0] captured;
+    logic [31:0] words [CHANNELS][2][BINS];
+    int reads = CHANNELS * 2 * BINS;
+    tap_instruction(IR_MEM_ACCESS);
+    for (int i = 0; i <= reads; i++) begin
+      int index = i < reads ? i : 0;
+      mem_access(0, 16, index, 0, 0, captured);
+      if (i > 0) begin
+        int last = i - 1;
+        if (captured[32] !== 1'b1)
+          fail($sformatf("MEM_ACCESS read of global-histogram word %0d not done", last));
+        words[(last / BINS) % CHANNELS][last / (BINS * CHANNELS)][last % BINS] = captured[31:0];
+      end
+    end
+    foreach (model[ch]) begin
+      int matching_slots = 0;
+      for (int slot = 0; slot < 2; slot++) begin
+        bit same = 1;
+        for (int bin = 0; bin < BINS; bin++)
+          if (longint'(words[ch][slot][bin]) != global_expected[ch][bin])
+            same = 0;
+        matching_slots += same;
+      end
+      if (matching_slots == 0)
+        fail($sformatf("channel %0d: no global-histogram slot holds the last frame's sums (bin 0 expected %0d, slots read %0d and %0d)",
+                       ch, global_expected[ch][0], words[ch][0][0], words[ch][1][0]));
+    end
+  endtask
+
   // Resets
 
   task automatic assert_pix_reset();
     rst_pix_n = 0;
     $display("rst_pix_n asserted at cycle %0d", pix_cycle);
     foreach (model[ch]) begin
+      since_reset[ch] = 1;
+      hold_r[ch] = 0;
+      hold_g[ch] = 0;
+      hold_b[ch] = 0;
       model[ch].reset();
       foreach (expected_queue[ch][i]) begin
         expected_queue[ch][i].check = 1;
@@ -1038,8 +1147,10 @@ module bignay_ltm_tb;
 
     frame_together(geometry, PATTERN_TILE_NOISE, 1);
     frame_together(geometry, PATTERN_ROWS, 2);
-    frame_together(geometry, PATTERN_TILE_NOISE, 3);
-    frame_together(geometry, PATTERN_DARK_HEAVY, 4);
+    // Odd blanking lengths, so that position state which moved while valid was low cannot come
+    // back to where it was
+    frame_together(geometry, PATTERN_TILE_NOISE, 3, 0, 141);
+    frame_together(geometry, PATTERN_DARK_HEAVY, 4, 0, 143);
     foreach (model[ch])
       ramp_frame[ch] = model[ch].frame + 1;
     frame_together(geometry, PATTERN_RAMP, 5, 0);
@@ -1145,6 +1256,30 @@ module bignay_ltm_tb;
     frame_together(geometry, PATTERN_NOISE, 6);
     frame_together(geometry, PATTERN_TILE_NOISE, 7);
     check_counts("after rst_pix_n");
+
+    // With every gate open, a reset in the middle of a line followed by idle inputs of 0 must leave
+    // the colours at 0 until the first pixel leaves, also once the reload has opened the gates again
+    write_ctrl(0, 1);
+    foreach (frames[ch]) begin
+      frames[ch] = frame_of(geometry, PATTERN_NOISE, 8);
+      plan_queue[ch].push_back(frames[ch]);
+    end
+    wait_line(0, 10);
+    #(pix_period * 0.3);
+    assert_pix_reset();
+    idle_zero = 1;
+    foreach (plan_queue[ch]) begin
+      plan_queue[ch].delete();
+      sending[ch] = 0;
+      in_blank_line[ch] = 0;
+      wait_cycles[ch] = 0;
+    end
+    wait_pix(4);
+    #(pix_period * 0.3);
+    release_pix_reset();
+    frame_together(geometry, PATTERN_TILE_NOISE, 9);
+    frame_together(geometry, PATTERN_NOISE, 10);
+    check_counts("after rst_pix_n with the gates open");
   endtask
 
   // rst_reg_n alone, mid-frame, with a write during it, and swept across a CTRL transfer
@@ -1334,6 +1469,56 @@ module bignay_ltm_tb;
     frame_together(geometry, PATTERN_TILE_NOISE, 3);
     frame_together(geometry, PATTERN_NOISE, 4);
     check_counts("after rst_test_n");
+
+    // Test mode clocks every register from clk_test, bypasses the reset synchronisers and opens the
+    // gates. Pixels out of frame pass at unity gain, 16 clk_test edges later, and a pixel sent as
+    // rst_pix_n rises is taken at the next edge.
+    wait_streams_idle();
+    wait_pix(LATENCY + 4);
+    scan_phase = 1;
+    test_mode = 1;
+    @(negedge clk_test);
+    test_mode_stream(48);
+    @(negedge clk_test);
+    rst_pix_n = 0;
+    #1.0;
+    foreach (out_valid[ch])
+      if (out_valid[ch] !== 1'b0)
+        fail($sformatf("channel %0d: pix_out_valid %b while rst_pix_n is low in test mode", ch, out_valid[ch]));
+    repeat (3) @(negedge clk_test);
+    rst_pix_n = 1;
+    test_mode_stream(24);
+    test_mode = 0;
+  endtask
+
+  // Pixels driven at the falling edges of clk_test in test mode, each compared 16 edges later
+  task automatic test_mode_stream(int pixels);
+    logic [38:0] sent [CHANNELS][$];
+    for (int i = 0; i < pixels + LATENCY; i++) begin
+      if (i > 0)
+        @(negedge clk_test);
+      foreach (sent[ch]) begin
+        if (i >= LATENCY) begin
+          logic [38:0] expected = sent[ch].pop_front();
+          logic [38:0] got = {out_valid[ch], out_sof[ch], out_eol[ch], out_r[ch], out_g[ch], out_b[ch]};
+          if (expected[38] ? got !== expected : out_valid[ch] !== 1'b0)
+            fail($sformatf("channel %0d test mode pixel %0d: output 0x%010x, expected 0x%010x", ch, i - LATENCY,
+                           got, expected));
+        end
+        if (i < pixels) begin
+          in_valid[ch] = i % 5 != 3;
+          in_sof[ch] = 0;
+          in_eol[ch] = i % 9 == 8;
+          in_r[ch] = 12'(random_at(ch, i, 1, 1));
+          in_g[ch] = 12'(random_at(ch, i, 1, 2));
+          in_b[ch] = 12'(random_at(ch, i, 1, 3));
+        end else begin
+          in_valid[ch] = 0;
+          in_eol[ch] = 0;
+        end
+        sent[ch].push_back({in_valid[ch], 1'b0, in_valid[ch] && in_eol[ch], in_r[ch], in_g[ch], in_b[ch]});
+      end
+    end
   endtask
 
   // Channels out of frame alignment, and one short vertical blanking on channel 0
@@ -1382,6 +1567,7 @@ module bignay_ltm_tb;
     // that starts during the transfer shows which group it used.
     geometry_t wide_slow = make_geometry(128, 16, 2048);
     geometry_t last;
+    geometry_t tall;
     engine_config_t settings = '{clip: 16, slope: 1024, alpha: 160, cut: 900};
     frame_plan_t frames [CHANNELS];
     int unused;
@@ -1456,6 +1642,14 @@ module bignay_ltm_tb;
     // The commit then brings the narrow group in
     commit_geometry(narrow);
     frame_together(narrow, PATTERN_TILE_NOISE, 14);
+
+    // A frame two tile rows taller than the grid: histogram row 3 saturates and takes every line
+    // below it, and it ends only at the frame end
+    tall = narrow;
+    tall.frame_h = narrow.frame_h + 2 * narrow.tile_h;
+    commit_geometry(tall);
+    frame_together(tall, PATTERN_TILE_NOISE, 15);
+    frame_together(tall, PATTERN_NOISE, 16);
     check_counts("after the geometry changes");
   endtask
 
@@ -1528,17 +1722,45 @@ module bignay_ltm_tb;
     frame_together(geometry, PATTERN_TILE_NOISE, 1);
     frame_together(geometry, PATTERN_NOISE, 2);
 
-    // In mbist mode the stream passes at unity gain while the engines run
+    // In mbist mode the stream passes at unity gain while the engines run. The SRAMs still hold what
+    // the functional logic left, so we read the global histograms first.
+    foreach (model[ch]) begin
+      if (!model[ch].engine.has_previous)
+        fail($sformatf("bench schedule: channel %0d has no counted frame before mbist mode", ch));
+      for (int bin = 0; bin < BINS; bin++)
+        global_expected[ch][bin] = model[ch].engine.global_previous[bin];
+    end
     mbist_mode = 1;
     foreach (model[ch])
       model[ch].enter_mbist();
     wait_pix(20);
+    check_global_histograms();
     foreach (frames[ch])
       frames[ch] = frame_of(geometry, PATTERN_NOISE, 3);
     foreach (frames[ch])
       plan_queue[ch].push_back(frames[ch]);
     bist_run();
     wait_streams_idle();
+
+    // A pixel reset in the middle of a run restarts the sequencer and the March engines, which then
+    // report neither done nor a fail. We pulse the reset for half a period in the last element, where
+    // every cycle reads, so that reads issued just before it would still be judged after it.
+    tap_instruction(IR_BIST_START);
+    tap_dr(1, 64'h1, captured);
+    wait_pix(2400);
+    #(pix_period * 0.25);
+    assert_pix_reset();
+    #(pix_period * 0.5);
+    rst_pix_n = 1;
+    wait_pix(400);
+    tap_instruction(IR_BIST_STATUS);
+    tap_dr(19, 0, captured);
+    tap_dr(19, 0, captured);
+    if (captured[18:0] !== 19'd0)
+      fail($sformatf("BIST status 0x%05x after rst_pix_n in the middle of a run, expected 0", captured[18:0]));
+    if (status_bist_done !== 1'b0 || status_bist_fail !== 1'b0)
+      fail($sformatf("status_bist_done %b status_bist_fail %b after rst_pix_n in the middle of a run",
+                     status_bist_done, status_bist_fail));
 
     // Write and read back words of SRAMs at both levels
     tap_instruction(IR_MEM_ACCESS);
@@ -1560,9 +1782,17 @@ module bignay_ltm_tb;
     if (captured[32] !== 1'b1 || captured[31:0] !== 32'd0)
       fail($sformatf("MEM_ACCESS to SRAM 20 reads 0x%08x done %b, expected 0 and done", captured[31:0], captured[32]));
 
-    // Back to functional mode: curves invalid, first frame a scene cut
+    // Back to functional mode: curves invalid, first frame a scene cut. A frame that starts during
+    // the sweep is not taken, so the sof after it is not early and starts a counted frame.
     mbist_mode = 0;
-    wait_pix(1200);
+    wait_pix(20);
+    foreach (frames[ch]) begin
+      frames[ch] = frame_of(geometry, PATTERN_NOISE, 30);
+      frames[ch].lines = 2;
+      frames[ch].vblank = 1200 - 20 - 2 * (geometry.frame_w + 140);
+      plan_queue[ch].push_back(frames[ch]);
+    end
+    wait_pix(600);
     foreach (model[ch])
       model[ch].running = 1;
     frame_together(geometry, PATTERN_TILE_NOISE, 4);

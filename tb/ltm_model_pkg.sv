@@ -467,8 +467,11 @@ package ltm_model_pkg;
         return expected;
       end
 
-      if (pixel.sof)
+      // A partition that is not running takes no sof, so no frame is in progress
+      if (pixel.sof && running)
         start_frame();
+      else if (pixel.sof)
+        in_frame = 0;
 
       y_luma = luma(pixel.r, pixel.g, pixel.b);
       expected.frame = frame;
