@@ -1099,3 +1099,13 @@ with ``+test=NAME``.
        back, a reset during BIST, a frame started during the sweep, and the TAP outside it
    * - ``registers``
      - Register map, reset values and commit rules
+
+The bench's line and branch coverage must stay at 90% or more at both levels. CI measures it
+on every change from the RTL freeze on.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 0183a99, the last change that the placement, routing and sign-off
+runs of both levels called for. A later RTL change needs a reason from a report, a review
+finding or a failing test, and its commit names that reason.

@@ -7,10 +7,10 @@ PLACED_CHANNEL = $(CHANNEL)/3_3_place_gp.odb
 
 ci: ci-bench ci-flow ci-floorplan ci-early
 
-# Bench and its design files at both levels, and mutants drawn over every module of the top's RTL
+# Bench, coverage and design files at both levels, and mutants drawn over every module of the top's RTL
 ci-bench:
-	signoff run signoff/bignay_ltm.toml --only lock,design,bench,mutants -j 8 --out $(CI)/bignay_ltm.bench
-	signoff run signoff/ltm_channel.toml --only lock,design,bench --out $(CI)/ltm_channel.bench
+	signoff run signoff/bignay_ltm.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/bignay_ltm.bench
+	signoff run signoff/ltm_channel.toml --only lock,design,bench,coverage --out $(CI)/ltm_channel.bench
 
 # Partition through global placement, stopping on unconstrained endpoints, unmatched names,
 # illegal macros and open supplies
