@@ -194,8 +194,9 @@ Testbench runs are runs of the top-level bench, selected with ``+test=NAME``.
      - The larger partitions no longer fit the 1.9 x 3.8 mm die, and the top's own logic of
        about 31,000 cells against 15,000 no longer fits the 860 um band.
      - high
-     - The die grows around the new partitions, with the 100 um corridor, the 40 um strips and
-       channels of at most 30 um kept. It is 2,050 um wide, and the band is sized from the
+     - The die grows around the new partitions, with the 40 um strips and channels of at
+       most 30 um kept. The plan's 100 um corridor overflowed at global route and is now
+       150 um, so the die is 2,100 um wide, and the band is sized from the
        top's placed run (1,300 um in the top floorplan run). The clock route to partition 0
        grows with the die and is checked against the top clock latency budget.
      - top floorplan run

@@ -2,9 +2,7 @@
 Bignay-LTM integration notes
 ==============================
 
-``bignay_ltm`` is a hard block 2,050 um wide. Its height is about 4.5 mm in the current
-floorplan and is fixed by the routed run, from which the hand-off views take the final
-outline. It routes signals up to TopMetal1 inside its outline and uses TopMetal2 for its
+``bignay_ltm`` is a hard block of 2,100 x 4,480 um, the outline of its routed run. It routes signals up to TopMetal1 inside its outline and uses TopMetal2 for its
 power straps and edge buses.
 
 Pins

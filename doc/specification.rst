@@ -815,7 +815,7 @@ Partition ports
 ---------------
 
 The partition budgets are the top's budgets plus the top's wire. The top's wire budget is
-0.3 ns from the die edge to the ``pix_in`` pins (an input buffer and the 100 um corridor) and
+0.3 ns from the die edge to the ``pix_in`` pins (an input buffer and the 150 um corridor) and
 0.3 ns from the ``pix_out`` pins to the die edge. Link, event and BIST ports are registered at
 both ends, and of the 7.212 - 0.22 = 6.99 ns between those registers, the top's wire gets
 3.0 ns and each end keeps 2.0 ns.
@@ -928,17 +928,16 @@ Top
 From north to south the top holds a 40 um edge strip, partition 0 and partition 1 (R0), the
 engine band, partition 2 and partition 3 (MX, so that their link pins face the band), and a
 second 40 um edge strip. The channels between partitions 0 and 1 and between 2 and 3 are
-plain channels of at most 30 um. A corridor about 100 um wide on the west side carries the
+plain channels of at most 30 um. A corridor 150 um wide on the west side carries the
 links of partitions 0 and 3 and the north-edge pins down to the band, and the pixel inputs
 cross it. Partitions 1 and 2 have their link pins at the band. The larger partitions make the
-die grow, and the corridor, the channels and the strips keep their sizes.
+die grow, and the channels and the strips keep their sizes.
 
 The band holds two 256x64 SRAMs along its north edge and two along its south edge, the 256x32
 in the west and the engine between them. Its four 256x64 SRAMs (1,569 um side by side) and the
-256x32 add up to 422,211 um2. The top's own logic is about 31,000 cells, twice the plan's
-estimate (see `Size`_), so the band is sized by the partition's rule from the top's placed
-run. The top floorplan run uses a band of 1,300 um. The final band height and die size are
-taken from the routed run.
+256x32 add up to 422,211 um2. The top's own logic is about 47,700 cells, three times the
+plan's estimate (see `Size`_), so the band is sized by the partition's rule from the top's
+placed run, at 1,301 um.
 
 .. list-table:: Die size
    :header-rows: 1
@@ -947,18 +946,20 @@ taken from the routed run.
      - Parts
      - Size
    * - West to east
-     - corridor 100, partition 1,900, east margin 50
-     - 2,050 um
+     - corridor 150, partition 1,900, east margin 50
+     - 2,100 um
    * - North to south
-     - strips 2 x 40, partitions 4 x 760, channels 2 x 30, band (1,300 in the top floorplan
-       run)
-     - 3,180 um plus the band (4,480 um in that run)
+     - strips 2 x 40, partitions 4 x 760, channels 29.2 and 29.6, band 1,301
+     - 4,480 um
 
-Beside partition 1 the corridor carries about 290 signals: the 155 link, event and BIST
-signals of partition 0, and the register, status, test, scan, clock, reset and mode signals
-on their way from the north edge. A 100 um corridor has about 450 vertical tracks on Metal2,
-Metal4 and TopMetal1 at their LEF pitches, so it is about 65% full (estimate). The north-edge
-pins therefore sit at the west end of the north edge, above the corridor.
+Beside partition 1 the corridor carries the 155 link, event and BIST signals of partition 0,
+and the register, status, test, scan, clock, reset and mode signals on their way from the north
+edge. Partition 1's own link pins join it at its south end, just above the band. The
+partitions block every routing layer up to TopMetal1, so the corridor and the 50 um east margin
+are the only ways past them, and neither takes placed cells (soft blockages leave room for
+repair buffers only). A 100 um corridor overflowed at global route at its south end even with a
+small routing reserve, and the 150 um corridor routes with no overflow (run ``top_route``). The
+north-edge pins sit at the west end of the north edge, above the corridor.
 
 The top routes up to TopMetal1 outside the partitions and not over them. The tree of
 ``clk_pix`` balances the partitions' clock pins, with their insertion delays from the

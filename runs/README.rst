@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Setup slack is at the slow corner (1.08 V, 125 C),
 hold at the fast corner unless marked, with 220/50 ps uncertainty and 5% derates. Placement rows use
-ideal clocks and no timing repair. The record of each run is in the file named in the first column.
+ideal clocks; "repaired" rows include the setup repair after detailed placement. The record of each run is in the file named in the first column.
 
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 record                 level       stage        WNS (ns)  TNS (ns)  hold (ns)      overflow DRC   area
@@ -18,6 +18,11 @@ channel_route_2        ltm_channel 6_final      +0.168    0         +0.050      
 channel_signoff_2      ltm_channel sign-off     +0.071    0         +0.026         0        0     1.444 mm2 die, 52.5%
 top_place (1)          bignay_ltm  3_5 placed   -6.05     -2,195    -              -        -     1,900 x 3,800 um
 top_place (2)          bignay_ltm  3_5 placed   -5.048    -2,991.9  -              -        -     2,050 x 4,480 um, 46.0%
+top_place (3)          bignay_ltm  3_5 repaired -0.379    -2.726    -              -        -     2,050 x 4,480 um, 48.8%
+top_place (4)          bignay_ltm  3_5 repaired -0.758    -1.445    -              -        -     2,050 x 4,480 um, 48.8%
+top_place (4)          bignay_ltm  5_1 grt      -1.18     -         -0.11          yes      -     stopped, 12,457 gcells over
+top_place (5)          bignay_ltm  3_5 repaired -0.017    -0.026    -              -        -     2,050 x 4,480 um, 50.8%
+channel_eco            ltm_channel sign-off     +0.069    0         +0.027         0        0     1.444 mm2 die, 28,959 cells
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by

@@ -3,10 +3,13 @@ include = "signoff/bignay_ltm.limits.toml"
 design = "design.json"
 patience = 6
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/base/1_2_yosys.v"
-odb = "build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/base/6_final.odb"
-gds = "build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/base/6_final.gds"
+synth = "build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/$variant/1_2_yosys.v"
+odb = "build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/$variant/6_final.odb"
+gds = "build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/$variant/6_final.gds"
 
 # Modes
 
@@ -135,5 +138,5 @@ reason = "mux-D scan flops replace the flops after synthesis and are stitched af
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
-sources.VDD = [["TopMetal2", 512.50, 4474.00], ["TopMetal2", 1025.00, 4474.00], ["TopMetal2", 1537.50, 4474.00], ["TopMetal2", 702.28, 26.80], ["TopMetal2", 1357.48, 26.80]]
-sources.VSS = [["TopMetal2", 525.88, 4452.50], ["TopMetal2", 1029.88, 4452.50], ["TopMetal2", 1533.88, 4452.50], ["TopMetal2", 683.33, 6.00], ["TopMetal2", 1366.67, 6.00]]
+sources.VDD = [["TopMetal2", 525.00, 4474.00], ["TopMetal2", 1050.00, 4474.00], ["TopMetal2", 1575.00, 4474.00], ["TopMetal2", 701.88, 26.80], ["TopMetal2", 1407.48, 26.80]]
+sources.VSS = [["TopMetal2", 525.48, 4452.50], ["TopMetal2", 1029.48, 4452.50], ["TopMetal2", 1583.88, 4452.50], ["TopMetal2", 700.00, 6.00], ["TopMetal2", 1400.00, 6.00]]

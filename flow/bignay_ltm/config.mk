@@ -32,14 +32,14 @@ include $(FLOW_COMMON)/kit.mk
 export LIB_FILES += $(SRAM_HOME)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # Floorplan
-# 2,050 x 4,480 um: a 100 um corridor, the 1,900 um partitions and a 50 um east margin across; two
+# 2,100 x 4,480 um: a 150 um corridor, the 1,900 um partitions and a 50 um east margin across; two
 # 40 um edge strips for the supply buses, four 760 um partitions, two 29.5 um channels and a 1,301 um
 # engine band from north to south. Synthesis gives the top 807,000 um2 of cells (47,700) beside
 # 422,211 um2 of SRAMs. With scan, the tree and repair (about x 1.25) that needs 2.7 mm2 at 53%,
-# which the band's 2,030 um of core width holds at about 1,300 um. The core ends on whole rows just
+# which the band's 2,080 um of core width holds at about 1,300 um. The core ends on whole rows just
 # outside the partitions, so the strips stay free for the buses.
-export DIE_AREA = 0 0 2050 4480
-export CORE_AREA = 10 37.8 2040 4441.5
+export DIE_AREA = 0 0 2100 4480
+export CORE_AREA = 10 37.8 2090 4441.5
 export POST_FLOORPLAN_TCL = $(LEVEL)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL)/macros.tcl
@@ -61,6 +61,7 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL)/place_repair.tcl
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(LEVEL)/partition_antennas.tcl
+export FASTROUTE_TCL = $(LEVEL)/layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL)/pre_global_route.tcl
 # Signals stay at TopMetal1 and below, and TopMetal2 carries the supply only.
 export MAX_ROUTING_LAYER = TopMetal1

@@ -3,7 +3,7 @@
 # the whole floorplan with it.
 
 namespace eval layout {
-  variable corridor 100.0
+  variable corridor 150.0
   variable edge_strip 40.0
   # 29.5 um, so that the partitions' snap to the routing tracks keeps each channel within 30 um
   variable channel 29.5

@@ -66,17 +66,20 @@ set y [expr {($layout::band_bottom + $layout::band_top - [height $global_histogr
 place_macro -macro_name [$global_histogram getName] -orientation R0 -exact -location [list $x $y]
 $global_histogram setPlacementStatus FIRM
 
-# Corridor
+# Corridor and east margin
 # Beside the partitions the corridor carries the links of partitions 0 and 3 and the north-edge pins,
-# and the cells that placement put there overflowed its tracks at global route. A soft blockage keeps
-# global placement out and still takes repair buffers.
+# and with the east margin it is the only way past the partitions, which block every routing layer.
+# The cells that placement put there overflowed their tracks at global route. Soft blockages keep
+# global placement out and still take repair buffers.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set partition_right [expr {round($layout::partition_right * $micron)}]
 foreach {south north} {3 2 1 0} {
-  set bottom [dict get $layout::partition_bottom $south]
-  set top [expr {[dict get $layout::partition_bottom $north] + $layout::partition_height}]
-  set corridor [odb::dbBlockage_create $block [$core xMin] [expr {round($bottom * $micron)}] \
-    [expr {round($layout::partition_left * $micron)}] [expr {round($top * $micron)}]]
+  set bottom [expr {round([dict get $layout::partition_bottom $south] * $micron)}]
+  set top [expr {round(([dict get $layout::partition_bottom $north] + $layout::partition_height) * $micron)}]
+  set corridor [odb::dbBlockage_create $block [$core xMin] $bottom [expr {round($layout::partition_left * $micron)}] $top]
   $corridor setSoft
+  set margin [odb::dbBlockage_create $block $partition_right $bottom [$core xMax] $top]
+  $margin setSoft
 }
