@@ -23,6 +23,10 @@ top_place (4)          bignay_ltm  3_5 repaired -0.758    -1.445    -           
 top_place (4)          bignay_ltm  5_1 grt      -1.18     -         -0.11          yes      -     stopped, 12,457 gcells over
 top_place (5)          bignay_ltm  3_5 repaired -0.017    -0.026    -              -        -     2,050 x 4,480 um, 50.8%
 channel_eco            ltm_channel sign-off     +0.069    0         +0.027         0        0     1.444 mm2 die, 28,959 cells
+channel_signoff_3      ltm_channel sign-off     +0.069    0         +0.027         0        0     SIGNOFF PASS
+top_route (5)          bignay_ltm  5_1 grt      -         -         -              10,968   -     stopped, gcells over
+top_route (6)          bignay_ltm  5_1 grt      -         -         -              1,396    -     stopped, gcells over
+top_route (7)          bignay_ltm  5_1 grt      -0.23     -         -0.20          0        -     2,100 x 4,480 um, flow SDC
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by

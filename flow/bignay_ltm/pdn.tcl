@@ -59,13 +59,15 @@ if {$vss_offset < $vdd_offset} {
 # Partition keep-outs
 # The partitions' LEF blocks Metal1 to TopMetal1 only inside their core. These blockages cover the
 # rest of each outline, so that neither the grid nor a signal runs over a partition below TopMetal2,
-# and leave the pins on its west edge free for access.
+# and leave the pins on its west and east edges free for access.
 set pin_depth 0
+set partition_width [$master getWidth]
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} continue
   foreach mpin [$mterm getMPins] {
     foreach shape [$mpin getGeometry] {
-      set pin_depth [expr {max($pin_depth, [$shape xMax])}]
+      set depth [expr {min([$shape xMax], $partition_width - [$shape xMin])}]
+      set pin_depth [expr {max($pin_depth, $depth)}]
     }
   }
 }
@@ -74,7 +76,8 @@ foreach inst $partitions {
   set outline [$inst getBBox]
   foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
-      [expr {[$outline xMin] + $keep_clear}] [$outline yMin] [$outline xMax] [$outline yMax]
+      [expr {[$outline xMin] + $keep_clear}] [$outline yMin] \
+      [expr {[$outline xMax] - $keep_clear}] [$outline yMax]
   }
 }
 

@@ -30,3 +30,13 @@ cts-top: | $(CHANNEL_VIEWS)/ltm_channel.lef
 
 top: | $(CHANNEL_VIEWS)/ltm_channel.lef
 	$(top_flow) finish
+
+# Timing ECO on the routed top, as a variant of its own
+TOP_ECO_VARIANT ?= $(TOP_VARIANT)_eco
+TOP_ECO = $(call results,bignay_ltm,$(TOP_ECO_VARIANT))
+eco-top:
+	mkdir -p $(TOP_ECO)
+	cp $(TOP)/1_2_yosys.v $(TOP_ECO)/
+	$(call orfs,bignay_ltm,$(TOP_ECO_VARIANT)) CHANNEL_VIEWS=$(CHANNEL_VIEWS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/bignay_ltm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(CURDIR)/$(TOP)
+	$(call orfs,bignay_ltm,$(TOP_ECO_VARIANT)) CHANNEL_VIEWS=$(CHANNEL_VIEWS) do-6_report do-gds
