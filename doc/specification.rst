@@ -965,6 +965,34 @@ The top routes up to TopMetal1 outside the partitions and not over them. The tre
 ``clk_pix`` balances the partitions' clock pins, with their insertion delays from the
 partition views, against the band's registers.
 
+Outlines at 53%
+---------------
+
+Utilisation counts cell and macro area over core area, on the routed databases.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Level
+     - Cells and macros
+     - Core at 53%
+     - Outline at 53% (die)
+     - As built
+   * - ``ltm_channel``
+     - 445,600 um2 of cells and 282,628 um2 of SRAMs (run ``channel_signoff_3``)
+     - 1.374 mm2
+     - 1,900 x 760 um, 1,444,000 um2
+     - the same, 52.6%
+   * - ``bignay_ltm``, beside the partitions
+     - 1.641 mm2 of cells and SRAMs at global route (run ``top_route``)
+     - 3.10 mm2 beside the partitions' 5.78 mm2
+     - 2,100 x 4,345 um, 9,125,000 um2
+     - 2,100 x 4,480 um, 48.5%
+
+The partition's outline is the goal on ``die_area_um2`` at its level. The top's band is about
+135 um taller than 53% needs. We keep it until the top has been through detailed routing and
+sign-off, since the corridor's entry into the band was the most crowded place at global route.
+
 Power grid and IR drop
 ======================
 
