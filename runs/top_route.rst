@@ -42,3 +42,25 @@ Slack in the last row is the flow's own figure after the setup repair at global 
 flow SDC and global-route parasitics (hold at the fast corner). Run 7 placed at -0.327 ns and
 took 1,375 hold buffers after the tree (runs 4 and 5 took 2,392 and 2,245, most of them on scan
 shift paths). Runs 5a and 6 were stopped in global routing, so they have no timing figure.
+
+Detailed routing
+----------------
+
+The first detailed route of run 7 stopped improving at 156 Metal3 shorts after six iterations and
+kept them through all 64::
+
+   5_2_route: [INFO DRT-0199]   Number of violations = 156.
+              Viol/Layer Metal3 / Short 156
+   5_route_drc.rpt-50.rpt: srcs: obstruction ... net:net6831
+              bbox = (2050.0000, 450.9800) - (2050.5000, 451.1800) on Layer Metal3
+
+Every marker sat at x = 2,050.0 to 2,050.5 um, the east edge of a partition, where the
+``pix_out`` pins are. ``flow/bignay_ltm/pdn.tcl`` covers each partition with a routing blockage
+that leaves the pins free, but it measured the pins' depth from the west edge only. The east pins
+gave a depth of the whole partition width, and the blockage came out as a 0.5 um strip across
+the east pins, with nothing over the rest of the outline. The blockage now leaves both edges clear.
+The blockage is not drawn in the GDS, so these were router conflicts, not shorts in the layout.
+The routing of run 7 was started again from its global route, with a hook before detailed routing
+(``pin_keepouts.tcl``) that removes any top blockage touching a partition pin::
+
+   [INFO FLW-0981] 24 blockages over partition pins removed

@@ -63,5 +63,6 @@ export POST_DETAIL_PLACE_TCL = $(LEVEL)/place_repair.tcl
 # Routing
 export FASTROUTE_TCL = $(LEVEL)/layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL)/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL)/pin_keepouts.tcl
 # Signals stay at TopMetal1 and below, and TopMetal2 carries the supply only.
 export MAX_ROUTING_LAYER = TopMetal1
