@@ -23,7 +23,8 @@ flow of ae37297, run `channel_signoff_3`). The top is **not signed off**: it is 
 goal, routes globally with no overflow on a 2,100 x 4,480 um die, and is being taken through
 detailed routing, a timing ECO and its first sign-off run (see Open). Figures come from the runs
 recorded in `runs/`, made on the commits that those records name. The bench figures come from the
-`workload` run of the recorded partition sign-off (`runs/signoff.csv`).
+`workload` run of the recorded partition sign-off (`runs/signoff.csv`). CI (`.ci/run` in a fresh
+clone with an empty HOME) passed on commit 55582f4 in 14 min 47 s.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
