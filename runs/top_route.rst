@@ -64,3 +64,15 @@ The routing of run 7 was started again from its global route, with a hook before
 (``pin_keepouts.tcl``) that removes any top blockage touching a partition pin::
 
    [INFO FLW-0981] 24 blockages over partition pins removed
+
+The second detailed route converged, and three rounds of antenna repair followed::
+
+   5_2_route: [INFO DRT-0199]   Number of violations = 30625.   (iteration 0)
+              [INFO DRT-0199]   Number of violations = 0.       (iteration 8)
+              [INFO GRT-0015] Inserted 120 diodes. ... Inserted 13 diodes. ... Inserted 1 diodes.
+              [INFO DRT-0199]   Number of violations = 0.
+              [INFO ANT-0002] Found 0 net violations.
+              Design area 7417863 um^2 81% utilization.
+
+Detailed routing took 38 minutes on 12 threads, antenna rounds included. The final report, GDS,
+timing ECO and sign-off of this database had not finished when this record was written.

@@ -20,8 +20,9 @@ through the band between them.
 
 The partition is **signed off** (SIGNOFF PASS, all 29 checks, on commit 70ea4bf with the partition
 flow of ae37297, run `channel_signoff_3`). The top is **not signed off**: it is placed within the
-goal, routes globally with no overflow on a 2,100 x 4,480 um die, and is being taken through
-detailed routing, a timing ECO and its first sign-off run (see Open). Figures come from the runs
+goal, and on a 2,100 x 4,480 um die it routes with no global-route overflow and no detailed-route
+or antenna violation (run `top_route`, flow of commit 55582f4). Its GDS, timing ECO and first
+sign-off run have not landed (see Open). Figures come from the runs
 recorded in `runs/`, made on the commits that those records name. The bench figures come from the
 `workload` run of the recorded partition sign-off (`runs/signoff.csv`). CI (`.ci/run` in a fresh
 clone with an empty HOME) passed on commit 55582f4 in 14 min 47 s.
@@ -70,11 +71,14 @@ clone with an empty HOME) passed on commit 55582f4 in 14 min 47 s.
 
 Every open item stands in `signoff/pending` with its figure.
 
-- Top: detailed routing, the timing ECO (`make eco-top`), GDS and the first sign-off run are not
-  recorded yet, so the top's timing, DRC, LVS, antennas, IR drop and current density are unmeasured.
-  The first detailed route of run 7 ended with 156 Metal3 shorts at the partitions' east pins,
-  caused by a keep-out that `flow/bignay_ltm/pdn.tcl` drew over them; the keep-out is fixed and the
-  ECO stage removes it from databases routed before the fix.
+- Top: the timing ECO (`make eco-top`), GDS and the first sign-off run are not recorded yet, so
+  the top's extracted timing, DRC, LVS, IR drop and current density are unmeasured. At global
+  route the flow read -0.23 ns setup and -0.20 ns hold (flow SDC), which the ECO stage is written
+  to repair. The routed database comes from run 7, whose floorplan predates the fix to the
+  partition keep-outs in `flow/bignay_ltm/pdn.tcl`; a hook before detailed routing removed the
+  misdrawn keep-out, and a fresh `make top` draws the fixed one, which has not been routed yet.
+- CI runs `signoff run --early` on the partition only. The top can be placed or synthesised only
+  on the hardened partition's views, which take hours to build.
 - Flat timing across the hierarchy and the scan shift through the top's chains have not been run
   (no routed top netlist yet).
 - Mutants at the top: 24 of 30 (80%), against 85%. Four survivors change nothing at the block's
