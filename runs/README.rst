@@ -32,3 +32,6 @@ top_route (7)          bignay_ltm  5_2 route    -         -         -           
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by
 ``klayout -zz -r flow/common/picture.py -rd gds=GDS -rd out=runs/ltm_channel.png``.
+
+``bignay_ltm.png`` is the routed top of ``top_route`` run 7, the image that the ORFS final report
+(``scripts/final_report.tcl``, ``final_routing``) saves from the routed database.

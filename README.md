@@ -16,6 +16,11 @@ The routed partition, 1,900 x 760 um (run `channel_route_2`; the ECO of `channel
 bank lie along the north edge, the odd bank along the south edge, and the pixels flow west to east
 through the band between them.
 
+![bignay_ltm, routed](runs/bignay_ltm.png)
+
+The routed top, 2,100 x 4,480 um (run `top_route` 7): partitions 0 and 1 north of the engine band,
+2 and 3 south of it, the 150 um west corridor, and the band with its five SRAMs along its edges.
+
 ## Status
 
 The partition is **signed off** (SIGNOFF PASS, all 29 checks, on commit 70ea4bf with the partition
