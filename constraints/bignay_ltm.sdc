@@ -114,17 +114,14 @@ if {$mode in {scan_shift flow}} {
 }
 
 # Scan ports outside scan test
-# They carry nothing here, but keep the tester's clock and budgets so that no path goes untimed. The
-# chains' flops run on their functional clocks, so these paths are crossings to clk_test.
+# They carry nothing here, but stay on the tester's clock with the partitions' 2 ns scan budget, so
+# that no path goes untimed. Most chains' flops run on their functional clocks, so these paths are
+# crossings to clk_test, bounded like the others to one pixel period.
 if {$mode in {func mbist}} {
-  set_input_delay {*}$test_outside -max 20.0 $scan_inputs
-  set_input_delay {*}$test_outside -min 0.0 $scan_inputs
-  set_output_delay {*}$test_outside -max 20.0 $scan_outputs
-  set_output_delay {*}$test_outside -min 0.0 $scan_outputs
-  # crossing between clk_test at the ports and the chains' functional clocks, bounded to one test period
-  set_max_delay 40.0 -ignore_clock_latency -from $scan_inputs
-  # the same crossing on the way out
-  set_max_delay 40.0 -ignore_clock_latency -to $scan_outputs
+  set_input_delay -clock clk_test -max 2.0 $scan_inputs
+  set_input_delay -clock clk_test -min 0.0 $scan_inputs
+  set_output_delay -clock clk_test -max 2.0 $scan_outputs
+  set_output_delay -clock clk_test -min 0.0 $scan_outputs
 }
 
 # Mode pins in the flow

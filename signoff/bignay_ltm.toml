@@ -38,13 +38,13 @@ uncertainty_ns = [0.05, 0.22]
 
 # Test ports, budgets of the tester in the specification (Timing budgets)
 
-# Outside scan test the scan ports carry nothing and keep the tester's budgets on clk_test. tdo leaves
+# Outside scan test the scan ports carry nothing and are bounded as crossings to clk_test. tdo leaves
 # on the falling edge, so the tester gets it a quarter period before its next rising edge.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
