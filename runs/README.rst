@@ -28,6 +28,7 @@ top_route (5)          bignay_ltm  5_1 grt      -         -         -           
 top_route (6)          bignay_ltm  5_1 grt      -         -         -              1,396    -     stopped, gcells over
 top_route (7)          bignay_ltm  5_1 grt      -0.23     -         -0.20          0        -     2,100 x 4,480 um, flow SDC
 top_route (7)          bignay_ltm  5_2 route    -         -         -              0        0     0 antenna, 7.42 mm2 with partitions
+top_signoff_1          bignay_ltm  sign-off     -0.972    -7.951    -0.112         0        -     19 checks pass, LVS clean
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by

@@ -26,8 +26,9 @@ The routed top, 2,100 x 4,480 um (run `top_route` 7): partitions 0 and 1 north o
 The partition is **signed off** (SIGNOFF PASS, all 29 checks, on commit 70ea4bf with the partition
 flow of ae37297, run `channel_signoff_3`). The top is **not signed off**: it is placed within the
 goal, and on a 2,100 x 4,480 um die it routes with no global-route overflow and no detailed-route
-or antenna violation (run `top_route`, flow of commit 55582f4). Its GDS, timing ECO and first
-sign-off run have not landed (see Open). Figures come from the runs
+or antenna violation (run `top_route`, flow of commit 55582f4). Its first sign-off run
+(`top_signoff_1`, before any timing ECO) passes 19 checks, LVS, routing and antennas among them,
+and misses crossings, electrical limits, slack, clock slew, gate-level runs and IR drop (see Open). Figures come from the runs
 recorded in `runs/`, made on the commits that those records name. The bench figures come from the
 `workload` run of the recorded partition sign-off (`runs/signoff.csv`). CI (`.ci/run` in a fresh
 clone with an empty HOME) passed on commit 55582f4 in 14 min 47 s.
@@ -49,7 +50,7 @@ clone with an empty HOME) passed on commit 55582f4 in 14 min 47 s.
 | Bench coverage | 90% lines and branches | partition 99.2% / 96.5%; top passes | `channel_signoff_2`, CI |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 90% and 80%; top 80% and 90% | `channel_signoff_3`, bench mutant runs |
 | Cells | 15,000 each level, about 75,000 placed | partition 25,608 synthesised, 28,959 placed; top's own logic about 47,700 synthesised | `channel_signoff_3`, `top_place` |
-| Top IR drop, current density, DRC, LVS, flat timing | 1.0% share, 70%, clean, slack >= 0 | not run yet (top not through detailed routing at the time of this commit) | |
+| Top IR drop, LVS, DRC, flat timing, current density | 1.0% share, clean, clean, slack >= 0, 70% | 1.95% at the five taps; LVS clean; DRC, flat timing and current density not run to the end | `top_signoff_1` |
 
 ## Closed
 
@@ -76,10 +77,12 @@ clone with an empty HOME) passed on commit 55582f4 in 14 min 47 s.
 
 Every open item stands in `signoff/pending` with its figure.
 
-- Top: the timing ECO (`make eco-top`), GDS and the first sign-off run are not recorded yet, so
-  the top's extracted timing, DRC, LVS, IR drop and current density are unmeasured. At global
-  route the flow read -0.23 ns setup and -0.20 ns hold (flow SDC), which the ECO stage is written
-  to repair. The routed database comes from run 7, whose floorplan predates the fix to the
+- Top sign-off (`top_signoff_1`, each miss in `signoff/pending`): setup -0.972 ns, recovery
+  -0.140 ns and hold -0.112 ns before any ECO; 69 slew and 39 capacitance misses on long engine
+  nets; clock slew 253 ps on four register-file flops; no `[[crossing]]` entries yet at the top;
+  static IR drop 1.95% against 1%; every gate-level run fails at 180 ns with channel 0's colours
+  following the idle input (not diagnosed). DRC had not finished at this commit. The timing ECO
+  stage (`make eco-top`) stopped in `repair_timing` with RSZ-0074 on its first attempt. The routed database comes from run 7, whose floorplan predates the fix to the
   partition keep-outs in `flow/bignay_ltm/pdn.tcl`; a hook before detailed routing removed the
   misdrawn keep-out, and a fresh `make top` draws the fixed one, which has not been routed yet.
 - CI runs `signoff run --early` on the partition only. The top can be placed or synthesised only
