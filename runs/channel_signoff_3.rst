@@ -29,3 +29,12 @@ mutants            27 of 30 (90%), control 16 of 20
 The equivalence check notes that 36 of 9,301 compare points rest on 20,000 random cycles and not
 on a proof (``u_pipe.u_interp.bottom10`` and others), and that scan outputs were compared with
 ``scan_en = 0`` only.
+
+Current density of the signed-off partition's grid at 1.25 times the workload's power, from this
+run's output (``python3 tests/power_grid/power_grid.py ltm_channel --from
+build/signoff/ltm_channel_final``, script of commit 086f6fa)::
+
+   VDD  Metal1  26.4% of the DC limit at (901.85, 294.84) (0.116 mA)
+   VSS  Metal1  25.0% of the DC limit at (1076.12, 177.66) (0.110 mA)
+   drop 1.62 mV (VDD) and 1.72 mV (VSS) at 1.25 x power
+   PASS power_grid

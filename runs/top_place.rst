@@ -88,4 +88,4 @@ clocks; run 5's ``func`` report also showed ``scan_out`` paths at -18 ns, which 
 the scan ports the tester's clk_test budget in ``func`` while the clk_pix to clk_test crossing
 bound (7.212 ns) still applied to them. Those ports now have a crossing bound of one test period.
 Runs 3 and 4 used the placement repair on the SDC copy that synthesis wrote (run 3 from run 2's
-synthesis, before the register-period bound); run 5 is the flow as committed.
+synthesis, before the register-period bound); run 5 is the flow of commit a6a83af.

@@ -3,7 +3,8 @@ bignay_ltm global routing
 
 The placed top of ``top_place`` run 5 overflowed at global route, and two more placements
 followed before it routed. Every run here uses the RTL of commit 0183a99 and the partition's
-views. Run 5 had the partition's routing reserve (Metal2 0.65, Metal3 0.5, 0.15 above), and its
+views. Run 7 was placed and globally routed with the flow of commit bd4db4e, and detailed-routed
+with the hook of commit 55582f4. Run 5 had the partition's routing reserve (Metal2 0.65, Metal3 0.5, 0.15 above), and its
 congestion sat in the west corridor beside partition 1 and over partition 1 itself, which has
 no capacity on any layer::
 

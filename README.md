@@ -28,29 +28,36 @@ flow of ae37297, run `channel_signoff_3`). The top is **not signed off**: it is 
 goal, and on a 2,100 x 4,480 um die it routes with no global-route overflow and no detailed-route
 or antenna violation (run `top_route`, flow of commit 55582f4). Its first sign-off run
 (`top_signoff_1`, before any timing ECO) passes 19 checks, LVS, routing and antennas among them,
-and misses crossings, electrical limits, slack, clock slew, gate-level runs and IR drop (see Open). Figures come from the runs
-recorded in `runs/`, made on the commits that those records name. The bench figures come from the
+and misses crossings, electrical limits, slack, clock slew, gate-level runs and IR drop (see Open). Each figure below names its run
+record in `runs/` and the commit whose files made it. The bench figures come from the
 `workload` run of the recorded partition sign-off (`runs/signoff.csv`). CI (`.ci/run` in a fresh
 clone with an empty HOME) passed on commit 55582f4 in 14 min 47 s.
 
-| Target (specification) | Required | Measured | Run |
-|---|---|---|---|
-| Pixel clock at the slow corner, 5% OCV, 220/50 ps | 7.212 ns, slack >= 0 | partition setup +0.069 ns, hold +0.027 ns over every mode and corner (sign-off); top -0.017 ns after placement, -0.23 / -0.20 ns (flow SDC) at global route | `channel_signoff_3`, `top_place` (5), `top_route` (7) |
-| Top placement within 5% of the period | WNS >= -0.36 ns | -0.017 ns (func, slow, ideal clocks) | `top_place` (5) |
-| Pixels per clock, each channel | 1 | 1.000 | bench `workload` |
-| Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` |
-| Frame-end pass, four channels ending together | at most 64,480 cycles | 19,275 | bench `workload` |
-| Partition outline and utilisation | about 2.5:1, 53% | 1,900 x 760 um (2.50), 52.6% | `channel_signoff_3` |
-| Channels between partitions | at most 30 um | 29.2 and 29.6 um | `top_place` |
-| Top global routing | no overflow | 0 (corridor 150 um) | `top_route` (7) |
-| Partition routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | met, no signal on TopMetal1 | `channel_signoff_3` |
-| Static IR drop, partition share | 0.6% at peak | 0.115% at peak, fed over its TopMetal1 pins | `channel_signoff_2` |
-| Strap and via current at 1.25 x peak, partition | under 70% of the DC limit | 25.0% (Metal1 rail) | `tests/power_grid` on `channel_signoff_1` |
-| DRC, LVS, antennas, electrical limits, partition | clean | clean | `channel_signoff_3` |
-| Bench coverage | 90% lines and branches | partition 99.2% / 96.5%; top passes | `channel_signoff_2`, CI |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 90% and 80%; top 80% and 90% | `channel_signoff_3`, bench mutant runs |
-| Cells | 15,000 each level, about 75,000 placed | partition 25,608 synthesised, 28,959 placed; top's own logic about 47,700 synthesised | `channel_signoff_3`, `top_place` |
-| Top IR drop, LVS, DRC, flat timing, current density | 1.0% share, clean, clean, slack >= 0, 70% | 1.95% at the five taps; LVS clean; DRC, flat timing and current density not run to the end | `top_signoff_1` |
+| Target (specification) | Required | Measured | Run | Commit |
+|---|---|---|---|---|
+| Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.069 ns, hold +0.027 ns over every mode and corner | `channel_signoff_3` | 70ea4bf |
+| Pixel clock, top, after routing | slack >= 0 | setup -0.972 ns, recovery -0.140 ns, hold -0.112 ns (no timing ECO yet) | `top_signoff_1` | 24fd498 (database of run 7) |
+| Top placement within 5% of the period | WNS >= -0.36 ns | -0.017 ns (func, slow, ideal clocks) | `top_place` (5) | a6a83af |
+| Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `channel_signoff_3` | 70ea4bf |
+| Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `channel_signoff_3` | 70ea4bf |
+| Frame-end pass, four channels ending together | at most 64,480 cycles | 19,275 | bench `workload` in `channel_signoff_3` | 70ea4bf |
+| Partition outline and utilisation | about 2.5:1, 53% | 1,900 x 760 um (2.50), 52.6% | `channel_signoff_3` | 70ea4bf |
+| Channels between partitions | at most 30 um | 29.2 and 29.6 um | `top_route` (7) | bd4db4e |
+| Top global routing | no overflow | 0 (corridor 150 um) | `top_route` (7) | bd4db4e |
+| Top detailed routing and antennas | clean | 0 violations, 0 antenna violations | `top_route` (7) | 55582f4 |
+| Partition routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | met, no signal on TopMetal1 | `channel_signoff_3` | 70ea4bf |
+| Static IR drop, partition share | 0.6% at peak | 0.115% at peak, fed over its TopMetal1 pins | `channel_signoff_3` | 70ea4bf |
+| Static IR drop, top | 1.0% | 1.95% (VSS), fed at the five taps | `top_signoff_1` | 24fd498 |
+| Strap and via current at 1.25 x peak, partition | under 70% of the DC limit | 26.4% (Metal1 rail, VDD) | `tests/power_grid` on `channel_signoff_3` | 086f6fa |
+| DRC, LVS, antennas, electrical limits, partition | clean | clean | `channel_signoff_3` | 70ea4bf |
+| LVS, top | clean | clean, partitions and SRAMs as black boxes | `top_signoff_1` | 24fd498 |
+| Bench coverage, partition | 90% lines and branches | 99.2% lines, 96.8% branches | `channel_signoff_3` | 70ea4bf |
+| Bench coverage, top | 90% lines and branches | passes | CI | 55582f4 |
+| Mutants caught, partition | 85% of 30, 70% of 20 in control | 90% and 80% | `channel_signoff_3` | 70ea4bf |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 80% (24 of 30); control passes | CI | 55582f4 |
+| Cells, partition | 15,000 | 25,608 synthesised, 28,959 placed | `channel_signoff_3`, `channel_eco` | 70ea4bf, ae37297 |
+| Cells, top's own logic | 15,000 | about 47,700 synthesised | `top_place` (2) | before 0183a99, as its record says |
+| Top DRC, flat timing, top current density, top scan shift | clean, slack >= 0, 70%, every chain | not run to the end | | |
 
 ## Closed
 
