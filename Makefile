@@ -25,7 +25,7 @@ TOP = $(call results,bignay_ltm,$(TOP_VARIANT))
 MODES = func scan_shift scan_capture mbist
 
 .PHONY: all channel-final synth-channel floorplan-channel place-channel check-channel cts-channel channel \
-	views-channel synth-top floorplan-top place-top check-top cts-top top handoff signoff clean \
+	views-channel synth-top netlist-top floorplan-top place-top check-top cts-top top handoff signoff clean \
 	report-channel report-top
 
 all: top

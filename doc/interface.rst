@@ -448,7 +448,9 @@ state: ``rst_pix_n`` clears them, and ``rst_reg_n`` alone does not. The status s
 in ``clk_reg`` are reset by ``rst_reg_n``, however, so a read whose request is sampled at the
 first ``clk_reg`` edge after the register reset ends returns 0 for the counts and for
 ``STATUS`` bits 0 to 4, 6 and 7, and 1 for ``STATUS[5]``. Later reads return the values in
-use.
+use. ``rst_pix_n`` clears all bits of a count at once, so a read sampled in the ``clk_reg``
+cycle where that reaches the synchronisers can return a value that is neither the old count
+nor 0.
 
 Configuration values
 --------------------
@@ -837,7 +839,10 @@ Where requests meet
        starts again, and the next completed frame of each channel is a scene cut.
    * - ``rst_pix_n`` during a TAP command
      - The sequencer is reset. The TAP keeps its request up, and the sequencer takes the
-       command again after the release.
+       command again after the release. A ``MEM_ACCESS`` read is the exception once its
+       acknowledge has risen: the reset clears the read data, which the TAP takes up to three
+       ``clk_test`` cycles later, so the access can be marked done with some or all data bits
+       0. A read that overlapped a pixel reset must be repeated.
    * - ``MEM_ACCESS`` during a BIST run
      - Waits until the run has ended, then is made.
    * - ``BIST_START`` during a run

@@ -5,6 +5,7 @@ patience = 6
 
 [vars]
 variant = "base"
+channel_views = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/eco"
 
 [files]
 synth = "build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/$variant/1_2_yosys.v"
@@ -113,9 +114,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "ltm_channel"
-lef = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/eco/ltm_channel.lef"
-gds = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/eco/6_final.gds"
-lib = { slow = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/eco/ltm_channel_slow.lib", typical = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/eco/ltm_channel_typ.lib", fast = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/eco/ltm_channel_fast.lib" }
+lef = "$channel_views/ltm_channel.lef"
+gds = "$channel_views/6_final.gds"
+lib = { slow = "$channel_views/ltm_channel_slow.lib", typical = "$channel_views/ltm_channel_typ.lib", fast = "$channel_views/ltm_channel_fast.lib" }
 
 # Crossings
 
@@ -124,6 +125,98 @@ scheme = "other"
 modes = ["scan_capture"]
 from = ["rst_pix_n", "rst_reg_n", "rst_test_n"]
 reason = "the tester holds the resets high through capture, and test mode bypasses their synchronisers"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n"]
+to = ["u_reset_pix.stage*"]
+reason = "asserted asynchronously and released through the clk_pix reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_pix_n"]
+to = ["u_channel*.rst_pix_n"]
+reason = "each partition releases it through its own ltm_reset_sync, which the partition's sign-off checks as a reset crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reset_reg.stage*"]
+reason = "asserted asynchronously and released through the clk_reg reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_test_n"]
+to = ["u_reset_test.stage*", "u_reset_test_pix.stage*"]
+reason = "asserted asynchronously and released through two synchronisers, on clk_test for the TAP and on clk_pix for the BIST sequencer and the top's March engine"
+
+# Configuration transfer, clk_reg and clk_pix
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.xfer_req", "u_cfg_pix.xfer_ack", "u_cfg_pix.reload_req", "u_regfile.reload_ack"]
+reason = "request and acknowledge levels of the four-phase transfer and reload handshakes, each through a two-flop ltm_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.alive"]
+reason = "a register that rst_reg_n clears, taken into clk_pix as a level through a two-flop ltm_sync, so that the pixel side ignores transfers while the register side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.xfer_index", "u_regfile.xfer_data"]
+to = ["u_cfg_pix.staged_index", "u_cfg_pix.staged_data"]
+reason = "held in clk_reg while xfer_req is up, and staged once the synchronised request is seen"
+
+# Status into clk_reg
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.status_curves_valid", "u_status.status_busy", "u_status.status_bist_done", "u_status.status_bist_fail", "u_cfg_pix.busy"]
+reason = "status levels, each through a two-flop ltm_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.gen_count[*].gray"]
+reason = "8-bit Gray event counts, through a two-flop ltm_sync a bit and converted to binary in clk_reg"
+
+# BIST command and status, clk_test and clk_pix
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.cmd_req", "u_bist_seq.cmd_ack", "u_bist_seq.status_req", "u_tap.status_ack"]
+reason = "request and acknowledge levels of the four-phase command and status handshakes, each through a two-flop ltm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.cmd_start", "u_tap.cmd_we", "u_tap.cmd_index", "u_tap.cmd_addr", "u_tap.cmd_half", "u_tap.cmd_wdata"]
+to = ["u_bist_seq.captured_start", "u_bist_seq.captured_index", "u_bist_seq.access_we", "u_bist_seq.access_addr", "u_bist_seq.access_half", "u_bist_seq.access_wdata"]
+reason = "command held in clk_test while cmd_req is up, and captured by the idle sequencer once the synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_seq.cmd_rdata"]
+to = ["u_tap.mem_rdata"]
+reason = "read data loaded before cmd_ack rises and held until the next command, taken once the synchronised acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_seq.status_data"]
+to = ["u_tap.status_copy"]
+reason = "snapshot held while status_req is up, and copied once the synchronised request is seen"
+
+# Scan ports outside scan test
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["scan_in"]
+to = ["u_channel*.scan_in"]
+reason = "the partitions' scan muxes take scan data only with scan_en at 1, and scan_en is held at 0 here"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["u_channel*.scan_out", "u_engine.g_rx[1].u_hist_rx.in_item[8]", "u_engine.g_rx[3].u_hist_rx.buffer[1][14]", "u_bist_seq.status_data"]
+to = ["scan_out"]
+reason = "last flops of the scan chains, which the tester reads only in shift, when clk_test clocks every chain"
 
 # Scan
 

@@ -27,6 +27,12 @@ ci-floorplan: ci-flow
 	! LEVEL=ltm_channel ODB=$(CI)/damaged.odb CONFIG=flow/ltm_channel/config.mk \
 	  openroad -exit -no_init -no_splash tests/check_floorplan.tcl
 
-# Constraints and taps before routing
+# Constraints and taps before routing. CI builds no partition views, so the top is judged on a netlist
+# with ltm_channel taken from its RTL ports, and its views are looked for in a folder that stays
+# empty. A local run then judges the top as a fresh clone does, whatever views build/ holds.
+TOP_NETLIST = $(call results,bignay_ltm,$(TOP_NETLIST_VARIANT))/1_2_yosys.v
 ci-early: ci-flow
 	signoff run signoff/ltm_channel.toml --early $(PLACED_CHANNEL) --out $(CI)/ltm_channel.early
+	$(MAKE) --no-print-directory netlist-top
+	signoff run signoff/bignay_ltm.toml --early $(TOP_NETLIST) -D channel_views=$(CI)/no_channel_views \
+	  -j 4 --out $(CI)/bignay_ltm.early

@@ -25,6 +25,12 @@ check-top:
 	  ! grep -E "STA-[0-9]+.*not found" $(call logs,bignay_ltm,$(TOP_VARIANT))/check_placed_$$sdc.log || exit 1; \
 	done
 
+# Netlist for the early sign-off in CI, with ltm_channel a black box of its RTL ports
+TOP_NETLIST_VARIANT ?= netlist
+netlist-top:
+	$(call orfs,bignay_ltm,$(TOP_NETLIST_VARIANT)) CHANNEL_VIEWS= \
+	  $(CURDIR)/$(call results,bignay_ltm,$(TOP_NETLIST_VARIANT))/1_2_yosys.v
+
 cts-top: | $(CHANNEL_VIEWS)/ltm_channel.lef
 	$(top_flow) cts
 

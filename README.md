@@ -86,14 +86,15 @@ Every open item stands in `signoff/pending` with its figure.
 
 - Top sign-off (`top_signoff_1`, each miss in `signoff/pending`): setup -0.972 ns, recovery
   -0.140 ns and hold -0.112 ns before any ECO; 69 slew and 39 capacitance misses on long engine
-  nets; clock slew 253 ps on four register-file flops; no `[[crossing]]` entries yet at the top;
-  static IR drop 1.95% against 1%; every gate-level run fails at 180 ns with channel 0's colours
+  nets; clock slew 253 ps on four register-file flops; 294 crossings unlisted (now listed, and
+  `signoff run --only crossings` passes on the same database, run `h_cross`); static IR drop 1.95% against 1%; every gate-level run fails at 180 ns with channel 0's colours
   following the idle input (not diagnosed). DRC had not finished at this commit. The timing ECO
   stage (`make eco-top`) stopped in `repair_timing` with RSZ-0074 on its first attempt. The routed database comes from run 7, whose floorplan predates the fix to the
   partition keep-outs in `flow/bignay_ltm/pdn.tcl`; a hook before detailed routing removed the
   misdrawn keep-out, and a fresh `make top` draws the fixed one, which has not been routed yet.
-- CI runs `signoff run --early` on the partition only. The top can be placed or synthesised only
-  on the hardened partition's views, which take hours to build.
+- Two reset cases found by reading the crossings, both stated in the interface specification:
+  a TAP `MEM_ACCESS` read that a pixel reset overlaps can be marked done with cleared data bits,
+  and a count read in the cycle where `rst_pix_n` clears the counts can return a mixed value.
 - Flat timing across the hierarchy and the scan shift through the top's chains have not been run
   (no routed top netlist yet).
 - Mutants at the top: 24 of 30 (80%), against 85%. Four survivors change nothing at the block's
@@ -115,7 +116,7 @@ NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and coverage at both levels and mutants at the top, partition through global placement with its checks, floorplan check on a good and a damaged database, early sign-off of the partition |
+| `make ci` | the test command: bench and coverage at both levels and mutants at the top, partition through global placement with its checks, floorplan check on a good and a damaged database, early sign-off of the placed partition and of the top's netlist (the partition a black box of its RTL ports) |
 | `make channel-final` | partition to GDS, its electrical ECO, then its timing views, one corner a session |
 | `make eco-top` | timing ECO on the routed top, as variant `base_eco` |
 | `make top` | top to GDS on the partition's views |
