@@ -84,7 +84,9 @@ module ltm_channel (
   logic gates_open;
   logic gate_test;
 
-  assign gate_test = test_mode || gates_open;
+  // Gates stay open during reset so that gated registers also take it at a clock edge. In simulation
+  // a reset that is low from power-up has no falling edge, and a closed gate would leave them unset.
+  assign gate_test = test_mode || gates_open || !rst_n;
 
   // Pixel pipeline
   logic valid1;
