@@ -925,9 +925,9 @@ straps over the SRAMs that reach their Metal4 supply pins.
 Top
 ---
 
-From north to south the top holds a 40 um edge strip, partition 0 and partition 1 (R0), the
+From north to south the top holds a 120 um edge strip, partition 0 and partition 1 (R0), the
 engine band, partition 2 and partition 3 (MX, so that their link pins face the band), and a
-second 40 um edge strip. The channels between partitions 0 and 1 and between 2 and 3 are
+second 120 um edge strip. The channels between partitions 0 and 1 and between 2 and 3 are
 plain channels of at most 30 um. A corridor 150 um wide on the west side carries the
 links of partitions 0 and 3 and the north-edge pins down to the band, and the pixel inputs
 cross it. Partitions 1 and 2 have their link pins at the band. The larger partitions make the
@@ -949,8 +949,8 @@ placed run, at 1,301 um.
      - corridor 150, partition 1,900, east margin 50
      - 2,100 um
    * - North to south
-     - strips 2 x 40, partitions 4 x 760, channels 29.2 and 29.6, band 1,301
-     - 4,480 um
+     - strips 2 x 120, partitions 4 x 760, channels 29.2 and 29.6, band 1,301
+     - 4,640 um
 
 Beside partition 1 the corridor carries the 155 link, event and BIST signals of partition 0,
 and the register, status, test, scan, clock, reset and mode signals on their way from the north
@@ -1000,9 +1000,19 @@ TopMetal2 carries power only. It has north-south straps aligned with the partiti
 TopMetal1 straps, fed from edge buses at five VDD and five VSS taps: three at the quarter
 points of the north edge and two at the thirds of the south edge. The taps are the only
 sources given to sign-off. Both rails' edge buses cannot run on TopMetal2, because they would
-cross. Each 40 um edge strip therefore holds one rail's bus on TopMetal2 and the other's on
-TopMetal1, so both rails reach their straps from both edges. Without the strips one rail would be fed from one edge only, with about four times
+cross. Each edge strip therefore holds one rail's bus on TopMetal2, with a TopMetal1 copy
+under it, and the other rail's bus on TopMetal1, so both rails reach their straps from both
+edges. Without the strips one rail would be fed from one edge only, with about four times
 the drop.
+
+The buses carry each edge's current sideways from its two or three taps, and they set most of
+the drop. With 40 um strips (a 12 um TopMetal2 bus and an 18 um TopMetal1 bus) the first
+sign-off run of the top (``top_signoff_1``) found 1.95% on VSS and 1.80% on VDD, rising
+steadily from the north edge (about 10 mV) to partition 3 (23.3 mV), since the south edge has
+only two taps, 700 um from its corners. The strips are now 120 um: a 50 um TopMetal2 bus over a
+50 um TopMetal1 copy, a 6 um gap, and a 55 um TopMetal1 bus. That lowers the buses' resistance
+per um about sevenfold on the TopMetal2 side and threefold on the TopMetal1 side. The die grows
+by 160 um to 4,640 um.
 
 The static IR drop limit is 2% per rail at 1.25 times the peak workload's power. The grid is
 resistive, so the drop scales with the current, and this equals 1.6% at the peak power that

@@ -36,14 +36,15 @@ include $(FLOW_COMMON)/kit.mk
 export LIB_FILES += $(SRAM_HOME)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # Floorplan
-# 2,100 x 4,480 um: a 150 um corridor, the 1,900 um partitions and a 50 um east margin across; two
-# 40 um edge strips for the supply buses, four 760 um partitions, two 29.5 um channels and a 1,301 um
+# 2,100 x 4,640 um: a 150 um corridor, the 1,900 um partitions and a 50 um east margin across; two
+# 120 um edge strips for the supply buses, four 760 um partitions, two 29.5 um channels and a 1,301 um
 # engine band from north to south. Synthesis gives the top 807,000 um2 of cells (47,700) beside
 # 422,211 um2 of SRAMs. With scan, the tree and repair (about x 1.25) that needs 2.7 mm2 at 53%,
 # which the band's 2,080 um of core width holds at about 1,300 um. The core ends on whole rows just
-# outside the partitions, so the strips stay free for the buses.
-export DIE_AREA = 0 0 2100 4480
-export CORE_AREA = 10 37.8 2090 4441.5
+# outside the partitions, so the strips stay free for the buses. The strips were 40 um until the
+# first sign-off run, whose buses left 1.95% of static drop against the top's 1%.
+export DIE_AREA = 0 0 2100 4640
+export CORE_AREA = 10 113.4 2090 4520.88
 export POST_FLOORPLAN_TCL = $(LEVEL)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL)/macros.tcl
@@ -57,12 +58,19 @@ export POST_PDN_TCL = $(LEVEL)/pdn_post.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
-# Timing-driven placement stops while rebuffering rst_pix_n, which runs from the north edge to all
-# four partitions (RSZ-2008, wire step options empty). The top is placed for wire length, and repair
-# after placement and after the tree takes care of timing.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement once stopped while rebuffering rst_pix_n (RSZ-2008, wire step options
+# empty), so it can be switched off here.
+export GPL_TIMING_DRIVEN ?= 1
 export POST_GLOBAL_PLACE_TCL = $(LEVEL)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL)/place_repair.tcl
+
+# Repair
+# Wire capacitance as sign-off's slow corner extracts it. That is about 27% over the fast corner's,
+# so hold is repaired with a wider margin.
+export LAYER_PARASITICS_FILE = $(LEVEL)/parasitics.tcl
+export HOLD_SLACK_MARGIN = 0.15
+export CAP_MARGIN = 10
+export SLEW_MARGIN = 10
 
 # Routing
 export FASTROUTE_TCL = $(LEVEL)/layers.tcl

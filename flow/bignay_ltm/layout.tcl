@@ -4,7 +4,7 @@
 
 namespace eval layout {
   variable corridor 150.0
-  variable edge_strip 40.0
+  variable edge_strip 120.0
   # 29.5 um, so that the partitions' snap to the routing tracks keeps each channel within 30 um
   variable channel 29.5
 

@@ -134,10 +134,12 @@ foreach net_name {VDD VSS} {
 # Both rails' buses can't share TopMetal2 at one edge, since the other rail's straps would cross them.
 # In the north strip VDD has the TopMetal2 bus and VSS a TopMetal1 bus below it, and the south strip
 # has them the other way round. Each rail's straps therefore reach a bus at both edges: on TopMetal2
-# directly, or down through TopVia2 onto the TopMetal1 bus.
+# directly, or down through TopVia2 onto the TopMetal1 bus. The TopMetal2 bus has a TopMetal1 copy
+# under it, since the buses carry each edge's current sideways from two or three taps and set most
+# of the drop.
 set gap 6.0
-set tm2_bus 12.0
-set tm1_bus 18.0
+set tm2_bus 50.0
+set tm1_bus 55.0
 set edges [dict create \
   north [dict create tm2_net VDD tm1_net VSS sign 1 \
     tm2_bus [list [expr {$die_top - $tm2_bus}] $die_top] \
@@ -145,8 +147,8 @@ set edges [dict create \
   south [dict create tm2_net VSS tm1_net VDD sign -1 \
     tm2_bus [list $die_bottom [expr {$die_bottom + $tm2_bus}]] \
     tm1_bus [list [expr {$core_bottom - 2.0 - $tm1_bus}] [expr {$core_bottom - 2.0}]]]]
-if {[expr {$die_top - $tm2_bus - $gap}] < [expr {$core_top + 2.0 + $tm1_bus}]} {
-  utl::error FLW 951 "The north edge strip is too narrow for both buses"
+if {$die_top - $tm2_bus - $gap < $core_top + 2.0 + $tm1_bus || $die_bottom + $tm2_bus + $gap > $core_bottom - 2.0 - $tm1_bus} {
+  utl::error FLW 951 "The edge strips are too narrow for both buses"
 }
 
 set grid_straps [dict create VDD [straps VDD] VSS [straps VSS]]
@@ -162,6 +164,8 @@ dict for {edge setting} $edges {
     lassign $tm2_bus tm2_low tm2_high
     lassign $tm1_bus tm1_low tm1_high
     add_box [dict get $bus_wires $tm2_net] $topmetal2 $strap_left $tm2_low $strap_right $tm2_high
+    add_box [dict get $bus_wires $tm2_net] $topmetal1 $strap_left $tm2_low $strap_right $tm2_high
+    add_vias [dict get $bus_wires $tm2_net] $strap_left $tm2_low $strap_right $tm2_high
     add_box [dict get $bus_wires $tm1_net] $topmetal1 $strap_left $tm1_low $strap_right $tm1_high
 
     # The TopMetal2 rail's straps run on into its bus, and the other rail's stop on its TopMetal1 bus.
