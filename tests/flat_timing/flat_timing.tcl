@@ -25,6 +25,19 @@ foreach clock [all_clocks] {
   }
 }
 sta::set_analysis_type_cmd on_chip_variation
+
+# Partitions' clock muxes outside test mode
+# The top's SDC holds each partition's clk_test pin at 0, which a flat netlist treats as data only, so
+# clk_test would reach every partition register beside clk_pix. Each partition's mux arc from clk_test
+# is cut, as the top's SDC cuts its own muxes' arcs.
+if {$mode in {func mbist}} {
+  set muxes [get_cells -quiet u_channel*/u_clock_mux/u_mux]
+  if {[llength $muxes] != 4} {
+    puts "found [llength $muxes] of the four partitions' clock muxes"
+    exit 1
+  }
+  set_disable_timing -from A1 -to X $muxes
+}
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
@@ -87,6 +100,9 @@ puts $setup_report
 set unconstrained 0
 regexp {There are (\d+) unconstrained endpoints} $setup_report -> unconstrained
 puts "FLAT_CONSTRAINED unconstrained $unconstrained"
+set multiple_clocks 0
+regexp {There are (\d+) register/latch pins with multiple clocks} $setup_report -> multiple_clocks
+puts "FLAT_CLOCKS multiple $multiple_clocks"
 
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]

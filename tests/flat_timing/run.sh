@@ -1,9 +1,7 @@
 #!/bin/bash
-# usage: tests/flat_timing/run.sh [--damaged]
+# usage: tests/flat_timing/run.sh [--damaged] [--out DIR] [VARIANT]
 
 cd "$(dirname "$0")/../.."
-work=build/flat_timing
-mkdir -p $work
 
 fail() {
   echo "FAIL flat_timing: $1"
@@ -11,17 +9,37 @@ fail() {
 }
 
 damaged=0
-if [ "$1" = "--damaged" ]; then
-  damaged=1
-elif [ -n "$1" ]; then
-  fail "unknown option $1"
-fi
+work=build/flat_timing
+variant=
+while [ $# -gt 0 ]; do
+  case $1 in
+    --damaged) damaged=1 ;;
+    --out) [ -n "$2" ] || fail "--out needs a folder"; work=$2; shift ;;
+    -*) fail "unknown option $1" ;;
+    *) [ -z "$variant" ] || fail "more than one variant"; variant=$1 ;;
+  esac
+  shift
+done
+mkdir -p $work || fail "cannot make $work"
 command -v sta >/dev/null || fail "sta not found"
 
 # Each level's sign-off output, with layout/final.v and parasitics/CORNER.spef. FLAT_PARTITION_DIR and
 # FLAT_TOP_DIR name other folders of that shape, such as views written from placed databases.
 partition=${FLAT_PARTITION_DIR:-build/signoff/ltm_channel}
 top=${FLAT_TOP_DIR:-build/signoff/bignay_ltm}
+
+# A routed variant of the top is timed only on a sign-off folder exported from its own database, so
+# that a folder left over from an earlier run cannot stand in for it.
+if [ -n "$variant" ]; then
+  database=build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/$variant/6_final.odb
+  [ -f "$database" ] || fail "missing $database"
+  exported=$(sed -n 's/^set ::so::odb "\(.*\)"$/\1/p' $top/layout/export.tcl 2>/dev/null)
+  [ -n "$exported" ] || fail "$top/layout/export.tcl names no database"
+  [ "$(realpath "$exported")" = "$(realpath $database)" ] ||
+    fail "$top was exported from $exported, not from $database (run signoff on $variant, or set FLAT_TOP_DIR)"
+  [ "$top/layout/final.odb" -nt "$database" ] || fail "$top is older than $database"
+  echo "flat_timing: top $variant from $top, partition from $partition"
+fi
 
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
@@ -74,19 +92,26 @@ for corner in slow_1p08V_125C fast_1p32V_m40C; do
       fail "$unannotated drivers without parasitics and $partial partly without, $mode at $corner (see $log)"
     unconstrained=$(sed -n 's/^FLAT_CONSTRAINED unconstrained \([0-9]*\)$/\1/p' $log)
     [ -n "$unconstrained" ] || fail "no count of unconstrained endpoints for $mode at $corner (see $log)"
+    multiple_clocks=$(sed -n 's/^FLAT_CLOCKS multiple \([0-9]*\)$/\1/p' $log)
+    [ -n "$multiple_clocks" ] || fail "no count of registers with several clocks for $mode at $corner (see $log)"
 
     # No path at all leaves the slack at its initial huge value
     echo "$line" | awk '{for (i = 5; i <= 11; i += 2) if ($i > 1e6 || $i < -1e6) exit 1}' ||
       fail "no path was timed, $mode at $corner (see $log)"
-    echo "$line unconstrained $unconstrained" >>$results
+    echo "$line unconstrained $unconstrained multiple_clocks $multiple_clocks" >>$results
   done
 done
 
 # Setup and hold at both corners, every mode
-printf "%-11s %-16s %10s %12s %10s %12s %14s\n" mode corner setup_wns setup_tns hold_wns hold_tns unconstrained
-awk '{printf "%-11s %-16s %10s %12s %10s %12s %14s\n", $2, $3, $5, $7, $9, $11, $13}' $results
+printf "%-12s %-16s %10s %12s %10s %12s %14s %13s\n" mode corner setup_wns setup_tns hold_wns hold_tns unconstrained multiple_clocks
+awk '{printf "%-12s %-16s %10s %12s %10s %12s %14s %13s\n", $2, $3, $5, $7, $9, $11, $13, $15}' $results
+# Every finding is printed before the verdict
+found=0
 awk '$5 < 0 || $7 < 0 || $9 < 0 || $11 < 0 {bad++} END {exit bad > 0}' $results ||
-  fail "negative slack (see $work)"
+  { echo "flat_timing: negative slack"; found=1; }
 awk '$13 > 0 {bad++} END {exit bad > 0}' $results ||
-  fail "unconstrained endpoints (see $work)"
+  { echo "flat_timing: unconstrained endpoints"; found=1; }
+awk '$15 > 0 {bad++} END {exit bad > 0}' $results ||
+  { echo "flat_timing: registers with more than one clock"; found=1; }
+[ $found -eq 0 ] || fail "see $work"
 echo "PASS flat_timing"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# usage: tests/power_grid/power_grid.py ltm_channel|bignay_ltm [--from build/signoff/NAME], or --case tests/cases/power_grid/CASE
+# usage: tests/power_grid/power_grid.py ltm_channel|bignay_ltm [VARIANT] [--from build/signoff/NAME] [--out DIR],
+#        or --case tests/cases/power_grid/CASE
 import csv
 import math
 import os
@@ -106,6 +107,7 @@ class Grid:
         self.vias = defaultdict(Shapes)
         self.pins = defaultdict(Shapes)
         self.wire_boxes = defaultdict(list)
+        self.via_boxes = defaultdict(list)
         self.sources = defaultdict(list)
         self.nets = set()
         for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -126,6 +128,7 @@ class Grid:
                     self.nets.add(fields[1])
                 elif kind == "via" and len(fields) == 8:
                     self.vias[fields[1]].add(fields[2], tuple(map(float, fields[3:7])), int(fields[7]))
+                    self.via_boxes[fields[1]].append((fields[2], tuple(map(float, fields[3:7])), int(fields[7])))
                     self.nets.add(fields[1])
                 elif kind == "source" and len(fields) == 5:
                     self.sources[fields[1]].append((fields[2], float(fields[3]), float(fields[4])))
@@ -187,9 +190,65 @@ def read_voltages(path):
     return points
 
 
+# Vias lumped by the solver
+# The solver lumps the vias around each node of the lower layer into that node's rows, so a field of
+# single-cut vias, such as the top's TopVia2 grid (nodes every 5.88 um over cuts every 1.96 um), arrives
+# as a few rows that each carry several cuts' current. The cuts nearest to a lower node are shared among
+# that node's via rows in proportion to their current, so each row is held to its node's mean current
+# per cut. A lower node with no cut nearest to it keeps the rule below.
+
+LUMP_REACH = 40.0
+NODE_TILE = 2.0
+
+
+class Points:
+    def __init__(self):
+        self.tiles = defaultdict(list)
+
+    def add(self, point):
+        self.tiles[int(point[0] // NODE_TILE), int(point[1] // NODE_TILE)].append(point)
+
+    def nearest(self, point):
+        i, j = int(point[0] // NODE_TILE), int(point[1] // NODE_TILE)
+        best, distance = None, math.inf
+        for ring in range(int(LUMP_REACH // NODE_TILE) + 1):
+            if distance <= (ring - 1) * NODE_TILE:
+                break
+            for a in range(i - ring, i + ring + 1):
+                for b in range(j - ring, j + ring + 1):
+                    if max(abs(a - i), abs(b - j)) != ring:
+                        continue
+                    for node in self.tiles.get((a, b), []):
+                        length = math.dist(node, point)
+                        if length < distance or (length == distance and node < best):
+                            best, distance = node, length
+        return best if distance <= LUMP_REACH else None
+
+
+def via_lumps(grid, net, rows):
+    """{(cut, lower node): [cuts, current]} for every lower node that some via row leaves."""
+    order = {name: index for index, (name, _) in enumerate(grid.layers)}
+    lumps = {}
+    nodes = defaultdict(Points)
+    for row in rows:
+        if row[0] != row[2]:
+            lower = min((row[0], row[1]), (row[2], row[3]), key=lambda node: order[node[0]])
+            cut = grid.cut_between.get((row[0], row[2]))
+            if (cut, lower) not in lumps:
+                lumps[cut, lower] = [0, 0.0]
+                nodes[cut].add(lower[1])
+            lumps[cut, lower][1] += row[4]
+    for cut, box, cuts in grid.via_boxes[net]:
+        below = grid.layers[order[cut] - 1][0]
+        node = nodes[cut].nearest(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        if node is not None:
+            lumps[cut, (below, node)][0] += cuts
+    return lumps
+
+
 # Judging each row
 
-def classify(grid, net, row, limits):
+def classify(grid, net, row, limits, lumps):
     """('strap' or 'via', limit in mA, where), or ('pin', None, None) for a cell's or macro's own metal."""
     layer0, point0, layer1, point1, current, number = row
     if layer0 == layer1:
@@ -215,6 +274,13 @@ def classify(grid, net, row, limits):
     cut = grid.cut_between.get((layer0, layer1))
     if cut is None:
         raise CannotRun(f"row {number}: no cut layer joins {layer0} and {layer1}")
+    names = [name for name, _ in grid.layers]
+    lower = min((layer0, point0), (layer1, point1), key=lambda node: names.index(node[0]))
+    cuts, current = lumps.get((cut, lower), (0, 0.0))
+    if cuts and current > 0:
+        if cut not in limits:
+            raise CannotRun(f"the technology LEF gives {cut} no DCCURRENTDENSITY")
+        return "via", limits[cut] * cuts * row[4] / current, cut
     arrays = grid.vias[net].near(cut, point0, point1, VIA_REACH)
     if arrays:
         if cut not in limits:
@@ -325,8 +391,9 @@ def analyse(grid, folder, work):
         worst = {}
         counts = defaultdict(int)
         density = Canvas(grid.die)
+        lumps = via_lumps(grid, net, rows)
         for row in rows:
-            kind, limit, layer = classify(grid, net, row, limits)
+            kind, limit, layer = classify(grid, net, row, limits, lumps)
             counts[kind] += 1
             if kind == "pin":
                 continue
@@ -410,29 +477,55 @@ def level_geometry(level, signoff, work):
     return geometry
 
 
+def exported_from(level, variant, signoff):
+    """Stops unless the sign-off folder's layout was written from the variant's routed database."""
+    database = ROOT / "build" / level / "results" / "ihp-sg13g2" / level / variant / "6_final.odb"
+    if not database.exists():
+        raise CannotRun(f"missing {database}")
+    script = signoff / "layout" / "export.tcl"
+    match = re.search(r'^set ::so::odb "(.*)"$', script.read_text(), re.M) if script.exists() else None
+    if not match:
+        raise CannotRun(f"{script} names no database")
+    if Path(match.group(1)).resolve() != database.resolve():
+        raise CannotRun(f"{signoff} was exported from {match.group(1)}, not from {database}")
+    for table in sorted((signoff / "ir").glob("*.csv")):
+        if table.stat().st_mtime < database.stat().st_mtime:
+            raise CannotRun(f"{table} is older than {database}")
+
+
 def main():
     arguments = sys.argv[1:]
+    options = {}
+    words = []
+    while arguments:
+        argument = arguments.pop(0)
+        if argument in ("--case", "--from", "--out") and arguments:
+            options[argument] = arguments.pop(0)
+        elif argument.startswith("-"):
+            fail(f"unknown option {argument}")
+        else:
+            words.append(argument)
     try:
-        if arguments[:1] == ["--case"] and len(arguments) == 2:
-            folder = Path(arguments[1])
-            work = ROOT / "build" / "power_grid" / folder.name
+        out = Path(options["--out"]).resolve() if "--out" in options else ROOT / "build" / "power_grid"
+        if "--case" in options and not words and "--from" not in options:
+            folder = Path(options["--case"])
+            work = out / folder.name
             work.mkdir(parents=True, exist_ok=True)
             geometry = folder / "geometry.tsv"
             if not geometry.exists():
                 raise CannotRun(f"missing {geometry}")
-        elif arguments[:1] in (["ltm_channel"], ["bignay_ltm"]) and len(arguments) in (1, 3):
-            level = arguments[0]
-            signoff = ROOT / "build" / "signoff" / level
-            if len(arguments) == 3:
-                if arguments[1] != "--from":
-                    raise CannotRun(f"unknown option {arguments[1]}")
-                signoff = Path(arguments[2])
+        elif "--case" not in options and 1 <= len(words) <= 2 and words[0] in ("ltm_channel", "bignay_ltm"):
+            level = words[0]
+            signoff = Path(options.get("--from", ROOT / "build" / "signoff" / level))
+            if len(words) == 2:
+                exported_from(level, words[1], signoff)
+                print(f"power_grid: {level} {words[1]} from {signoff}")
             folder = signoff / "ir"
-            work = ROOT / "build" / "power_grid" / level
+            work = out / level
             work.mkdir(parents=True, exist_ok=True)
             geometry = level_geometry(level, signoff, work)
         else:
-            raise CannotRun("give a level (ltm_channel or bignay_ltm) or --case DIR")
+            raise CannotRun("give a level (ltm_channel or bignay_ltm) and its variant, or --case DIR")
         lines, failures = analyse(Grid(geometry), folder, work)
     except (CannotRun, OSError) as error:
         fail(str(error))

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: tests/scan_shift/scan_shift.py ltm_channel|bignay_ltm [--damaged]
+# usage: tests/scan_shift/scan_shift.py ltm_channel|bignay_ltm [VARIANT] [--channel-variant VARIANT] [--out DIR] [--damaged]
 import os
 import re
 import subprocess
@@ -13,6 +13,9 @@ VARIANT = {
     "ltm_channel": os.environ.get("CHANNEL_VARIANT", "base"),
     "bignay_ltm": os.environ.get("TOP_VARIANT", "base"),
 }
+
+# An electrical ECO keeps its source's chains and writes no chain report of its own
+ECO_SOURCE = {os.environ.get("ECO_VARIANT", "eco"): os.environ.get("ECO_SOURCE_VARIANT", "base")}
 
 # Stitching happens in global placement, so any later database has the chains
 STAGES = ["6_final", "5_route", "5_1_grt", "4_cts", "3_place", "3_5_place_dp", "3_4_place_resized", "3_3_place_gp"]
@@ -63,6 +66,8 @@ def netlist(level, work):
 def chain_report(level):
     _, reports = level_dirs(level)
     report = reports / "scan_chains.txt"
+    if not report.exists() and VARIANT[level] in ECO_SOURCE:
+        report = reports.parent / ECO_SOURCE[VARIANT[level]] / "scan_chains.txt"
     if not report.exists():
         fail(f"missing {report}")
     chains = {}
@@ -80,6 +85,118 @@ def chain_report(level):
 
 def scan_flops(text):
     return {match.group(1) for match in re.finditer(r"^\s*sg13g2_sdf\w+\s+\\?(\S+)\s*\(", text, re.M)}
+
+
+# Chains as wired in a netlist
+# A routed netlist's chains can differ from the stitching report, for example when a later placement of
+# the same variant rewrote the report. They are therefore traced back from each scan output through
+# buffers, hold delays and flops to the scan input, and a partition's chain counts as one segment.
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w\S*)\s*\((.*?)\);", re.M | re.S)
+PASSING = re.compile(r"sg13g2_(buf|dlygate|dlyb)\w*")
+
+
+def net_name(text):
+    return text.strip().lstrip("\\").strip()
+
+
+class Wiring:
+    def __init__(self, text, partition=None):
+        self.aliases = {net_name(left): net_name(right)
+                        for left, right in re.findall(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", text, re.M)}
+        self.drivers = {}
+        self.partitions = set()
+        for cell, name, body in INSTANCE.findall(text):
+            if cell in ("module", "input", "output", "inout", "wire", "assign"):
+                continue
+            pins = {}
+            for pin, value in re.findall(r"\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)", body):
+                if value.startswith("{"):
+                    for index, net in enumerate(reversed(value[1:-1].split(","))):
+                        pins[f"{pin}[{index}]"] = net_name(net)
+                else:
+                    pins[pin] = net_name(value)
+            name = net_name(name)
+            if cell == partition:
+                self.partitions.add(name)
+            outputs = [pin for pin in pins if pin in ("Q", "Q_N", "X", "Y", "L_HI", "L_LO")]
+            if cell == partition:
+                outputs = [pin for pin in pins if pin.startswith("scan_out[")]
+            for pin in outputs:
+                self.drivers[pins[pin]] = (cell, name, pin, pins)
+
+    def resolve(self, net):
+        seen = set()
+        while net in self.aliases and net not in seen:
+            seen.add(net)
+            net = self.aliases[net]
+        return net
+
+    def chain(self, bit, partition=None, partition_chains=None):
+        """Flops from scan_in[bit] to scan_out[bit] in shift order."""
+        flops = []
+        seen = set()
+        net = self.resolve(f"scan_out[{bit}]")
+        while net != f"scan_in[{bit}]":
+            if net in seen:
+                fail(f"scan_out[{bit}] leads back into a loop at {net}")
+            seen.add(net)
+            if net not in self.drivers:
+                fail(f"scan_out[{bit}] leads back to {net}, which no cell drives")
+            cell, name, pin, pins = self.drivers[net]
+            if cell.startswith("sg13g2_sdf") and pin == "Q":
+                flops.append(name)
+                net = pins.get("SCD", "")
+            elif PASSING.fullmatch(cell) and pin == "X":
+                net = pins.get("A", "")
+            elif cell == partition:
+                index = int(pin[len("scan_out["):-1])
+                if index not in partition_chains:
+                    fail(f"scan_out[{bit}] leads back to {name}/{pin}, which ends no chain of {partition}")
+                flops += [f"{name}/{flop}" for flop in reversed(partition_chains[index])]
+                net = pins.get(f"scan_in[{index}]", "")
+            else:
+                fail(f"scan_out[{bit}] leads back through {cell} {name}/{pin}")
+            net = self.resolve(net)
+        return flops[::-1]
+
+
+def wired(level, text, partition_chains=None):
+    """Every chain of the level as wired, and the part of each that is the level's own flops."""
+    width = scan_width(ports(text, level), level)
+    partition = "ltm_channel" if partition_chains is not None else None
+    wiring = Wiring(text, partition)
+    chains = {bit: wiring.chain(bit, partition, partition_chains) for bit in range(width)}
+    empty = [bit for bit, flops in chains.items() if not flops]
+    if empty:
+        fail(f"scan_in and scan_out of {level} meet with no flop between them on chains {empty}")
+
+    inside = tuple(f"{name}/" for name in wiring.partitions)
+    own = {bit: [flop for flop in flops if not flop.startswith(inside)] for bit, flops in chains.items()}
+    on_chains = [flop for flops in own.values() for flop in flops]
+    if len(on_chains) != len(set(on_chains)):
+        fail(f"a flop of {level} lies on two chains")
+    in_netlist = scan_flops(text)
+    if set(on_chains) != in_netlist:
+        missing = sorted(in_netlist - set(on_chains))[:5]
+        fail(f"{len(in_netlist - set(on_chains))} scan flops of {level} lie on no chain from scan_in to scan_out, "
+             f"such as {missing}")
+
+    # The stitching report, against the wiring
+    report = chain_report(level)
+    agree(report, text, level)
+    differ = [bit for bit in own if own[bit] and own[bit] != report.get(bit, [])]
+    if differ:
+        print(f"scan_shift: note: the chain report of {level} gives other members or another order than the "
+              f"wiring on chains {differ}; the wiring is shifted")
+    return chains, own
+
+
+def scan_width(port_list, level):
+    found = [bits for direction, bits, name in port_list if name == "scan_in"]
+    if not found:
+        fail(f"{level} has no scan_in port")
+    return int(re.match(r"\[(\d+):", found[0]).group(1)) + 1 if found[0] else 1
 
 
 def ports(text, module):
@@ -197,51 +314,60 @@ endmodule
 """
 
 
-def main():
-    arguments = sys.argv[1:]
-    damaged = "--damaged" in arguments
-    levels = [argument for argument in arguments if argument != "--damaged"]
-    if len(levels) != 1 or levels[0] not in VARIANT:
-        fail("give one level: ltm_channel or bignay_ltm")
-    level = levels[0]
-    work = ROOT / "build" / "scan_shift" / (level + ("_damaged" if damaged else ""))
-    work.mkdir(parents=True, exist_ok=True)
-
-    # Netlists and chains
-    sources = []
-    if level == "bignay_ltm":
-        partition = netlist("ltm_channel", work)
-        partition_chains = chain_report("ltm_channel")
-        sources.append(partition)
-    top_netlist = netlist(level, work)
-    print(f"scan_shift: {level} from {top_netlist.relative_to(ROOT)}")
-    chains = chain_report(level)
-    text = top_netlist.read_text()
-
+def agree(chains, text, level):
     in_netlist = scan_flops(text)
     in_report = {name for flops in chains.values() for name in flops}
     if in_netlist != in_report:
         missing = sorted(in_netlist - in_report)[:5]
         unknown = sorted(in_report - in_netlist)[:5]
-        fail(f"chain report and netlist disagree: off every chain {missing}, not in netlist {unknown}")
+        fail(f"chain report and netlist of {level} disagree: off every chain {missing}, not in netlist {unknown}")
 
-    lengths = {bit: len(flops) for bit, flops in chains.items()}
+
+def main():
+    arguments = sys.argv[1:]
+    damaged = False
+    out = None
+    levels = []
+    while arguments:
+        argument = arguments.pop(0)
+        if argument == "--damaged":
+            damaged = True
+        elif argument in ("--out", "--channel-variant") and arguments:
+            value = arguments.pop(0)
+            if argument == "--out":
+                out = Path(value).resolve()
+            else:
+                VARIANT["ltm_channel"] = value
+        elif argument.startswith("-"):
+            fail(f"unknown option {argument}")
+        else:
+            levels.append(argument)
+    if not 1 <= len(levels) <= 2 or levels[0] not in VARIANT:
+        fail("give one level, ltm_channel or bignay_ltm, and at most one variant")
+    level = levels[0]
+    if len(levels) == 2:
+        VARIANT[level] = levels[1]
+    work = (out or ROOT / "build" / "scan_shift") / (level + ("_damaged" if damaged else ""))
+    work.mkdir(parents=True, exist_ok=True)
+
+    # Netlists and chains
+    sources = []
+    partition_chains = None
     if level == "bignay_ltm":
-        for channel in range(4):
-            for bit, flops in partition_chains.items():
-                lengths[4 * channel + bit] = lengths.get(4 * channel + bit, 0) + len(flops)
-
+        partition = netlist("ltm_channel", work)
+        print(f"scan_shift: ltm_channel from {partition.relative_to(ROOT)}")
+        partition_chains, _ = wired("ltm_channel", partition.read_text())
+        sources.append(partition)
+    top_netlist = netlist(level, work)
+    print(f"scan_shift: {level} from {top_netlist.relative_to(ROOT)}")
+    text = top_netlist.read_text()
     port_list = ports(text, level)
-    scan_width = [bits for direction, bits, name in port_list if name == "scan_in"]
-    if not scan_width:
-        fail(f"{level} has no scan_in port")
-    width = int(re.match(r"\[(\d+):", scan_width[0]).group(1)) + 1 if scan_width[0] else 1
-    if sorted(lengths) != list(range(width)):
-        fail(f"chains {sorted(lengths)} do not match scan_in of {width} bits")
+    chains, own = wired(level, text, partition_chains)
+    lengths = {bit: len(flops) for bit, flops in chains.items()}
 
     if damaged:
-        broken = min(chains, key=lambda bit: (bit != 1, bit))
-        flop = chains[broken][len(chains[broken]) // 2]
+        broken = min((bit for bit in own if own[bit]), key=lambda bit: (bit != 1, bit))
+        flop = own[broken][len(own[broken]) // 2]
         print(f"scan_shift: damaged netlist, chain {broken} broken at {flop}")
         text = damage(text, flop)
         top_netlist = work / f"{level}_damaged.v"
