@@ -102,6 +102,16 @@ if {$mode in {func mbist}} {
   set_output_delay {*}$outside -min 0.0 $test_outputs
 }
 
+# Scan data outside scan test
+# With scan_en at 0 every scan flop takes its D input, so paths into SCD pins carry nothing, but the
+# timer checks them all the same, since the cells' SCD checks don't depend on SCE. Sign-off's
+# equivalence check of the netlist with scan_en at 0 against the RTL, which has no scan paths, shows
+# that no SCD pin reaches a register's state in these modes.
+if {$mode in {func mbist}} {
+  # scan_en is 0, so SCD is never sampled
+  set_false_path -to [get_pins -hierarchical */SCD]
+}
+
 # Reset
 set reset_clock [expr {$mode eq "scan_shift" ? "clk_test" : "clk_pix"}]
 set_input_delay -clock $reset_clock 0.0 [get_ports rst_pix_n]

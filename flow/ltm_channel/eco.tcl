@@ -184,11 +184,26 @@ foreach port [$block getBTerms] {
   incr eco_index
 }
 
+# Setup repair by sizing
+# Cells on paths near the limit are sized up, and no net is buffered or split, since buffering needs
+# global routes that the routed database no longer holds. The resizer estimates the nets that it
+# changes from placement. On these paths the flow's nominal extraction is about 0.17 ns kinder than
+# sign-off's slow corner, hence the margin.
+set masters [dict create]
+foreach inst $old_insts {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+read_spef $::env(ECO_SOURCE)/6_final.spef
+repair_timing -setup -setup_margin 0.2 -skip_pin_swap -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_size_down
+
 # Placement of the new cells
-# Every other cell is locked while they are legalised, so only the new ones move.
+# Every other cell is locked while they are legalised, so only the new and resized ones move.
 set locked {}
 foreach inst $old_insts {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -205,7 +220,8 @@ foreach inst $old_insts {
   dict set old_names [$inst getName] 1
 }
 set new_insts [lmap inst [$block getInsts] {
-  if {[dict exists $old_names [$inst getName]]} continue
+  set name [$inst getName]
+  if {[dict exists $old_names $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
   set inst
 }]
 set nets $emptied_nets
@@ -222,7 +238,7 @@ foreach net $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 974 "[llength $new_insts] cells added ([join [lmap inst $new_insts {$inst getName}]]), [llength $nets] nets to route again"
+utl::info FLW 974 "[llength $new_insts] cells added or resized ([join [lmap inst $new_insts {$inst getName}]]), [llength $nets] nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
