@@ -15,6 +15,11 @@ SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 include $(FLOW_COMMON)/kit.mk
 
+# Setup repair margin
+# The flow's nominal estimates are about 0.17 ns kinder than sign-off's slow corner on the
+# interpolator's paths, so repair aims above the kit-wide margin.
+export SETUP_SLACK_MARGIN = 0.2
+
 # Floorplan
 # 1,900 x 760 um (2.5:1), long side along the pixel flow; the core keeps 10 um for pins and their
 # escape. Synthesis gives 348,300 um2 of cells beside the SRAMs' 282,628 um2. Scan, the clock tree

@@ -1,8 +1,8 @@
-# Electrical ECO of the routed partition, as a variant of its own: make eco-channel, then
-# make views-channel CHANNEL_VARIANT=eco
+# Electrical and sizing ECO of the routed partition, as a variant of its own: make eco-channel, then
+# make views-channel CHANNEL_VARIANT=$(ECO_VARIANT)
 
-ECO_SOURCE_VARIANT ?= base
-ECO_VARIANT ?= eco
+ECO_SOURCE_VARIANT ?= $(CHANNEL_VARIANT)
+ECO_VARIANT ?= eco4
 ECO_SOURCE = $(CURDIR)/$(call results,ltm_channel,$(ECO_SOURCE_VARIANT))
 
 .PHONY: eco-channel
