@@ -114,7 +114,8 @@ Testbench runs are runs of the top-level bench, selected with ``+test=NAME``.
        edges leave no TopMetal1 at the top. One rail is then fed from one edge only, with
        about four times the drop.
      - medium
-     - 40 um strips at the north and south edges, each with one rail's bus on TopMetal1.
+     - Strips at the north and south edges, each with one rail's bus on TopMetal1 (40 um at first,
+       120 um since the top's first sign-off run, see Power grid and IR drop in the specification).
      - top power-grid run (VDD and VSS read apart, current entering at both edges)
    * - R2-1
      - Linear interpolation of the gain breaks a monotonic curve between its nodes. With

@@ -2,7 +2,7 @@
 Bignay-LTM integration notes
 ==============================
 
-``bignay_ltm`` is a hard block of 2,100 x 4,480 um, the outline of its routed run. It routes signals up to TopMetal1 inside its outline and uses TopMetal2 for its
+``bignay_ltm`` is a hard block of 2,100 x 4,640 um, the outline of its routed run. It routes signals up to TopMetal1 inside its outline and uses TopMetal2 for its
 power straps and edge buses.
 
 Pins

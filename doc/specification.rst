@@ -681,6 +681,14 @@ the scan flops and stitches the chains. In ``test_mode`` the clock muxes select 
 the reset synchronisers are bypassed and the clock gates are held open by their test enable.
 The reset pins are held high during shift and capture.
 
+In ``func`` and ``mbist`` the partition's constraints make every path into a scan flop's SCD pin
+false. With ``scan_en`` at 0 no scan flop samples SCD, but the cells' SCD checks don't depend
+on SCE, so the timer would check them anyway. Sign-off's equivalence check of the netlist with
+``scan_en`` at 0 against the RTL, which has no scan paths, is the proof that no SCD pin reaches a
+register's state in those modes. At the top, the scan inputs' minimum delay counts from the test
+clock's mean arrival, as every other test port's does, and their maximum from the ideal clock,
+under the crossings' 7.212 ns bound.
+
 Memory BIST
 -----------
 
@@ -987,7 +995,7 @@ Utilisation counts cell and macro area over core area, on the routed databases.
      - 1.641 mm2 of cells and SRAMs at global route (run ``top_route``)
      - 3.10 mm2 beside the partitions' 5.78 mm2
      - 2,100 x 4,345 um, 9,125,000 um2
-     - 2,100 x 4,480 um, 48.5%
+     - 2,100 x 4,640 um (run 9, 120 um edge strips)
 
 The partition's outline is the goal on ``die_area_um2`` at its level. The top's band is about
 135 um taller than 53% needs. We keep it until the top has been through detailed routing and
