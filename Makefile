@@ -100,7 +100,7 @@ signoff: handoff
 	signoff run signoff/ltm_channel.toml -D variant=$(ECO_VARIANT)
 	signoff run signoff/bignay_ltm.toml -D variant=$(TOP_ECO_VARIANT)
 	tests/four_state/run.sh
-	python3 tests/scan_shift/scan_shift.py ltm_channel
+	python3 tests/scan_shift/scan_shift.py ltm_channel $(ECO_VARIANT)
 	python3 tests/scan_shift/scan_shift.py bignay_ltm $(TOP_ECO_VARIANT) --channel-variant $(ECO_VARIANT)
 	FLAT_PARTITION_DIR=$(BUILD)/signoff/ltm_channel tests/flat_timing/run.sh $(TOP_ECO_VARIANT)
 	python3 tests/power_grid/power_grid.py ltm_channel
