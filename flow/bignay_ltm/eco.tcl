@@ -1,15 +1,66 @@
-# Timing ECO on the routed top: setup and hold repair on the extracted wiring
+# Timing and electrical ECO on the routed top, in every sign-off mode and corner
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
+# Libraries of every corner
+# Each corner is named after its standard-cell view (slow_1p08V_125C and so on), as sign-off names
+# its parasitics.
+set corners {}
+foreach key {SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES} {
+  set files $::env($key)
+  foreach file $files {
+    read_liberty $file
+  }
+  regexp {sg13g2_stdcell_(\S+)\.lib} [file tail [lindex $files 0]] -> corner
+  dict set corners $corner $files
+}
+
+# Parasitics of every corner
+# Sign-off's own extraction of the source layout serves where it is given (ECO_PARASITICS, one SPEF
+# a corner), so that slack here equals sign-off's. Otherwise the flow's nominal extraction stands for
+# every corner.
+set spef_files [dict create]
+dict for {corner files} $corners {
+  set spef $::env(ECO_SOURCE)/6_final.spef
+  if {[info exists ::env(ECO_PARASITICS)] && [file exists $::env(ECO_PARASITICS)/$corner.spef]} {
+    set spef $::env(ECO_PARASITICS)/$corner.spef
+  } else {
+    utl::warn FLW 960 "$corner: no sign-off extraction, $spef read instead"
+  }
+  read_spef -name $corner $spef
+  dict set spef_files $corner $spef
+}
+
+# Modes
+# Every sign-off mode is a mode of this session, with a scene for each corner, so that each repair
+# below sees all of them at once. A mode with fewer clocks is read first: the SDC helper measures
+# clock arrivals over every scene loaded so far, and stops on a clock that the mode being read lacks.
+# The helper's record of ports with a reference pin is global, while each mode keeps its own input
+# delays, so it is cleared before each mode.
 set ::clock_tree_built 1
-source $::env(FLOW_CONSTRAINTS)
-set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SOURCE)/6_final.spef
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+foreach mode $::env(ECO_MODES) {
+  set_mode $mode
+  dict for {corner files} $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty $files -spef $corner
+  }
+  if {[namespace exists ::clock_arrival]} {
+    set ::clock_arrival::referenced {}
+  }
+  read_sdc -mode $mode $::env(ECO_SDC_DIR)/bignay_ltm.$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc report_slack {} {
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  foreach scene [get_scenes *] {
+    report_checks -path_delay min_max -scenes $scene -format end
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_slack
 
 source [file join [file dirname [info script]] pin_keepouts.tcl]
 
@@ -19,17 +70,121 @@ source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
+# Wire estimates for the nets that the repair changes
+# estimate_parasitics replaces the extraction on every net of every scene, so each scene reads its
+# corner's extraction again, which then stands for every net that it holds. The estimates take the
+# wire capacitance of sign-off's slow corner. The layer values must follow the scenes, or the
+# estimates index past them. Global-route estimates would need guides, which the routed database no
+# longer holds (RSZ-0074). The estimates must start after incremental global routing, or the first
+# inserted buffer finds the parasitics inconsistent (EST-0104).
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+estimate_parasitics -placement
+foreach mode $::env(ECO_MODES) {
+  dict for {corner spef} $spef_files {
+    read_spef -corner ${mode}_$corner $spef
+  }
+}
+
+# Cells and connections before the repair, to find what it changed
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+proc net_pins {net} {
+  lsort [lmap term [$net getITerms] {
+    list [[$term getInst] getName] [[$term getMTerm] getName]
+  }]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
 
-# Repair
-# The nominal extraction stands for both corners here, so the margins cover sign-off's 12% wire
-# scaling at the slow and fast corners.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.06 -setup_margin 0.0 -repair_tns 100
+
+proc um {x} { expr {$x / double($::micron)} }
+
+# Pins of a check's violators in any scene, as report_check_types lists them
+proc violators {check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin] && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Point just outside a macro's edge, in front of one of its pins
+proc beside_pin {term} {
+  set pin_box [$term getBBox]
+  set x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box [[$term getInst] getBBox]
+  if {$y < ([$box yMin] + [$box yMax]) / 2} {
+    return [list $x [expr {[um [$box yMin]] - 4.0}]]
+  }
+  return [list $x [expr {[um [$box yMax]] + 4.0}]]
+}
+
+# Macro inputs over the slew limit
+# repair_design drives such a pin harder from afar, which leaves the long wire in front of it. A
+# buffer just outside the macro drives the pin instead, as in the partition's own ECO.
+set eco_index 0
+foreach name [violators -max_slew] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set term [sta::sta_to_db_pin $pin]
+  if {![[[$term getInst] getMaster] isBlock] || ![$term isInputSignal]} continue
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+    -location [beside_pin $term] -buffer_name eco_buf_$eco_index -net_name eco_net_$eco_index
+  utl::info FLW 970 "$name: slew, buffer beside the pin"
+  incr eco_index
+}
+
+# Macro outputs over the capacitance limit
+# A macro can't be sized up, so a buffer just outside it takes the net's wire.
+foreach name [violators -max_capacitance] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set term [sta::sta_to_db_pin $pin]
+  if {![[[$term getInst] getMaster] isBlock] || ![$term isOutputSignal]} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$term getNet] getName]] \
+    -location [beside_pin $term] -buffer_name eco_buf_$eco_index -net_name eco_net_$eco_index
+  utl::info FLW 971 "$name: load, buffer beside the pin"
+  incr eco_index
+}
+
+# Repair in every mode and corner at once
+# The margins cover the estimates of the changed nets and the few picoseconds by which this
+# session's choice of port reference registers, made over all corners, differs from sign-off's.
+# The nets on the ports stay as they are, so that each port keeps its own buffer and no delay cell
+# drives a port's long wire.
+set port_nets [lmap port [$block getBTerms] {
+  if {[$port getSigType] ne "SIGNAL"} continue
+  $port getNet
+}]
+foreach net $port_nets {
+  $net setDoNotTouch 1
+}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.03 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
+report_slack
+
+source [file join [file dirname [info script]] eco_clock.tcl]
 
 # Placement of new and resized cells
 # Every other cell is locked while they are legalised, so only those move.
@@ -48,8 +203,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets to route again: every net on a new or resized cell
-set nets {}
+# Nets to route again: new nets, nets whose pins changed, and every net on a new or resized cell
+set nets [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -57,11 +212,19 @@ foreach inst [$block getInsts] {
   incr changed
   foreach term [$inst getITerms] {
     set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
-      lappend nets $net
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $net 1
     }
   }
 }
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $nets $net]} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set nets $net 1
+  }
+}
+set nets [dict keys $nets]
 foreach net $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -86,12 +249,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Timing on the new wiring
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco.spef
-read_spef $::env(OBJECTS_DIR)/eco.spef
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+foreach sdc {6_final.sdc 6_1_fill.sdc} {
+  if {[file exists $::env(ECO_SOURCE)/$sdc]} {
+    file copy -force $::env(ECO_SOURCE)/$sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    break
+  }
+}

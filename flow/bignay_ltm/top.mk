@@ -38,11 +38,16 @@ top: | $(CHANNEL_VIEWS)/ltm_channel.lef
 	$(top_flow) finish
 
 # Timing ECO on the routed top, as a variant of its own
+# It repairs in every sign-off mode at once, on sign-off's extraction of the source layout where a
+# sign-off run has left one (ECO_PARASITICS). Modes with fewer clocks come first (see eco.tcl).
 TOP_ECO_VARIANT ?= $(TOP_VARIANT)_eco
 TOP_ECO = $(call results,bignay_ltm,$(TOP_ECO_VARIANT))
+ECO_MODES ?= scan_shift scan_capture func mbist
+ECO_PARASITICS ?= $(CURDIR)/$(BUILD)/signoff/top_$(TOP_VARIANT)_probe/parasitics
 eco-top:
 	mkdir -p $(TOP_ECO)
 	cp $(TOP)/1_2_yosys.v $(TOP_ECO)/
 	$(call orfs,bignay_ltm,$(TOP_ECO_VARIANT)) CHANNEL_VIEWS=$(CHANNEL_VIEWS) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/bignay_ltm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(CURDIR)/$(TOP)
+	  RUN_SCRIPT=$(CURDIR)/flow/bignay_ltm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(CURDIR)/$(TOP) \
+	  ECO_MODES="$(ECO_MODES)" ECO_SDC_DIR=$(CURDIR)/constraints ECO_PARASITICS=$(ECO_PARASITICS)
 	$(call orfs,bignay_ltm,$(TOP_ECO_VARIANT)) CHANNEL_VIEWS=$(CHANNEL_VIEWS) do-6_report do-gds
