@@ -119,9 +119,11 @@ if {$mode in {scan_shift flow}} {
 # crossings to clk_test, bounded like the others to one pixel period.
 if {$mode in {func mbist}} {
   set_input_delay -clock clk_test -max 2.0 $scan_inputs
-  set_input_delay {*}$test_outside -min 0.0 $scan_inputs
+  set_input_delay -clock clk_test -min 0.0 $scan_inputs
   set_output_delay -clock clk_test -max 2.0 $scan_outputs
-  set_output_delay {*}$test_outside -min 0.0 $scan_outputs
+  set_output_delay -clock clk_test -min 0.0 $scan_outputs
+  # scan_en is 0, so no flop or partition takes scan data and no hold relation applies
+  set_false_path -hold -from $scan_inputs
 }
 
 # Mode pins in the flow

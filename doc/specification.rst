@@ -685,9 +685,10 @@ In ``func`` and ``mbist`` the partition's constraints make every path into a sca
 false. With ``scan_en`` at 0 no scan flop samples SCD, but the cells' SCD checks don't depend
 on SCE, so the timer would check them anyway. Sign-off's equivalence check of the netlist with
 ``scan_en`` at 0 against the RTL, which has no scan paths, is the proof that no SCD pin reaches a
-register's state in those modes. At the top, the scan inputs' minimum delay counts from the test
-clock's mean arrival, as every other test port's does, and their maximum from the ideal clock,
-under the crossings' 7.212 ns bound.
+register's state in those modes, and the same check at the top covers the scan inputs there,
+which have no hold relation in ``func`` and ``mbist``. Their delays count from the ideal test
+clock, under the crossings' 7.212 ns bound. Counted from the clock's mean arrival they would carry
+4.5 ns of tree into that bound.
 
 Memory BIST
 -----------
