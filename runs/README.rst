@@ -29,10 +29,17 @@ top_route (6)          bignay_ltm  5_1 grt      -         -         -           
 top_route (7)          bignay_ltm  5_1 grt      -0.23     -         -0.20          0        -     2,100 x 4,480 um, flow SDC
 top_route (7)          bignay_ltm  5_2 route    -         -         -              0        0     0 antenna, 7.42 mm2 with partitions
 top_signoff_1          bignay_ltm  sign-off     -0.972    -7.951    -0.112         0        -     19 checks pass, LVS clean
+top_route_8 (8)        bignay_ltm  3_5 placed   +0.150    0         -              -        -     2,100 x 4,640 um
+top_route_8 (8)        bignay_ltm  5_1 grt      -0.18     -         -0.28          0        -     flow SDC
+top_route_8 (8)        bignay_ltm  sign-off     -0.063    -         -1.050 (slow)  0        -     probe; IR 1.62%
+top_route_8 (9)        bignay_ltm  3_5 placed   +0.021    0         -              -        -     2,100 x 4,640 um
+top_route_8 (9)        bignay_ltm  5_2 route    -         -         -              0        0     1 antenna miss at sign-off
+top_route_8 (9)        bignay_ltm  sign-off     met       0         -0.012         0        -     probe, constraints of de6fc00
+channel_signoff_4      ltm_channel sign-off     +0.040    0         +0.011         0        0     SIGNOFF PASS, eco4
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by
 ``klayout -zz -r flow/common/picture.py -rd gds=GDS -rd out=runs/ltm_channel.png``.
 
-``bignay_ltm.png`` is the routed top of ``top_route`` run 7, the image that the ORFS final report
-(``scripts/final_report.tcl``, ``final_routing``) saves from the routed database.
+``bignay_ltm.png`` is the routed top of run 9 (``top_route_8``), the image that the ORFS final
+report (``scripts/final_report.tcl``, ``final_routing``) saves from the routed database.
