@@ -164,6 +164,42 @@ foreach name [violators -max_capacitance] {
   incr eco_index
 }
 
+# Clock pins with slow edges, before the repair, so that it times the tree as it will be
+source [file join [file dirname [info script]] eco_clock.tcl]
+
+# Ports that meet logic directly
+# Each such port gets a buffer beside its pin, so that the port drives one known load and the
+# repair below can work on the net behind the buffer. Ports wired straight to partition pins keep
+# their nets.
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ne "SIGNAL"} continue
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  set terms [$net getITerms]
+  set logic 0
+  foreach term $terms {
+    set master [[$term getInst] getMaster]
+    if {![$master isBlock]} {
+      set logic 1
+    }
+  }
+  set buffered [expr {[llength $terms] == 1 && [string match sg13g2_buf_* [[[[lindex $terms 0] getInst] getMaster] getName]]}]
+  if {$buffered || !$logic} continue
+  set box [$port getBBox]
+  set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set pattern [string map {[ \\[ ] \\]} [$port getName]]
+  if {[$port getIoType] eq "INPUT"} {
+    if {[get_nets -quiet $pattern] eq ""} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $pattern] \
+      -location $location -buffer_name eco_port_buf_$eco_index -net_name eco_port_net_$eco_index
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports $pattern] \
+      -location $location -buffer_name eco_port_buf_$eco_index -net_name eco_port_net_$eco_index
+  }
+  utl::info FLW 972 "[$port getName]: buffer at the port"
+  incr eco_index
+}
+
 # Repair in every mode and corner at once
 # The margins cover the estimates of the changed nets and the few picoseconds by which this
 # session's choice of port reference registers, made over all corners, differs from sign-off's.
@@ -184,7 +220,6 @@ foreach net $port_nets {
 }
 report_slack
 
-source [file join [file dirname [info script]] eco_clock.tcl]
 
 # Placement of new and resized cells
 # Every other cell is locked while they are legalised, so only those move.

@@ -11,7 +11,8 @@ proc centre {inst} {
 }
 
 # Only register clock pins over 100 um from their driver are timed, since nearer ones can't have a
-# slow edge. Buffers, muxes and the partitions' clock pins keep the balanced tree as it is.
+# slow edge. Buffers, muxes and the nets that reach the partitions' clock pins keep the balanced
+# tree as it is, since the partitions' port timing rests on it.
 set slow_sinks [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -22,6 +23,13 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "NULL"} continue
+  set feeds_partition 0
+  foreach term [$net getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      set feeds_partition 1
+    }
+  }
+  if {$feeds_partition} continue
   lassign [centre [$driver getInst]] driver_x driver_y
   foreach term [$net getITerms] {
     if {$term eq $driver || ![[[$term getInst] getMaster] isSequential]} continue

@@ -1,0 +1,44 @@
+bignay_ltm second sign-off
+==========================
+
+The whole sign-off of the top after its first multi-mode ECO, on routed run 9 (variant ``v9_eco``,
+flow of commit 34ff6f6, constraints of de6fc00) with the signed-off partition's views (``eco4``)::
+
+   signoff run signoff/bignay_ltm.toml -D variant=v9_eco --record -j 12
+
+Against the first run (``top_signoff_1``, run 7), crossings, gate-level runs and clocks now pass,
+and 22 of the 27 checks that had ended pass, LVS among them. Lines from the rest::
+
+   FAIL antenna     nets: 1 nets break an antenna rule: u_engine/net23786 on Metal2 at
+                    u_engine/g_sram[0].u_smooth/u_sram/A_DIN[62] (ratio 392.96, at most 200.00)
+   FAIL electrical  port_buffers: 4 ports meet logic with no buffer or pad between: scan_in[18],
+                    scan_in[19], scan_out[16], scan_out[19]
+   FAIL slack       hold/func/fast_1p32V_m40C: -0.21501 ns, pix_in3_r[10] to u_channel3/pix_in_r[10];
+                    34 of 20717 endpoints miss
+                    hold/scan_shift/fast_1p32V_m40C: -0.26607 ns, pix_in3_r[10] to u_channel3/pix_in_r[10];
+                    127 of 21400 endpoints miss
+   OPEN ir          drop/VSS: 1.6062 % (at most 1), 19.3 mV at u_channel3 (1105.08, 500.548)
+                    drop/VDD: 1.7967 % (at most 1), 21.6 mV at eco_clkbuf_slew_1 (1106.16, 3745.47)
+   OPEN mutants     all: 73.333 % (at least 85), 22 of 30 caught
+
+Setup passes in every mode and corner, and the slew, capacitance and clock-pin misses of run 9 are
+gone. DRC had not finished when this record was written.
+
+Diagnosis. The hold misses are new: before the ECO run 9 missed hold by 12 ps at one pin. The
+ECO gives slow clock pins a copy of their tree buffer after its hold repair, and two of the nets it
+split are trunk nets of ``clk_pix`` above the partitions, so the partitions' clock arrived earlier
+than the repair had timed. The ECO also keeps every port net as it is, so ports that meet logic
+directly (four scan ports, where hold cells had been put) could not get a buffer. The antenna
+violation is a long wire into an SRAM data input that the diode repair can't mend at the macro pin.
+
+Fixes, for the next pass (variant ``v9_eco2``): the clock-pin step runs before the repair and
+leaves every net that reaches a partition's clock pin alone; ports that meet logic get a buffer at
+the port; and a short antenna stage (``make eco-antenna-top``) puts a buffer beside an SRAM input
+that still breaks the rule, then repairs the buffer's own input with a diode where needed. A trial
+of that stage on ``v9_eco`` moved the violation from the SRAM pin to the new buffer's input (ratio
+358.9), which the diode repair, missing from the trial, now handles.
+
+The IR drop is the weak south feed of ``top_route_8``, plus a local 21.6 mV at a clock buffer
+that the ECO placed in the channel between partitions 0 and 1, whose cell rails reach the grid
+only near the channel's end, as the project's grid check found for the channel between partitions
+2 and 3.

@@ -28,11 +28,13 @@ and the 120 um edge strips that hold the supply buses.
 The partition is **signed off**: SIGNOFF PASS, 28 checks, on its database after the reset fix
 (run `channel_signoff_4`, variant `eco4`, commit d457f0e, figures in `runs/signoff.csv`).
 
-The top is **not signed off**. Its run 9 routes with no overflow and no detailed-route violation,
-and before its ECO every setup path passes (probe run `top_v9_sdc2` on the constraints of
-de6fc00). Its ECO (`make eco-top`, variant `v9_eco`) and the whole sign-off run on that database
-were under way at commit de6fc00; their results will land with their own record. What is known to
-miss is listed under Open.
+The top is **not signed off**. Its run 9 routes with no overflow and no detailed-route violation.
+The whole sign-off run after its first multi-mode ECO (`top_signoff_2`, variant `v9_eco`, flow of
+34ff6f6) passes 22 of the 27 checks that had ended, among them LVS, crossings, gate-level runs,
+clocks and setup in every mode, and misses hold on pixel inputs into the partitions (up to
+-0.266 ns), four scan ports without a buffer, one antenna violation at an SRAM input, IR drop and
+top mutants. DRC had not finished. The fixed ECO (`v9_eco2`) and its antenna stage were running at
+this commit; their sign-off lands with its own record.
 
 Each figure below names its run record in `runs/` and the commit whose files made it. CI
 (`.ci/run` in a fresh clone with an empty HOME, now with the top's early sign-off) passed on
@@ -41,7 +43,7 @@ commit 0b5c84a in 20 min 41 s.
 | Target (specification) | Required | Measured | Run | Commit |
 |---|---|---|---|---|
 | Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.040 ns, hold +0.011 ns over every mode and corner | `channel_signoff_4` | d457f0e |
-| Pixel clock, top, run 9 before its ECO | slack >= 0 | setup met in every mode; hold -0.012 ns (func, fast) and output hold -0.018 ns (scan, fast) | probe `top_v9_sdc2` | de6fc00 |
+| Pixel clock, top, run 9 after its first ECO | slack >= 0 | setup met in every mode and corner; hold -0.266 ns (scan_shift, fast) and -0.215 ns (func, fast) on pixel inputs | `top_signoff_2` | 34ff6f6, de6fc00 |
 | Top placement within 5% of the period | WNS >= -0.36 ns | +0.021 ns (run 9, flow's slow-corner estimate) | `top_route_8` | ef475d9 |
 | Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `channel_signoff_4` | d457f0e |
 | Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `channel_signoff_4` | d457f0e |
@@ -54,14 +56,17 @@ commit 0b5c84a in 20 min 41 s.
 | Static IR drop, top | 1% | 1.62% (VSS), 1.48% (VDD) on run 8 | `top_route_8` | ef475d9 |
 | Strap and via current at 1.25 x peak, partition | under 70% of the DC limit | 30.8% (Metal1 rail) | `tests/power_grid` on `channel_signoff_4` | d457f0e |
 | DRC, LVS, antennas, electrical limits, partition | clean | clean | `channel_signoff_4` | d457f0e |
-| Gate-level runs, top | every run passes | 22 of 22 on run 9 | sign-off of run 9 (stopped in DRC) | 5be25f9 |
-| Clock-domain crossings, top | every crossing listed and passing | 22 of 22 on run 9 | `--only crossings` on run 9 | 7724e3b |
+| Gate-level runs, top | every run passes | 22 of 22 | `top_signoff_2` | 34ff6f6 |
+| Clock-pin slew and tree, top | 150 ps at typical | passes (32 of 32) | `top_signoff_2` | 34ff6f6 |
+| LVS, top | clean | clean, partitions and SRAMs as black boxes | `top_signoff_2` | 34ff6f6 |
+| Static IR drop, top, after the ECO | 1% | 1.61% (VSS), 1.80% (VDD, at an ECO clock buffer in a channel) | `top_signoff_2` | 34ff6f6 |
+| Clock-domain crossings, top | every crossing listed and passing | 22 of 22 | `top_signoff_2` | 7724e3b |
 | Bench coverage, partition | 90% lines and branches | passes | `channel_signoff_4` | d457f0e |
 | Mutants caught, partition | 85% of 30, 70% of 20 in control | 90% and 80% | `channel_signoff_4` | d457f0e |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 73.3% (22 of 30); control passes | sign-off of run 9 | 5be25f9 |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 73.3% (22 of 30); control passes | `top_signoff_2` | 34ff6f6 |
 | Cells, partition | 15,000 | 25,559 synthesised, 28,951 placed | `channel_signoff_4` | d457f0e |
 | Cells, top's own logic | 15,000 | about 47,700 synthesised | `top_place` (2) | before 0183a99, as its record says |
-| Top DRC, LVS, flat timing, top current density, top scan shift | clean, slack >= 0, 70%, every chain | not run on the ECO'd top yet | | |
+| Top DRC, flat timing, top current density, top scan shift | clean, slack >= 0, 70%, every chain | not run to the end on the ECO'd top | | |
 
 ## Closed
 
@@ -90,10 +95,10 @@ commit 0b5c84a in 20 min 41 s.
 
 Every open item stands in `signoff/pending` with its figure.
 
-- Top sign-off: the ECO'd run 9 has not been through a whole sign-off run at this commit. Run 9
-  before its ECO had 7 slew and 6 capacitance misses on long engine nets, 4 scan ports without a
-  buffer, one antenna violation on an SRAM input, and a clock-pin slew of about 200 ps at typical
-  on three register-file flops; the ECO targets each of these.
+- Top sign-off (`top_signoff_2`): hold on pixel inputs into the partitions after the ECO split two
+  clock trunk nets, four scan ports without a buffer, one antenna violation at an SRAM data input;
+  DRC unfinished. The ECO's fixes are in the flow (`v9_eco2`, then `make eco-antenna-top`) but not
+  yet signed off.
 - Static IR drop at the top: 1.62% against the top's 1% on run 8. The south taps feed only 5.6%
   (VDD) and 8.1% (VSS) of the current in both sign-off's and our own solver, so the straps carry
   the die's current from the north edge. The cause is not found. Note that the requirement's 2%
