@@ -189,8 +189,9 @@ foreach port [$block getBTerms] {
   set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
   set pattern [string map {[ \\[ ] \\]} [$port getName]]
   if {[$port getIoType] eq "INPUT"} {
-    if {[get_nets -quiet $pattern] eq ""} continue
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $pattern] \
+    set net_pattern [string map {[ \\[ ] \\]} [$net getName]]
+    if {[get_nets -quiet $net_pattern] eq ""} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_pattern] \
       -location $location -buffer_name eco_port_buf_$eco_index -net_name eco_port_net_$eco_index
   } else {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports $pattern] \

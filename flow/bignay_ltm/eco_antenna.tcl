@@ -1,5 +1,5 @@
-# Antenna ECO on the routed top: a buffer beside each macro input whose wire the diode repair
-# couldn't mend, so that only a short wire reaches the pin
+# Last ECO on the routed top: a buffer beside each macro input whose wire the diode repair couldn't
+# mend, so that only a short wire reaches the pin, and a buffer at each port that meets logic
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -52,6 +52,37 @@ foreach name $pins {
   insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
     -location [beside_pin $term] -buffer_name eco_ant_buf_$eco_index -net_name eco_ant_net_$eco_index
   utl::info FLW 990 "$name: antenna, buffer beside the pin"
+  incr eco_index
+}
+
+# Ports that meet logic directly get a buffer at the port, as in the timing ECO
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ne "SIGNAL"} continue
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  set terms [$net getITerms]
+  set logic 0
+  foreach term $terms {
+    if {![[[$term getInst] getMaster] isBlock]} {
+      set logic 1
+    }
+  }
+  set buffered [expr {[llength $terms] == 1 && [string match sg13g2_buf_* [[[[lindex $terms 0] getInst] getMaster] getName]]}]
+  if {$buffered || !$logic} continue
+  set box [$port getBBox]
+  set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  if {[$port getIoType] eq "INPUT"} {
+    set target [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+    if {$target eq ""} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $target \
+      -location $location -buffer_name eco_port_buf_a$eco_index -net_name eco_port_net_a$eco_index
+  } else {
+    set target [get_ports -quiet [string map {[ \\[ ] \\]} [$port getName]]]
+    if {$target eq ""} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $target \
+      -location $location -buffer_name eco_port_buf_a$eco_index -net_name eco_port_net_a$eco_index
+  }
+  utl::info FLW 992 "[$port getName]: buffer at the port"
   incr eco_index
 }
 

@@ -45,8 +45,10 @@ TOP_ECO = $(call results,bignay_ltm,$(TOP_ECO_VARIANT))
 ECO_MODES ?= scan_shift scan_capture func mbist
 ECO_PARASITICS ?= $(CURDIR)/$(BUILD)/signoff/top_$(TOP_VARIANT)_probe/parasitics
 eco-top:
-	mkdir -p $(TOP_ECO)
+	mkdir -p $(TOP_ECO) $(BUILD)/bignay_ltm/reports/$(PLATFORM)/bignay_ltm/$(TOP_ECO_VARIANT)
 	cp $(TOP)/1_2_yosys.v $(TOP_ECO)/
+	cp $(BUILD)/bignay_ltm/reports/$(PLATFORM)/bignay_ltm/$(TOP_VARIANT)/scan_chains.txt \
+	  $(BUILD)/bignay_ltm/reports/$(PLATFORM)/bignay_ltm/$(TOP_ECO_VARIANT)/
 	$(call orfs,bignay_ltm,$(TOP_ECO_VARIANT)) CHANNEL_VIEWS=$(CHANNEL_VIEWS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/bignay_ltm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(CURDIR)/$(TOP) \
 	  ECO_MODES="$(ECO_MODES)" ECO_SDC_DIR=$(CURDIR)/constraints ECO_PARASITICS=$(ECO_PARASITICS)
@@ -55,8 +57,11 @@ eco-top:
 # Antenna ECO on the timing ECO's result, as a variant of its own
 TOP_ANTENNA_VARIANT ?= $(TOP_ECO_VARIANT)_antenna
 eco-antenna-top:
-	mkdir -p $(call results,bignay_ltm,$(TOP_ANTENNA_VARIANT))
+	mkdir -p $(call results,bignay_ltm,$(TOP_ANTENNA_VARIANT)) \
+	  $(BUILD)/bignay_ltm/reports/$(PLATFORM)/bignay_ltm/$(TOP_ANTENNA_VARIANT)
 	cp $(TOP_ECO)/1_2_yosys.v $(call results,bignay_ltm,$(TOP_ANTENNA_VARIANT))/
+	cp $(BUILD)/bignay_ltm/reports/$(PLATFORM)/bignay_ltm/$(TOP_ECO_VARIANT)/scan_chains.txt \
+	  $(BUILD)/bignay_ltm/reports/$(PLATFORM)/bignay_ltm/$(TOP_ANTENNA_VARIANT)/
 	$(call orfs,bignay_ltm,$(TOP_ANTENNA_VARIANT)) CHANNEL_VIEWS=$(CHANNEL_VIEWS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/bignay_ltm/eco_antenna.tcl RUN_LOG_NAME_STEM=6_0_eco_antenna ECO_SOURCE=$(CURDIR)/$(TOP_ECO)
 	$(call orfs,bignay_ltm,$(TOP_ANTENNA_VARIANT)) CHANNEL_VIEWS=$(CHANNEL_VIEWS) do-6_report do-gds

@@ -66,7 +66,10 @@ commit 0b5c84a in 20 min 41 s.
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 73.3% (22 of 30); control passes | `top_signoff_2` | 34ff6f6 |
 | Cells, partition | 15,000 | 25,559 synthesised, 28,951 placed | `channel_signoff_4` | d457f0e |
 | Cells, top's own logic | 15,000 | about 47,700 synthesised | `top_place` (2) | before 0183a99, as its record says |
-| Top DRC, flat timing, top current density, top scan shift | clean, slack >= 0, 70%, every chain | not run to the end on the ECO'd top | | |
+| Flat timing across the hierarchy, run 9 after its first ECO | slack >= 0 | setup -0.025 ns (recovery, func, slow), hold -0.248 ns (func, fast) | `tests/flat_timing` on `top_signoff_2` | 90fc6ab |
+| Scan shift through the top's chains | every chain | 20 chains of up to 2,476 flops shift | `tests/scan_shift` on `top_signoff_2` | 90fc6ab |
+| Strap and via current at 1.25 x peak, top | under 70% of the DC limit | 61.8% (Metal1 rail); the south edge feeds 5.6% | `tests/power_grid` on `top_signoff_2` | 90fc6ab |
+| Top DRC | clean | not finished | `top_signoff_2` | |
 
 ## Closed
 
@@ -97,7 +100,8 @@ Every open item stands in `signoff/pending` with its figure.
 
 - Top sign-off (`top_signoff_2`): hold on pixel inputs into the partitions after the ECO split two
   clock trunk nets, four scan ports without a buffer, one antenna violation at an SRAM data input;
-  DRC unfinished. The ECO's fixes are in the flow (`v9_eco2`, then `make eco-antenna-top`) but not
+  DRC unfinished. Flat timing of the same database misses by -0.025 ns (recovery on the reset tree)
+  and -0.248 ns (the same hold). The ECO's fixes are in the flow (`v9_eco2`, then `make eco-antenna-top`) but not
   yet signed off.
 - Static IR drop at the top: 1.62% against the top's 1% on run 8. The south taps feed only 5.6%
   (VDD) and 8.1% (VSS) of the current in both sign-off's and our own solver, so the straps carry
