@@ -20,9 +20,18 @@ and 22 of the 27 checks that had ended pass, LVS among them. Lines from the rest
    OPEN ir          drop/VSS: 1.6062 % (at most 1), 19.3 mV at u_channel3 (1105.08, 500.548)
                     drop/VDD: 1.7967 % (at most 1), 21.6 mV at eco_clkbuf_slew_1 (1106.16, 3745.47)
    OPEN mutants     all: 73.333 % (at least 85), 22 of 30 caught
+   FAIL drc         rule/Slt.c.TM1: 4 of 'Max. TopMetal1 width without requiring a slit = 30.00'
+                    at (1054.68, 25.00), (1054.68, 83.90), (1054.68, 4550.38) and 1 more
+                    rule/Slt.c.TM2: 2 of 'Max. TopMetal2 width without requiring a slit = 30.00'
+                    rule/TM1.b: 8 of 'Min. TopMetal1 space or notch: 1.64 um' at (21.48, 112.09),
+                    (71.88, 112.09), (122.28, 112.09) and 5 more
 
-Setup passes in every mode and corner, and the slew, capacitance and clock-pin misses of run 9 are
-gone. DRC had not finished when this record was written.
+   SIGNOFF FAIL bignay_ltm (not signed off): 24 passed; failed: antenna, drc, slack, electrical;
+   open: mutants, ir
+
+Setup passes in every mode and corner (+0.098 ns), and the slew, capacitance and clock-pin misses
+of run 9 are gone. This is the top's first finished DRC: the partitions and SRAMs pass at their own
+level, and the top's own layout misses only on its edge buses.
 
 Diagnosis. The hold misses are new: before the ECO run 9 missed hold by 12 ps at one pin. The
 ECO gives slow clock pins a copy of their tree buffer after its hold repair, and two of the nets it
@@ -37,6 +46,14 @@ the port; and a short antenna stage (``make eco-antenna-top``) puts a buffer bes
 that still breaks the rule, then repairs the buffer's own input with a diode where needed. A trial
 of that stage on ``v9_eco`` moved the violation from the SRAM pin to the new buffer's input (ratio
 358.9), which the diode repair, missing from the trial, now handles.
+
+The DRC misses are all in the edge strips of ``top_route_8``. The 50 um and 55 um buses are wider
+than the 30 um that TopMetal1 and TopMetal2 allow without slits, and the TopMetal1 bus ends 2 um
+from the core, where the core's TopMetal1 straps reach within 1.37 um of it. The grid script now
+builds each bus from bars of at most 28 um, 2 um apart, that the straps join, and keeps the
+TopMetal1 bus 4 um from the core (commit after this record). A floorplan with it builds, but no
+routed run has it yet, and its tap points move by 1 um, which the sign-off configuration will have
+to follow.
 
 The IR drop is the weak south feed of ``top_route_8``, plus a local 21.6 mV at a clock buffer
 that the ECO placed in the channel between partitions 0 and 1, whose cell rails reach the grid

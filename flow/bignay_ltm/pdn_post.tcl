@@ -139,16 +139,33 @@ foreach net_name {VDD VSS} {
 # of the drop.
 set gap 6.0
 set tm2_bus 50.0
-set tm1_bus 55.0
+set tm1_bus 53.0
+# The TopMetal1 bus keeps 4 um from the core, whose TopMetal1 straps end just beyond its rows.
+set core_margin 4.0
 set edges [dict create \
   north [dict create tm2_net VDD tm1_net VSS sign 1 \
     tm2_bus [list [expr {$die_top - $tm2_bus}] $die_top] \
-    tm1_bus [list [expr {$core_top + 2.0}] [expr {$core_top + 2.0 + $tm1_bus}]]] \
+    tm1_bus [list [expr {$core_top + $core_margin}] [expr {$core_top + $core_margin + $tm1_bus}]]] \
   south [dict create tm2_net VSS tm1_net VDD sign -1 \
     tm2_bus [list $die_bottom [expr {$die_bottom + $tm2_bus}]] \
-    tm1_bus [list [expr {$core_bottom - 2.0 - $tm1_bus}] [expr {$core_bottom - 2.0}]]]]
-if {$die_top - $tm2_bus - $gap < $core_top + 2.0 + $tm1_bus || $die_bottom + $tm2_bus + $gap > $core_bottom - 2.0 - $tm1_bus} {
+    tm1_bus [list [expr {$core_bottom - $core_margin - $tm1_bus}] [expr {$core_bottom - $core_margin}]]]]
+if {$die_top - $tm2_bus - $gap < $core_top + $core_margin + $tm1_bus || \
+    $die_bottom + $tm2_bus + $gap > $core_bottom - $core_margin - $tm1_bus} {
   utl::error FLW 951 "The edge strips are too narrow for both buses"
+}
+
+# Bars of a bus
+# TopMetal1 and TopMetal2 wider than 30 um need slits, so each bus is made of bars of at most 28 um
+# with 2 um between them, which the straps crossing them join.
+proc bars {low high} {
+  set count [expr {int(ceil(($high - $low + 2.0) / 30.0))}]
+  set height [expr {($high - $low - 2.0 * ($count - 1)) / $count}]
+  set result {}
+  for {set index 0} {$index < $count} {incr index} {
+    set bottom [expr {$low + $index * ($height + 2.0)}]
+    lappend result [list $bottom [expr {$bottom + $height}]]
+  }
+  return $result
 }
 
 set grid_straps [dict create VDD [straps VDD] VSS [straps VSS]]
@@ -163,18 +180,26 @@ dict for {edge setting} $edges {
   dict with setting {
     lassign $tm2_bus tm2_low tm2_high
     lassign $tm1_bus tm1_low tm1_high
-    add_box [dict get $bus_wires $tm2_net] $topmetal2 $strap_left $tm2_low $strap_right $tm2_high
-    add_box [dict get $bus_wires $tm2_net] $topmetal1 $strap_left $tm2_low $strap_right $tm2_high
-    add_vias [dict get $bus_wires $tm2_net] $strap_left $tm2_low $strap_right $tm2_high
-    add_box [dict get $bus_wires $tm1_net] $topmetal1 $strap_left $tm1_low $strap_right $tm1_high
+    foreach bar [bars $tm2_low $tm2_high] {
+      lassign $bar low high
+      add_box [dict get $bus_wires $tm2_net] $topmetal2 $strap_left $low $strap_right $high
+      add_box [dict get $bus_wires $tm2_net] $topmetal1 $strap_left $low $strap_right $high
+      add_vias [dict get $bus_wires $tm2_net] $strap_left $low $strap_right $high
+    }
+    set tm1_bars [bars $tm1_low $tm1_high]
+    foreach bar $tm1_bars {
+      lassign $bar low high
+      add_box [dict get $bus_wires $tm1_net] $topmetal1 $strap_left $low $strap_right $high
+    }
 
-    # The TopMetal2 rail's straps run on into its bus, and the other rail's stop on its TopMetal1 bus.
+    # The TopMetal2 rail's straps run on across every bar of its bus, and the other rail's stop on
+    # its TopMetal1 bus.
     foreach strap [dict get $grid_straps $tm2_net] {
       lassign $strap left right bottom top
       if {$sign > 0} {
-        add_box [dict get $bus_wires $tm2_net] $topmetal2 $left $top $right $tm2_low
+        add_box [dict get $bus_wires $tm2_net] $topmetal2 $left $top $right $tm2_high
       } else {
-        add_box [dict get $bus_wires $tm2_net] $topmetal2 $left $tm2_high $right $bottom
+        add_box [dict get $bus_wires $tm2_net] $topmetal2 $left $tm2_low $right $bottom
       }
     }
     foreach strap [dict get $grid_straps $tm1_net] {
@@ -184,7 +209,10 @@ dict for {edge setting} $edges {
       } else {
         add_box [dict get $bus_wires $tm1_net] $topmetal2 $left $tm1_low $right $bottom
       }
-      add_vias [dict get $bus_wires $tm1_net] $left $tm1_low $right $tm1_high
+      foreach bar $tm1_bars {
+        lassign $bar low high
+        add_vias [dict get $bus_wires $tm1_net] $left $low $right $high
+      }
     }
   }
 }

@@ -30,11 +30,12 @@ The partition is **signed off**: SIGNOFF PASS, 28 checks, on its database after 
 
 The top is **not signed off**. Its run 9 routes with no overflow and no detailed-route violation.
 The whole sign-off run after its first multi-mode ECO (`top_signoff_2`, variant `v9_eco`, flow of
-34ff6f6) passes 22 of the 27 checks that had ended, among them LVS, crossings, gate-level runs,
-clocks and setup in every mode, and misses hold on pixel inputs into the partitions (up to
--0.266 ns), four scan ports without a buffer, one antenna violation at an SRAM input, IR drop and
-top mutants. DRC had not finished. The fixed ECO (`v9_eco2`) and its antenna stage were running at
-this commit; their sign-off lands with its own record.
+34ff6f6, recorded) passes 24 of 30 checks, among them LVS, crossings, gate-level runs, clocks and
+setup in every mode (+0.098 ns). It misses hold on pixel inputs into the partitions (up to
+-0.266 ns), four scan ports without a buffer, one antenna violation at an SRAM input, DRC on the
+edge buses (wider than 30 um without slits, and 1.37 um from the core's TopMetal1 straps), IR drop
+and top mutants. The grid script now draws the buses as slit-free bars, but no routed run has it
+yet. A second ECO pass (`v9_eco2`) was running at this commit.
 
 Each figure below names its run record in `runs/` and the commit whose files made it. CI
 (`.ci/run` in a fresh clone with an empty HOME, now with the top's early sign-off) passed on
@@ -69,7 +70,7 @@ commit 0b5c84a in 20 min 41 s.
 | Flat timing across the hierarchy, run 9 after its first ECO | slack >= 0 | setup -0.025 ns (recovery, func, slow), hold -0.248 ns (func, fast) | `tests/flat_timing` on `top_signoff_2` | 90fc6ab |
 | Scan shift through the top's chains | every chain | 20 chains of up to 2,476 flops shift | `tests/scan_shift` on `top_signoff_2` | 90fc6ab |
 | Strap and via current at 1.25 x peak, top | under 70% of the DC limit | 61.8% (Metal1 rail); the south edge feeds 5.6% | `tests/power_grid` on `top_signoff_2` | 90fc6ab |
-| Top DRC | clean | not finished | `top_signoff_2` | |
+| Top DRC | clean | 14 misses, all on the edge buses (slit width, TopMetal1 spacing) | `top_signoff_2` | 34ff6f6 |
 
 ## Closed
 
@@ -100,7 +101,9 @@ Every open item stands in `signoff/pending` with its figure.
 
 - Top sign-off (`top_signoff_2`): hold on pixel inputs into the partitions after the ECO split two
   clock trunk nets, four scan ports without a buffer, one antenna violation at an SRAM data input;
-  DRC unfinished. Flat timing of the same database misses by -0.025 ns (recovery on the reset tree)
+  DRC misses on the edge buses (six slit-width and eight TopMetal1-spacing markers); the grid script
+  is fixed (bars of at most 28 um, 4 um from the core) but not yet routed, and the new layout's
+  tap points will need the sign-off configuration's sources updated. Flat timing of the same database misses by -0.025 ns (recovery on the reset tree)
   and -0.248 ns (the same hold). The ECO's fixes are in the flow (`v9_eco2`, then `make eco-antenna-top`) but not
   yet signed off.
 - Static IR drop at the top: 1.62% against the top's 1% on run 8. The south taps feed only 5.6%
