@@ -187,9 +187,9 @@ foreach port [$block getBTerms] {
   if {$buffered || !$logic} continue
   set box [$port getBBox]
   set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  set pattern [string map {[ \\[ ] \\]} [$port getName]]
+  set pattern [$port getName]
   if {[$port getIoType] eq "INPUT"} {
-    set net_pattern [string map {[ \\[ ] \\]} [$net getName]]
+    set net_pattern [$net getName]
     if {[get_nets -quiet $net_pattern] eq ""} continue
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_pattern] \
       -location $location -buffer_name eco_port_buf_$eco_index -net_name eco_port_net_$eco_index

@@ -1,5 +1,6 @@
-# Last ECO on the routed top: a buffer beside each macro input whose wire the diode repair couldn't
-# mend, so that only a short wire reaches the pin, and a buffer at each port that meets logic
+# Last ECO on the routed top: edge buses in slit-free bars, a buffer beside each macro input whose
+# wire the diode repair couldn't mend, so that only a short wire reaches the pin, and a buffer at
+# each port that meets logic
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -19,6 +20,8 @@ proc beside_pin {term} {
   }
   return [list $x [expr {[um [$outline yMax]] + 4.0}]]
 }
+
+source [file join [file dirname [info script]] eco_buses.tcl]
 
 # Macro input pins on nets that break an antenna rule
 set report $::env(OBJECTS_DIR)/antenna_before.log
@@ -72,12 +75,12 @@ foreach port [$block getBTerms] {
   set box [$port getBBox]
   set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
   if {[$port getIoType] eq "INPUT"} {
-    set target [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+    set target [get_nets -quiet [$net getName]]
     if {$target eq ""} continue
     insert_buffer -buffer_cell sg13g2_buf_4 -net $target \
       -location $location -buffer_name eco_port_buf_a$eco_index -net_name eco_port_net_a$eco_index
   } else {
-    set target [get_ports -quiet [string map {[ \\[ ] \\]} [$port getName]]]
+    set target [get_ports -quiet [$port getName]]
     if {$target eq ""} continue
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $target \
       -location $location -buffer_name eco_port_buf_a$eco_index -net_name eco_port_net_a$eco_index
