@@ -18,7 +18,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/$(2)
 logs = $(BUILD)/$(1)/logs/$(PLATFORM)/$(1)/$(2)
 
-# Variants of the recorded runs: the partition's flow (b3) and its ECO (eco4), the top's run 9 and its ECO
+# Variants of the recorded runs: the partition's flow (b3) and its ECO (eco4), the top's run 9, its
+# ECO and its last ECO
 CHANNEL_VARIANT ?= b3
 TOP_VARIANT ?= v9
 CHANNEL = $(call results,ltm_channel,$(CHANNEL_VARIANT))
@@ -81,15 +82,16 @@ channel-final:
 
 handoff: channel-final top
 	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory eco-antenna-top
 	mkdir -p $(HANDOFF)/ltm_channel $(HANDOFF)/bignay_ltm
 	cp $(CHANNEL_FINAL)/6_final.gds $(HANDOFF)/ltm_channel/ltm_channel.gds
 	cp $(CHANNEL_FINAL)/ltm_channel.lef $(CHANNEL_FINAL)/ltm_channel_*.lib $(HANDOFF)/ltm_channel/
 	cp $(CHANNEL_FINAL)/6_final.v $(HANDOFF)/ltm_channel/ltm_channel.v
 	cp $(CHANNEL_FINAL)/6_final.spef $(HANDOFF)/ltm_channel/ltm_channel.spef
 	cp constraints/ltm_channel.*.sdc constraints/ltm_channel.sdc $(HANDOFF)/ltm_channel/
-	cp $(TOP_ECO)/6_final.gds $(HANDOFF)/bignay_ltm/bignay_ltm.gds
-	cp $(TOP_ECO)/6_final.v $(HANDOFF)/bignay_ltm/bignay_ltm.v
-	cp $(TOP_ECO)/6_final.spef $(HANDOFF)/bignay_ltm/bignay_ltm.spef
+	cp $(TOP_LAST)/6_final.gds $(HANDOFF)/bignay_ltm/bignay_ltm.gds
+	cp $(TOP_LAST)/6_final.v $(HANDOFF)/bignay_ltm/bignay_ltm.v
+	cp $(TOP_LAST)/6_final.spef $(HANDOFF)/bignay_ltm/bignay_ltm.spef
 	cp constraints/bignay_ltm.*.sdc constraints/bignay_ltm.sdc $(HANDOFF)/bignay_ltm/
 
 # Every level from a clean checkout to GDS, then sign-off of each; it takes hours and runs outside CI.
@@ -98,13 +100,13 @@ handoff: channel-final top
 # exists, and the flow's own otherwise.
 signoff: handoff
 	signoff run signoff/ltm_channel.toml -D variant=$(ECO_VARIANT)
-	signoff run signoff/bignay_ltm.toml -D variant=$(TOP_ECO_VARIANT)
+	signoff run signoff/bignay_ltm.toml -D variant=$(TOP_ANTENNA_VARIANT)
 	tests/four_state/run.sh
 	python3 tests/scan_shift/scan_shift.py ltm_channel $(ECO_VARIANT)
-	python3 tests/scan_shift/scan_shift.py bignay_ltm $(TOP_ECO_VARIANT) --channel-variant $(ECO_VARIANT)
-	FLAT_PARTITION_DIR=$(BUILD)/signoff/ltm_channel tests/flat_timing/run.sh $(TOP_ECO_VARIANT)
+	python3 tests/scan_shift/scan_shift.py bignay_ltm $(TOP_ANTENNA_VARIANT) --channel-variant $(ECO_VARIANT)
+	FLAT_PARTITION_DIR=$(BUILD)/signoff/ltm_channel tests/flat_timing/run.sh $(TOP_ANTENNA_VARIANT)
 	python3 tests/power_grid/power_grid.py ltm_channel
-	python3 tests/power_grid/power_grid.py bignay_ltm $(TOP_ECO_VARIANT)
+	python3 tests/power_grid/power_grid.py bignay_ltm $(TOP_ANTENNA_VARIANT)
 
 include tests/ci.mk
 

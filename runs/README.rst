@@ -37,6 +37,7 @@ top_route_8 (9)        bignay_ltm  5_2 route    -         -         -           
 top_route_8 (9)        bignay_ltm  sign-off     met       0         -0.012         0        -     probe, constraints of de6fc00
 channel_signoff_4      ltm_channel sign-off     +0.040    0         +0.011         0        0     SIGNOFF PASS, eco4
 top_signoff_2          bignay_ltm  sign-off     +0.098    0         -0.266         0        12    24 of 30 pass, LVS clean
+top_signoff_3          bignay_ltm  sign-off     +0.099    0         +0.036         0        583   slack, limits, antennas, LVS pass
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by

@@ -40,7 +40,7 @@ top: | $(CHANNEL_VIEWS)/ltm_channel.lef
 # Timing ECO on the routed top, as a variant of its own
 # It repairs in every sign-off mode at once, on sign-off's extraction of the source layout where a
 # sign-off run has left one (ECO_PARASITICS). Modes with fewer clocks come first (see eco.tcl).
-TOP_ECO_VARIANT ?= $(TOP_VARIANT)_eco
+TOP_ECO_VARIANT ?= $(TOP_VARIANT)_eco2
 TOP_ECO = $(call results,bignay_ltm,$(TOP_ECO_VARIANT))
 ECO_MODES ?= scan_shift scan_capture func mbist
 ECO_PARASITICS ?= $(CURDIR)/$(BUILD)/signoff/top_$(TOP_VARIANT)_probe/parasitics
@@ -54,8 +54,10 @@ eco-top:
 	  ECO_MODES="$(ECO_MODES)" ECO_SDC_DIR=$(CURDIR)/constraints ECO_PARASITICS=$(ECO_PARASITICS)
 	$(call orfs,bignay_ltm,$(TOP_ECO_VARIANT)) CHANNEL_VIEWS=$(CHANNEL_VIEWS) do-6_report do-gds
 
-# Antenna ECO on the timing ECO's result, as a variant of its own
-TOP_ANTENNA_VARIANT ?= $(TOP_ECO_VARIANT)_antenna
+# Last ECO on the timing ECO's result (edge buses, SRAM-input antennas, port buffers), as a variant
+# of its own
+TOP_ANTENNA_VARIANT ?= $(TOP_ECO_VARIANT)_last
+TOP_LAST = $(call results,bignay_ltm,$(TOP_ANTENNA_VARIANT))
 eco-antenna-top:
 	mkdir -p $(call results,bignay_ltm,$(TOP_ANTENNA_VARIANT)) \
 	  $(BUILD)/bignay_ltm/reports/$(PLATFORM)/bignay_ltm/$(TOP_ANTENNA_VARIANT)

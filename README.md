@@ -28,14 +28,12 @@ and the 120 um edge strips that hold the supply buses.
 The partition is **signed off**: SIGNOFF PASS, 28 checks, on its database after the reset fix
 (run `channel_signoff_4`, variant `eco4`, commit d457f0e, figures in `runs/signoff.csv`).
 
-The top is **not signed off**. Its run 9 routes with no overflow and no detailed-route violation.
-The whole sign-off run after its first multi-mode ECO (`top_signoff_2`, variant `v9_eco`, flow of
-34ff6f6, recorded) passes 24 of 30 checks, among them LVS, crossings, gate-level runs, clocks and
-setup in every mode (+0.098 ns). It misses hold on pixel inputs into the partitions (up to
--0.266 ns), four scan ports without a buffer, one antenna violation at an SRAM input, DRC on the
-edge buses (wider than 30 um without slits, and 1.37 um from the core's TopMetal1 straps), IR drop
-and top mutants. The grid script now draws the buses as slit-free bars, but no routed run has it
-yet. A second ECO pass (`v9_eco2`) was running at this commit.
+The top is **not signed off**. Its third whole sign-off run (`top_signoff_3`, variant
+`v9_eco2_last`, recorded) passes every item of slack in every mode and corner, electrical limits,
+antennas, clocks, crossings, gate-level runs, LVS and the rest, except: IR drop (1.62% against the
+top's 1%) and top mutants (73.3%) stay open, and slack, electrical and antenna read FAIL only
+because their pending rows from the run before were still in the file (removed at this commit).
+DRC is open: the slit-width markers on the buses are gone except 2 at TopMetal2 tap pins, which span the 2 um gap between bars, and the redrawn bars leave 581 TopMetal1 notches under 1.64 um where TopVia2 enclosures from the old single bus reach into the gaps.
 
 Each figure below names its run record in `runs/` and the commit whose files made it. CI
 (`.ci/run` in a fresh clone with an empty HOME, now with the top's early sign-off) passed on
@@ -44,7 +42,7 @@ commit 0b5c84a in 20 min 41 s.
 | Target (specification) | Required | Measured | Run | Commit |
 |---|---|---|---|---|
 | Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.040 ns, hold +0.011 ns over every mode and corner | `channel_signoff_4` | d457f0e |
-| Pixel clock, top, run 9 after its first ECO | slack >= 0 | setup met in every mode and corner; hold -0.266 ns (scan_shift, fast) and -0.215 ns (func, fast) on pixel inputs | `top_signoff_2` | 34ff6f6, de6fc00 |
+| Pixel clock, top, after its ECO stages | slack >= 0 | met in every mode and corner, setup and hold | `top_signoff_3` | 4aa0e81 |
 | Top placement within 5% of the period | WNS >= -0.36 ns | +0.021 ns (run 9, flow's slow-corner estimate) | `top_route_8` | ef475d9 |
 | Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `channel_signoff_4` | d457f0e |
 | Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `channel_signoff_4` | d457f0e |
@@ -57,20 +55,22 @@ commit 0b5c84a in 20 min 41 s.
 | Static IR drop, top | 1% | 1.62% (VSS), 1.48% (VDD) on run 8 | `top_route_8` | ef475d9 |
 | Strap and via current at 1.25 x peak, partition | under 70% of the DC limit | 30.8% (Metal1 rail) | `tests/power_grid` on `channel_signoff_4` | d457f0e |
 | DRC, LVS, antennas, electrical limits, partition | clean | clean | `channel_signoff_4` | d457f0e |
-| Gate-level runs, top | every run passes | 22 of 22 | `top_signoff_2` | 34ff6f6 |
-| Clock-pin slew and tree, top | 150 ps at typical | passes (32 of 32) | `top_signoff_2` | 34ff6f6 |
-| LVS, top | clean | clean, partitions and SRAMs as black boxes | `top_signoff_2` | 34ff6f6 |
-| Static IR drop, top, after the ECO | 1% | 1.61% (VSS), 1.80% (VDD, at an ECO clock buffer in a channel) | `top_signoff_2` | 34ff6f6 |
-| Clock-domain crossings, top | every crossing listed and passing | 22 of 22 | `top_signoff_2` | 7724e3b |
+| Gate-level runs, top | every run passes | 22 of 22 | `top_signoff_3` | 4aa0e81 |
+| Clock-pin slew and tree, top | 150 ps at typical | passes (32 of 32) | `top_signoff_3` | 4aa0e81 |
+| Slew, capacitance, fanout and port buffers, top | within limits | pass | `top_signoff_3` | 4aa0e81 |
+| Antennas, top | clean | clean | `top_signoff_3` | 4aa0e81 |
+| LVS, top | clean | clean, partitions and SRAMs as black boxes | `top_signoff_3` | 4aa0e81 |
+| Static IR drop, top, after the ECO stages | 1% | 1.62% (VSS), 1.52% (VDD) | `top_signoff_3` | 4aa0e81 |
+| Clock-domain crossings, top | every crossing listed and passing | 22 of 22 | `top_signoff_3` | 7724e3b |
 | Bench coverage, partition | 90% lines and branches | passes | `channel_signoff_4` | d457f0e |
 | Mutants caught, partition | 85% of 30, 70% of 20 in control | 90% and 80% | `channel_signoff_4` | d457f0e |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 73.3% (22 of 30); control passes | `top_signoff_2` | 34ff6f6 |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 73.3% (22 of 30); control passes | `top_signoff_3` | 4aa0e81 |
 | Cells, partition | 15,000 | 25,559 synthesised, 28,951 placed | `channel_signoff_4` | d457f0e |
 | Cells, top's own logic | 15,000 | about 47,700 synthesised | `top_place` (2) | before 0183a99, as its record says |
-| Flat timing across the hierarchy, run 9 after its first ECO | slack >= 0 | setup -0.025 ns (recovery, func, slow), hold -0.248 ns (func, fast) | `tests/flat_timing` on `top_signoff_2` | 90fc6ab |
-| Scan shift through the top's chains | every chain | 20 chains of up to 2,476 flops shift | `tests/scan_shift` on `top_signoff_2` | 90fc6ab |
-| Strap and via current at 1.25 x peak, top | under 70% of the DC limit | 61.8% (Metal1 rail); the south edge feeds 5.6% | `tests/power_grid` on `top_signoff_2` | 90fc6ab |
-| Top DRC | clean | 14 misses, all on the edge buses (slit width, TopMetal1 spacing) | `top_signoff_2` | 34ff6f6 |
+| Flat timing across the hierarchy, after the ECO stages | slack >= 0 | setup -0.025 ns (recovery, func, slow), hold -0.049 ns (fast) | `tests/flat_timing` on `top_signoff_3` | 4aa0e81 |
+| Scan shift through the top's chains | every chain | 20 chains of up to 2,476 flops shift | `tests/scan_shift` on `top_signoff_3` | 4aa0e81 |
+| Strap and via current at 1.25 x peak, top | under 70% of the DC limit | 61.1% (Metal1 rail); the south edge feeds 8.1% | `tests/power_grid` on `top_signoff_3` | 4aa0e81 |
+| Top DRC | clean | 2 slit-width markers at tap pins and 581 TopMetal1 notches, all in the edge buses redrawn by the last ECO stage (14 markers before it) | `top_signoff_3` | 4aa0e81 |
 
 ## Closed
 
@@ -99,14 +99,8 @@ commit 0b5c84a in 20 min 41 s.
 
 Every open item stands in `signoff/pending` with its figure.
 
-- Top sign-off (`top_signoff_2`): hold on pixel inputs into the partitions after the ECO split two
-  clock trunk nets, four scan ports without a buffer, one antenna violation at an SRAM data input;
-  DRC misses on the edge buses (six slit-width and eight TopMetal1-spacing markers); the grid script
-  is fixed (bars of at most 28 um, 4 um from the core) but not yet routed, and the new layout's
-  tap points will need the sign-off configuration's sources updated. Flat timing of the same database misses by -0.025 ns (recovery on the reset tree)
-  and -0.248 ns (the same hold). The ECO's fixes are in the flow (`v9_eco2`, then `make eco-antenna-top`) but not
-  yet signed off.
-- Static IR drop at the top: 1.62% against the top's 1% on run 8. The south taps feed only 5.6%
+- Top sign-off (`top_signoff_3`): IR drop and mutants open; DRC open (2 slit-width markers at TopMetal2 tap pins that span the gap between bus bars, 581 TopMetal1 notches where the last ECO stage left TopVia2 enclosures of the old bus next to the new gaps; a fresh run's grid script centres the cuts in each bar, but its tap pins would still span the gap). Flat timing of the same database misses by -0.025 ns (recovery on the top's reset tree, func, slow) and -0.049 ns hold (fast).
+- Static IR drop at the top: 1.62% against the top's 1% (`top_signoff_3`). The south taps feed only 5.6%
   (VDD) and 8.1% (VSS) of the current in both sign-off's and our own solver, so the straps carry
   the die's current from the north edge. The cause is not found. Note that the requirement's 2%
   for both levels together would hold (1.62% + 0.105%), while the specification's 1% share for the
@@ -137,7 +131,8 @@ NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: bench and coverage at both levels and mutants at the top, partition through global placement with its checks, floorplan check on a good and a damaged database, early sign-off of the placed partition and of the top's netlist (the partition a black box of its RTL ports) |
 | `make channel-final` | partition to GDS, its ECO, then its timing views, one corner a session |
-| `make eco-top` | ECO on the routed top in every mode and corner, as variant `v9_eco` |
+| `make eco-top` | ECO on the routed top in every mode and corner, as variant `v9_eco2` |
+| `make eco-antenna-top` | last ECO on that: edge buses in bars, SRAM-input antennas, port buffers (`v9_eco2_last`) |
 | `make top` | top to GDS on the partition's views |
 | `make -k signoff` | every level from a clean checkout, then `signoff run` at both levels and the project's own checks |
 | `tests/run_bench.sh [TEST ...]` | the top-level bench in Verilator |
