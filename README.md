@@ -37,7 +37,7 @@ DRC is open: the slit-width markers on the buses are gone except 2 at TopMetal2 
 
 Each figure below names its run record in `runs/` and the commit whose files made it. CI
 (`.ci/run` in a fresh clone with an empty HOME, now with the top's early sign-off) passed on
-commit 0b5c84a in 20 min 41 s.
+commits 0b5c84a (20 min 41 s) and 49bb05c (15 min 16 s).
 
 | Target (specification) | Required | Measured | Run | Commit |
 |---|---|---|---|---|
