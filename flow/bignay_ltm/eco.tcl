@@ -35,10 +35,10 @@ dict for {corner files} $corners {
 
 # Modes
 # Every sign-off mode is a mode of this session, with a scene for each corner, so that each repair
-# below sees all of them at once. A mode with fewer clocks is read first: the SDC helper measures
+# below sees all of them at once. A mode with fewer clocks is read first: at_mean_arrival measures
 # clock arrivals over every scene loaded so far, and stops on a clock that the mode being read lacks.
-# The helper's record of ports with a reference pin is global, while each mode keeps its own input
-# delays, so it is cleared before each mode.
+# Its record of ports with a reference pin is global, while each mode keeps its own input delays,
+# so it is cleared before each mode.
 set ::clock_tree_built 1
 foreach mode $::env(ECO_MODES) {
   set_mode $mode
