@@ -231,5 +231,5 @@ reason = "mux-D scan flops replace the flops after synthesis and are stitched af
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
-sources.VDD = [["TopMetal2", 525.00, 4615.00], ["TopMetal2", 1050.00, 4615.00], ["TopMetal2", 1575.00, 4615.00], ["TopMetal2", 701.88, 83.90], ["TopMetal2", 1407.48, 83.90]]
-sources.VSS = [["TopMetal2", 525.48, 4550.38], ["TopMetal2", 1029.48, 4550.38], ["TopMetal2", 1583.88, 4550.38], ["TopMetal2", 700.00, 25.00], ["TopMetal2", 1400.00, 25.00]]
+sources.VDD = [["TopMetal2", 525.00, 4628.00], ["TopMetal2", 1050.00, 4628.00], ["TopMetal2", 1575.00, 4628.00], ["TopMetal2", 701.88, 82.90], ["TopMetal2", 1407.48, 82.90]]
+sources.VSS = [["TopMetal2", 525.48, 4551.38], ["TopMetal2", 1029.48, 4551.38], ["TopMetal2", 1583.88, 4551.38], ["TopMetal2", 700.00, 12.00], ["TopMetal2", 1400.00, 12.00]]

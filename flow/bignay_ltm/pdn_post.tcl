@@ -1,4 +1,5 @@
 # TopMetal2 straps, edge buses and supply taps, once pdngen has built the rest of the grid
+source [file join [file dirname [info script]] grid_procs.tcl]
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -6,64 +7,10 @@ set micron [$block getDbUnitsPerMicron]
 set topmetal1 [$tech findLayer TopMetal1]
 set topmetal2 [$tech findLayer TopMetal2]
 
-proc dbu {value} {
-  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
 lassign [ord::get_die_area] die_left die_bottom die_right die_top
 set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / double($micron)}]
 set core_top [expr {[$core yMax] / double($micron)}]
-
-# North-south TopMetal2 straps of each rail, as {left right bottom top} in um, one entry per strap
-proc straps {net_name} {
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  set found [dict create]
-  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box getDX] >= [$box getDY]} continue
-      set key [list [$box xMin] [$box xMax]]
-      set bottom [$box yMin]
-      set top [$box yMax]
-      if {[dict exists $found $key]} {
-        lassign [dict get $found $key] old_bottom old_top
-        set bottom [expr {min($bottom, $old_bottom)}]
-        set top [expr {max($top, $old_top)}]
-      }
-      dict set found $key [list $bottom $top]
-    }
-  }
-  if {![dict size $found]} {
-    utl::error FLW 950 "$net_name has no TopMetal2 straps"
-  }
-  set result {}
-  dict for {key span} $found {
-    lappend result [lmap value [concat $key $span] {expr {$value / double($micron)}}]
-  }
-  return [lsort -real -index 0 $result]
-}
-
-proc add_box {swire layer x1 y1 x2 y2} {
-  odb::dbSBox_create $swire $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] STRIPE
-}
-
-# TopVia2 cuts filling a rectangle, centred in it on the manufacturing grid
-proc add_vias {swire x1 y1 x2 y2} {
-  set via [[ord::get_db_tech] findVia TopVia2EWNS]
-  set pitch 1.96
-  set pad 1.9
-  set columns [expr {int(floor(($x2 - $x1 - $pad) / $pitch)) + 1}]
-  set rows [expr {int(floor(($y2 - $y1 - $pad) / $pitch)) + 1}]
-  set left [expr {($x1 + $x2 - ($columns - 1) * $pitch) / 2.0}]
-  set bottom [expr {($y1 + $y2 - ($rows - 1) * $pitch) / 2.0}]
-  for {set column 0} {$column < $columns} {incr column} {
-    for {set row 0} {$row < $rows} {incr row} {
-      set x [expr {5 * round([dbu [expr {$left + $column * $pitch}]] / 5.0)}]
-      set y [expr {5 * round([dbu [expr {$bottom + $row * $pitch}]] / 5.0)}]
-      odb::dbSBox_create $swire $via $x $y STRIPE
-    }
-  }
-}
 
 set partitions {}
 foreach inst [$block getInsts] {
@@ -154,20 +101,6 @@ if {$die_top - $tm2_bus - $gap < $core_top + $core_margin + $tm1_bus || \
   utl::error FLW 951 "The edge strips are too narrow for both buses"
 }
 
-# Bars of a bus
-# TopMetal1 and TopMetal2 wider than 30 um need slits, so each bus is made of bars of at most 28 um
-# with 2 um between them, which the straps crossing them join.
-proc bars {low high} {
-  set count [expr {int(ceil(($high - $low + 2.0) / 30.0))}]
-  set height [expr {($high - $low - 2.0 * ($count - 1)) / $count}]
-  set result {}
-  for {set index 0} {$index < $count} {incr index} {
-    set bottom [expr {$low + $index * ($height + 2.0)}]
-    lappend result [list $bottom [expr {$bottom + $height}]]
-  }
-  return $result
-}
-
 set grid_straps [dict create VDD [straps VDD] VSS [straps VSS]]
 set strap_left [expr {min([lindex [dict get $grid_straps VDD] 0 0], [lindex [dict get $grid_straps VSS] 0 0])}]
 set strap_right [expr {max([lindex [dict get $grid_straps VDD] end 1], [lindex [dict get $grid_straps VSS] end 1])}]
@@ -184,7 +117,6 @@ dict for {edge setting} $edges {
       lassign $bar low high
       add_box [dict get $bus_wires $tm2_net] $topmetal2 $strap_left $low $strap_right $high
       add_box [dict get $bus_wires $tm2_net] $topmetal1 $strap_left $low $strap_right $high
-      add_vias [dict get $bus_wires $tm2_net] $strap_left $low $strap_right $high
     }
     set tm1_bars [bars $tm1_low $tm1_high]
     foreach bar $tm1_bars {
@@ -209,18 +141,16 @@ dict for {edge setting} $edges {
       } else {
         add_box [dict get $bus_wires $tm1_net] $topmetal2 $left $tm1_low $right $bottom
       }
-      foreach bar $tm1_bars {
-        lassign $bar low high
-        add_vias [dict get $bus_wires $tm1_net] $left $low $right $high
-      }
     }
   }
 }
+edge_bus_vias $core_bottom $core_top
 
 # Supply taps
 # Five taps a rail on TopMetal2: three at the quarter points of the north edge and two at the thirds
-# of the south edge. A tap on the rail's own TopMetal2 bus sits at the point itself, and the other
-# rail's tap at that point is the end of its nearest strap, over its TopMetal1 bus.
+# of the south edge. A tap on the rail's own TopMetal2 bus sits at the point itself, on the bar
+# along the die edge, and the other rail's tap at that point is the end of its nearest strap, over
+# its TopMetal1 bus. A pin across two bars would fill the slit between them.
 proc nearest_strap {straps x} {
   set best {}
   foreach strap $straps {
@@ -244,7 +174,7 @@ set tap_points [list north [lmap k {1 2 3} {expr {$die_left + $k * $width / 4.0}
 foreach {edge points} $tap_points {
   dict with edges $edge {
     foreach x $points {
-      lassign $tm2_bus low high
+      lassign [lindex [bars {*}$tm2_bus] [expr {$sign > 0 ? "end" : 0}]] low high
       set bus_box [list [expr {$x - 10.0}] $low [expr {$x + 10.0}] $high]
       lassign [nearest_strap [dict get $grid_straps $tm1_net] $x] centre left right
       lassign $tm1_bus low high
