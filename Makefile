@@ -98,9 +98,10 @@ handoff: channel-final top
 # The command's verdict at both levels, then the project's own checks; run with make -k to see all.
 # The top's ECO reads the extraction of a sign-off run on its source (ECO_PARASITICS) where one
 # exists, and the flow's own otherwise.
+SIGNOFF_JOBS ?= 8
 signoff: handoff
-	signoff run signoff/ltm_channel.toml -D variant=$(ECO_VARIANT)
-	signoff run signoff/bignay_ltm.toml -D variant=$(TOP_ANTENNA_VARIANT)
+	signoff run -j $(SIGNOFF_JOBS) signoff/ltm_channel.toml -D variant=$(ECO_VARIANT)
+	signoff run -j $(SIGNOFF_JOBS) signoff/bignay_ltm.toml -D variant=$(TOP_ANTENNA_VARIANT)
 	tests/four_state/run.sh
 	python3 tests/scan_shift/scan_shift.py ltm_channel $(ECO_VARIANT)
 	python3 tests/scan_shift/scan_shift.py bignay_ltm $(TOP_ANTENNA_VARIANT) --channel-variant $(ECO_VARIANT)
