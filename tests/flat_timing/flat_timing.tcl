@@ -38,6 +38,23 @@ if {$mode in {func mbist}} {
   }
   set_disable_timing -from A1 -to X $muxes
 }
+
+# Partitions' scan data outside scan test
+# The partition's own constraints declare paths to its SCD pins false in these modes, since with scan_en
+# at 0 no flop samples SCD, as its equivalence check with scan_en at 0 shows. The top's SDC cannot name
+# pins inside a partition, so the exception is repeated for each instance here.
+if {$mode in {func mbist}} {
+  foreach channel {u_channel0 u_channel1 u_channel2 u_channel3} {
+    set scan_data [get_pins -quiet $channel/*/SCD]
+    if {![llength $scan_data]} {
+      puts "found no SCD pin in $channel"
+      exit 1
+    }
+    puts "FLAT_SCAN_DATA $channel [llength $scan_data]"
+    # scan_en is 0, so SCD is never sampled
+    set_false_path -to $scan_data
+  }
+}
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
