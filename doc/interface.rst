@@ -844,7 +844,9 @@ Where requests meet
        ``clk_test`` cycles later, so the access can be marked done with some or all data bits
        0. A read that overlapped a pixel reset must be repeated.
    * - ``MEM_ACCESS`` during a BIST run
-     - Waits until the run has ended, then is made.
+     - Waits until the run has ended, then is made. If ``mbist_mode`` falls while it waits, the
+       partition acknowledges it without accessing the SRAM, and the TAP takes commands again once
+       ``mbist_mode`` is back.
    * - ``BIST_START`` during a run
      - No effect on the engines. The run in progress ends and reports.
    * - Direct access with ``bist_sel = 3``, or outside ``mbist`` mode

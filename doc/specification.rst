@@ -1135,16 +1135,20 @@ with ``+test=NAME``.
      - Flat fields at Y = 0, 40 and 4,000, so back-to-back pixels fall in one bin
    * - ``reset_pix``, ``reset_reg``, ``reset_test``
      - Each reset alone in mid-traffic, with an access in the first cycle after it ends, a
-       mid-line reset with the gates open, and pixels through test mode on ``clk_test``
+       mid-line reset with the gates open, pixels through test mode on ``clk_test`` with idle
+       cycles checked too, and a ``rst_pix_n`` pulse between two ``clk_test`` edges
    * - ``offset_overrun``
      - Channels out of frame alignment, and one short vertical blanking
    * - ``geometry``
-     - Geometry changes with a ``sof`` between writes and one inside the commit transfer
+     - Geometry changes with a ``sof`` between writes and one inside the commit transfer, and a
+       frame larger than its tile grid that puts 16,432 pixels into one bin of the corner tile
    * - ``scene_cut``
-     - Scene changes, and a frame cut short by an early ``sof``
+     - Scene changes, a frame cut short by an early ``sof``, and one-line frames on channel 3
+       until its scene-cut count passes 64
    * - ``mbist``
      - BIST and memory access through the TAP in ``mbist`` mode, the global histogram read
-       back, a reset during BIST, a frame started during the sweep, and the TAP outside it
+       back, a reset during BIST, a frame started during the sweep, the TAP outside it, and a
+       ``MEM_ACCESS`` after ``rst_test_n`` in mid-run, with ``mbist_mode`` left while it waits
    * - ``registers``
      - Register map, reset values and commit rules
 

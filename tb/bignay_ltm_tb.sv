@@ -1408,6 +1408,7 @@ module bignay_ltm_tb;
     logic [63:0] captured;
     logic [31:0] data;
     bit unused_bit;
+    bit reported [CHANNELS];
     int unused;
 
     // A BIST run first, so that done has something to lose
@@ -1488,6 +1489,30 @@ module bignay_ltm_tb;
     repeat (3) @(negedge clk_test);
     rst_pix_n = 1;
     test_mode_stream(24);
+
+    // A reset pulse between two clk_test edges clears every stage at once, so with idle inputs of 0
+    // the colours stay 0 from the pulse on, although the stages held other colours before it
+    @(negedge clk_test);
+    #5.0;
+    rst_pix_n = 0;
+    foreach (in_valid[ch]) begin
+      reported[ch] = 0;
+      in_valid[ch] = 0;
+      in_r[ch] = '0;
+      in_g[ch] = '0;
+      in_b[ch] = '0;
+    end
+    #7.0;
+    rst_pix_n = 1;
+    for (int i = 0; i < LATENCY + 4; i++) begin
+      @(negedge clk_test);
+      foreach (out_valid[ch])
+        if ((out_valid[ch] !== 1'b0 || {out_r[ch], out_g[ch], out_b[ch]} !== 36'd0) && !reported[ch]) begin
+          reported[ch] = 1;
+          fail($sformatf("channel %0d: output 0x%010x %0d clk_test edges after a short reset in test mode, expected 0",
+                         ch, {out_valid[ch], out_sof[ch], out_eol[ch], out_r[ch], out_g[ch], out_b[ch]}, i));
+        end
+    end
     test_mode = 0;
   endtask
 
@@ -1501,7 +1526,8 @@ module bignay_ltm_tb;
         if (i >= LATENCY) begin
           logic [38:0] expected = sent[ch].pop_front();
           logic [38:0] got = {out_valid[ch], out_sof[ch], out_eol[ch], out_r[ch], out_g[ch], out_b[ch]};
-          if (expected[38] ? got !== expected : out_valid[ch] !== 1'b0)
+          // Every stage is clocked in test mode, so an idle cycle carries its colours at unity gain too
+          if (expected[38] ? got !== expected : out_valid[ch] !== 1'b0 || got[35:0] !== expected[35:0])
             fail($sformatf("channel %0d test mode pixel %0d: output 0x%010x, expected 0x%010x", ch, i - LATENCY,
                            got, expected));
         end
@@ -1568,6 +1594,7 @@ module bignay_ltm_tb;
     geometry_t wide_slow = make_geometry(128, 16, 2048);
     geometry_t last;
     geometry_t tall;
+    geometry_t corner;
     engine_config_t settings = '{clip: 16, slope: 1024, alpha: 160, cut: 900};
     frame_plan_t frames [CHANNELS];
     int unused;
@@ -1650,13 +1677,31 @@ module bignay_ltm_tb;
     commit_geometry(tall);
     frame_together(tall, PATTERN_TILE_NOISE, 15);
     frame_together(tall, PATTERN_NOISE, 16);
+
+    // A frame wider and taller than the grid of 2x8 tiles, so the last column and row take every
+    // pixel beyond them. A flat field then puts 316 x 52 = 16,432 pixels into one bin of the corner
+    // tile, a count above 2^14, and the frame after it shows that tile's curve.
+    corner.frame_w = 330;
+    corner.frame_h = 76;
+    corner.tile_w = 2;
+    corner.tile_h = 8;
+    corner.step_x = 32768;
+    corner.step_y = 8192;
+    commit_geometry(corner);
+    frame_together(corner, PATTERN_FLAT, 17, 1000);
     check_counts("after the geometry changes");
+    foreach (frames[ch]) begin
+      frames[ch] = frame_of(corner, PATTERN_NOISE, 18);
+      frames[ch].lines = 32;
+    end
+    send_frames(frames);
   endtask
 
   // Scene changes, smoothing, and a frame cut short by an early sof
   task automatic run_scene_cut();
     geometry_t geometry = make_geometry(64, 32);
     engine_config_t settings = '{clip: 6, slope: 700, alpha: 64, cut: 1000};
+    geometry_t line_geometry;
     frame_plan_t frames [CHANNELS];
     int unused;
 
@@ -1686,6 +1731,28 @@ module bignay_ltm_tb;
     frame_together(geometry, PATTERN_RANGE, 8, 600);
     frame_together(geometry, PATTERN_RANGE, 9, 650);
     check_counts("after the scene cuts");
+
+    // Enough scene cuts on channel 3 to take its counts past 64, in one-line frames that count only
+    // tile row 0 and use only its curves. Alternating flat levels make each one a cut at a threshold
+    // of 0, and each frame waits for the job before it, so no rewrite is dropped.
+    line_geometry.frame_w = 16;
+    line_geometry.frame_h = 1;
+    line_geometry.tile_w = 2;
+    line_geometry.tile_h = 2;
+    line_geometry.step_x = 32768;
+    line_geometry.step_y = 32768;
+    settings.cut = 0;
+    write_engine_config(settings);
+    commit_geometry(line_geometry);
+    for (int f = 0; model[3].engine.cuts < 64 && f < 100; f++) begin
+      plan_queue[3].push_back(frame_of(line_geometry, PATTERN_FLAT, 20 + f, f % 2 ? 3000 : 500));
+      while (sending[3] || plan_queue[3].size() != 0)
+        @(posedge clk_pix);
+      vertical_blanking(unused);
+    end
+    if (model[3].engine.cuts < 64)
+      fail($sformatf("bench schedule: only %0d scene cuts on channel 3", model[3].engine.cuts));
+    check_counts("after a long run of scene cuts");
   endtask
 
   // Memory BIST and SRAM access through the TAP, and the TAP outside mbist mode
@@ -1761,6 +1828,46 @@ module bignay_ltm_tb;
     if (status_bist_done !== 1'b0 || status_bist_fail !== 1'b0)
       fail($sformatf("status_bist_done %b status_bist_fail %b after rst_pix_n in the middle of a run",
                      status_bist_done, status_bist_fail));
+
+    // rst_test_n in the middle of a run resets the sequencer but not the partitions' March engines, so
+    // a write right after it reaches a partition whose engine still runs. The write must wait for
+    // the end of the run and then land, where the run's last element leaves zeros. If mbist mode is
+    // left while the write waits, the partition acknowledges it without an access, and the TAP must
+    // take commands again once the mode is back.
+    for (int attempt = 0; attempt < 2 * CHANNELS; attempt++) begin
+      int n = attempt % CHANNELS;
+      bit leave = attempt >= CHANNELS;
+      logic [31:0] word = 32'h5A00_0C01 + 32'(attempt) * 32'h0101_0000;
+      tap_instruction(IR_BIST_START);
+      tap_dr(1, 64'h1, captured);
+      wait_pix(200);
+      @(negedge clk_test);
+      rst_test_n = 0;
+      repeat (2) @(negedge clk_test);
+      rst_test_n = 1;
+      tap_reset();
+      tap_instruction(IR_MEM_ACCESS);
+      mem_access(1, 3 * n + 2, 40 + n, n % 2, leave ? 32'd0 : word, captured);
+      if (leave) begin
+        mbist_mode = 0;
+        wait_pix(300);
+        mbist_mode = 1;
+        foreach (model[ch])
+          model[ch].enter_mbist();
+      end
+      wait_pix(2600);
+      if (leave) begin
+        mem_write_read(3 * n + 2, 40 + n, n % 2, word);
+      end else begin
+        mem_access(0, 3 * n + 2, 40 + n, n % 2, 0, captured);
+        if (captured[32] !== 1'b1)
+          fail($sformatf("MEM_ACCESS write to SRAM %0d during a run after rst_test_n not done", 3 * n + 2));
+        mem_access(0, 3 * n + 2, 40 + n, n % 2, 0, captured);
+        if (captured[31:0] !== word)
+          fail($sformatf("SRAM %0d word %0d half %0d reads 0x%08x after a write made during a run, expected 0x%08x",
+                         3 * n + 2, 40 + n, n % 2, captured[31:0], word));
+      end
+    end
 
     // Write and read back words of SRAMs at both levels
     tap_instruction(IR_MEM_ACCESS);
