@@ -4,7 +4,7 @@ design = "design.json"
 patience = 6
 
 [vars]
-variant = "v9_eco2_last"
+variant = "v9_eco3"
 channel_views = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/eco4"
 
 [files]

@@ -118,6 +118,12 @@ proc edge_bus_vias {core_bottom core_top} {
         incr removed
       }
     }
+    # A wire left empty would be written to DEF as a bare ROUTED, which the GDS merge can't read.
+    foreach swire [$net getSWires] {
+      if {![llength [$swire getWires]]} {
+        odb::dbSWire_destroy $swire
+      }
+    }
 
     set rail [straps $net_name]
     set bars [bus_bars $net_name $core_bottom $core_top]
