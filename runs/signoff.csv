@@ -13,7 +13,7 @@ bignay_ltm,hold_slack_ns,0.036115
 bignay_ltm,max_delays_ns,7.212
 bignay_ltm,period_ns,7.212
 bignay_ltm,power_mw,418.409
-bignay_ltm,setup_slack_ns,0.098563
+bignay_ltm,setup_slack_ns,0.098554
 bignay_ltm,synth_cells,47743
 bignay_ltm,timed_endpoints,101246
 bignay_ltm,wire_length_um,4.63377e+06
