@@ -38,10 +38,12 @@ top_route_8 (9)        bignay_ltm  sign-off     met       0         -0.012      
 channel_signoff_4      ltm_channel sign-off     +0.040    0         +0.011         0        0     SIGNOFF PASS, eco4
 top_signoff_2          bignay_ltm  sign-off     +0.098    0         -0.266         0        12    24 of 30 pass, LVS clean
 top_signoff_3          bignay_ltm  sign-off     +0.099    0         +0.036         0        583   slack, limits, antennas, LVS pass
+top_signoff_4          bignay_ltm  sign-off     +0.099    0         +0.036         0        0     IR 0.70%, DRC clean
+top_signoff_5          bignay_ltm  sign-off     +0.099    0         +0.036         0        0     SIGNOFF PASS, v9_eco3
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by
 ``klayout -zz -r flow/common/picture.py -rd gds=GDS -rd out=runs/ltm_channel.png``.
 
-``bignay_ltm.png`` is the routed top of run 9 (``top_route_8``), the image that the ORFS final
-report (``scripts/final_report.tcl``, ``final_routing``) saves from the routed database.
+``bignay_ltm.png`` is the signed-off top of ``top_signoff_5`` (variant ``v9_eco3``), drawn from its
+GDS by the same script.
