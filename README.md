@@ -19,21 +19,23 @@ band between them.
 
 ![bignay_ltm, routed](runs/bignay_ltm.png)
 
-The routed top, 2,100 x 4,640 um (run 9, `top_route_8`): partitions 0 and 1 north of the engine
-band, 2 and 3 south of it, the 150 um west corridor, the band with its five SRAMs along its edges,
-and the 120 um edge strips that hold the supply buses.
+The signed-off top, 2,100 x 4,640 um (`top_signoff_5`, variant `v9_eco3`): partitions 0 and 1
+north of the engine band, 2 and 3 south of it, the 150 um west corridor, the band with its five
+SRAMs along its edges, and the 120 um edge strips that hold the supply buses.
 
 ## Status
 
 The partition is **signed off**: SIGNOFF PASS, 28 checks, on its database after the reset fix
 (run `channel_signoff_4`, variant `eco4`, commit d457f0e, figures in `runs/signoff.csv`).
 
-The top is **not signed off**. Its third whole sign-off run (`top_signoff_3`, variant
-`v9_eco2_last`, recorded) passes every item of slack in every mode and corner, electrical limits,
-antennas, clocks, crossings, gate-level runs, LVS and the rest, except: IR drop (1.62% against the
-top's 1%) and top mutants (73.3%) stay open, and slack, electrical and antenna read FAIL only
-because their pending rows from the run before were still in the file (removed at this commit).
-DRC is open: the slit-width markers on the buses are gone except 2 at TopMetal2 tap pins, which span the 2 um gap between bars, and the redrawn bars leave 581 TopMetal1 notches under 1.64 um where TopVia2 enclosures from the old single bus reach into the gaps.
+The top is **signed off**: SIGNOFF PASS, 30 checks, on routed run 9 after three ECO passes and the
+last ECO stage (run `top_signoff_5`, variant `v9_eco3`, commit df07180, recorded). Flat timing
+across both levels, scan shift through every chain and the grid's current density pass on the same
+database.
+
+Not closed: `make signoff` from a clean checkout rebuilds both levels to GDS, but its partition
+misses electrical limits at three SRAM pins by a few percent, so that rebuild is not signed off
+(see Open).
 
 Each figure below names its run record in `runs/` and the commit whose files made it. CI
 (`.ci/run` in a fresh clone with an empty HOME, now with the top's early sign-off) passed on
@@ -42,7 +44,7 @@ commits 0b5c84a (20 min 41 s) and 49bb05c (15 min 16 s).
 | Target (specification) | Required | Measured | Run | Commit |
 |---|---|---|---|---|
 | Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.040 ns, hold +0.011 ns over every mode and corner | `channel_signoff_4` | d457f0e |
-| Pixel clock, top, after its ECO stages | slack >= 0 | met in every mode and corner, setup and hold | `top_signoff_3` | 4aa0e81 |
+| Pixel clock, top, after its ECO stages | slack >= 0 | setup +0.099 ns, hold +0.036 ns over every mode and corner | `top_signoff_5` | df07180 |
 | Top placement within 5% of the period | WNS >= -0.36 ns | +0.021 ns (run 9, flow's slow-corner estimate) | `top_route_8` | ef475d9 |
 | Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `channel_signoff_4` | d457f0e |
 | Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `channel_signoff_4` | d457f0e |
@@ -52,25 +54,24 @@ commits 0b5c84a (20 min 41 s) and 49bb05c (15 min 16 s).
 | Top global and detailed routing | clean | no overflow, 0 violations after three antenna rounds (run 9) | `top_route_8` | ef475d9 |
 | Partition routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | met, no signal on TopMetal1 | `channel_signoff_4` | d457f0e |
 | Static IR drop, partition share | 1% | 0.105% at peak, fed over its TopMetal1 pins | `channel_signoff_4` | d457f0e |
-| Static IR drop, top | 1% | 1.62% (VSS), 1.48% (VDD) on run 8 | `top_route_8` | ef475d9 |
 | Strap and via current at 1.25 x peak, partition | under 70% of the DC limit | 30.8% (Metal1 rail) | `tests/power_grid` on `channel_signoff_4` | d457f0e |
 | DRC, LVS, antennas, electrical limits, partition | clean | clean | `channel_signoff_4` | d457f0e |
-| Gate-level runs, top | every run passes | 22 of 22 | `top_signoff_3` | 4aa0e81 |
-| Clock-pin slew and tree, top | 150 ps at typical | passes (32 of 32) | `top_signoff_3` | 4aa0e81 |
-| Slew, capacitance, fanout and port buffers, top | within limits | pass | `top_signoff_3` | 4aa0e81 |
-| Antennas, top | clean | clean | `top_signoff_3` | 4aa0e81 |
-| LVS, top | clean | clean, partitions and SRAMs as black boxes | `top_signoff_3` | 4aa0e81 |
-| Static IR drop, top, after the ECO stages | 1% | 1.62% (VSS), 1.52% (VDD) | `top_signoff_3` | 4aa0e81 |
-| Clock-domain crossings, top | every crossing listed and passing | 22 of 22 | `top_signoff_3` | 7724e3b |
+| Gate-level runs, top | every run passes | 22 of 22 | `top_signoff_5` | df07180 |
+| Clock-pin slew and tree, top | 150 ps at typical | passes (32 of 32) | `top_signoff_5` | df07180 |
+| Slew, capacitance, fanout and port buffers, top | within limits | pass | `top_signoff_5` | df07180 |
+| Antennas, top | clean | clean | `top_signoff_5` | df07180 |
+| LVS, top | clean | clean, partitions and SRAMs as black boxes | `top_signoff_5` | df07180 |
+| Static IR drop, top | 1% | 0.70% (VDD), 0.68% (VSS) | `top_signoff_5` | df07180 |
+| Clock-domain crossings, top | every crossing listed and passing | 22 of 22 | `top_signoff_5` | df07180 |
 | Bench coverage, partition | 90% lines and branches | passes | `channel_signoff_4` | d457f0e |
 | Mutants caught, partition | 85% of 30, 70% of 20 in control | 90% and 80% | `channel_signoff_4` | d457f0e |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 73.3% (22 of 30); control passes | `top_signoff_3` | 4aa0e81 |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 90% | `top_signoff_5` | df07180 |
 | Cells, partition | 15,000 | 25,559 synthesised, 28,951 placed | `channel_signoff_4` | d457f0e |
 | Cells, top's own logic | 15,000 | about 47,700 synthesised | `top_place` (2) | before 0183a99, as its record says |
-| Flat timing across the hierarchy, after the ECO stages | slack >= 0 | setup -0.025 ns (recovery, func, slow), hold -0.049 ns (fast) | `tests/flat_timing` on `top_signoff_3` | 4aa0e81 |
-| Scan shift through the top's chains | every chain | 20 chains of up to 2,476 flops shift | `tests/scan_shift` on `top_signoff_3` | 4aa0e81 |
-| Strap and via current at 1.25 x peak, top | under 70% of the DC limit | 61.1% (Metal1 rail); the south edge feeds 8.1% | `tests/power_grid` on `top_signoff_3` | 4aa0e81 |
-| Top DRC | clean | 2 slit-width markers at tap pins and 581 TopMetal1 notches, all in the edge buses redrawn by the last ECO stage (14 markers before it) | `top_signoff_3` | 4aa0e81 |
+| Flat timing across the hierarchy | slack >= 0 | setup +0.040 ns (func, slow), hold +0.008 ns (scan modes, fast) | `tests/flat_timing` on `top_signoff_5` | df07180 |
+| Scan shift through the top's chains | every chain | 20 chains of up to 2,476 flops shift | `tests/scan_shift` on `top_signoff_5` | df07180 |
+| Strap and via current at 1.25 x peak, top | under 70% of the DC limit | 39.7% (Metal1 rail); drop 0.88%, south taps 43.9% and 54.9% | `tests/power_grid` on `top_signoff_5` | df07180 |
+| Top DRC | clean | clean | `top_signoff_5` | df07180 |
 
 ## Closed
 
@@ -94,26 +95,35 @@ commits 0b5c84a (20 min 41 s) and 49bb05c (15 min 16 s).
   (`flow/common/layer_caps.py`); an ECO stage that repairs in every sign-off mode and corner at
   once; its gate-level runs and crossings pass.
 - CI runs the early sign-off of the placed partition and of the top's netlist.
+- Top signed off (`top_signoff_5`). The IR drop came down from 1.62% to 0.70% once the TopVia2
+  arrays where straps cross the edge buses sat on each strap's centre line: the IR solver joins a
+  strap's nodes greedily, and full-width arrays had left every strap joined to the south bus only
+  through its far end (`runs/top_signoff_4.rst`). The bus bars, their cuts and the taps are now
+  drawn by shared procedures (`flow/bignay_ltm/grid_procs.tcl`), and DRC is clean.
 
 ## Open
 
-Every open item stands in `signoff/pending` with its figure.
+Open items of the sign-off stand in `signoff/pending` with their figures.
 
-- Top sign-off (`top_signoff_3`): IR drop and mutants open; DRC open (2 slit-width markers at TopMetal2 tap pins that span the gap between bus bars, 581 TopMetal1 notches where the last ECO stage left TopVia2 enclosures of the old bus next to the new gaps; a fresh run's grid script centres the cuts in each bar, but its tap pins would still span the gap). Flat timing of the same database misses by -0.025 ns (recovery on the top's reset tree, func, slow) and -0.049 ns hold (fast).
-- Static IR drop at the top: 1.62% against the top's 1% (`top_signoff_3`). The south taps feed only 5.6%
-  (VDD) and 8.1% (VSS) of the current in both sign-off's and our own solver, so the straps carry
-  the die's current from the north edge. The cause is not found. Note that the requirement's 2%
-  for both levels together would hold (1.62% + 0.105%), while the specification's 1% share for the
-  top does not.
-- Mutants at the top: 22 of 30 (73.3%) on run 9, against 85%. The reset fix made a datapath
-  register's missing reset and the clock-gate control term invisible at the ports, and two
-  survivors need runs longer than the 40 s bench allows.
+- `make -k signoff` from a clean checkout (commit df07180, resumed once after its last ECO stage
+  stopped at the GDS merge on an empty supply wire, fixed in that commit) rebuilt both levels to
+  GDS. Its partition (one ECO pass, `eco4` of the rebuild) fails electrical limits only: slew
+  0.600 ns at two SRAM `A_DIN[12]` pins against 0.595 ns, and 65.4 fF on one SRAM `A_DOUT[36]`
+  against 64 fF; setup +0.031 ns and hold +0.014 ns pass. The signed-off partition came from two
+  ECO passes, which `make channel-final` does not repeat. The rebuilt top's sign-off is in
+  `runs/make_signoff_1.rst`.
+- The signed-off top database took a third ECO pass (on `v9_eco2_last2`, with sign-off's
+  extraction) that `make signoff` does not run; the rebuild's single pass already has the
+  constraints that called for it.
+- The partitions' timing views have an ideal clock edge and no derates. The top's constraints add
+  0.1 ns of hold uncertainty at the partition clock pins for it, sized on `u_channel3` at the fast
+  corner; the flat check's hold margin in the scan modes is 8 ps.
+- Three top mutants survive (an idle raw-curve SRAM read, a flag that the geometry reload always
+  clears before `GEOM_DONE`, the node unit's clock-gate test term); none changes a port in
+  specified use.
 - Two reset cases found by reading the crossings, both stated in the interface specification:
   a TAP `MEM_ACCESS` read that a pixel reset overlaps can be marked done with cleared data bits,
   and a count read in the cycle where `rst_pix_n` clears the counts can return a mixed value.
-- The partition's database `eco4` came from two ECO passes (the first without the sizing step) on
-  a flow run that reused an earlier run's placement; `make channel-final` runs one pass of the
-  current script, and a rebuild from a clean checkout (`make signoff`) has not been run.
 - Size: the partition has 25,559 cells and the top's own logic about 47,700, against the plan's
   15,000 each.
 - `tests/check_floorplan.tcl` follows scan chains only through buffers, so it is run on globally
@@ -131,7 +141,7 @@ NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: bench and coverage at both levels and mutants at the top, partition through global placement with its checks, floorplan check on a good and a damaged database, early sign-off of the placed partition and of the top's netlist (the partition a black box of its RTL ports) |
 | `make channel-final` | partition to GDS, its ECO, then its timing views, one corner a session |
-| `make eco-top` | ECO on the routed top in every mode and corner, as variant `v9_eco2` |
+| `make eco-top` | ECO on the routed top in every mode and corner, as variant `v9_eco2` (the signed-off `v9_eco3` is a third pass: `TOP_VARIANT=v9_eco2_last2 TOP_ECO_VARIANT=v9_eco3`) |
 | `make eco-antenna-top` | last ECO on that: edge buses in bars, SRAM-input antennas, port buffers (`v9_eco2_last`) |
 | `make top` | top to GDS on the partition's views |
 | `make -k signoff` | every level from a clean checkout, then `signoff run` at both levels and the project's own checks |
