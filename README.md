@@ -33,9 +33,8 @@ last ECO stage (run `top_signoff_5`, variant `v9_eco3`, commit df07180, recorded
 across both levels, scan shift through every chain and the grid's current density pass on the same
 database.
 
-Not closed: `make signoff` from a clean checkout rebuilds both levels to GDS, but its partition
-misses electrical limits at three SRAM pins by a few percent, so that rebuild is not signed off
-(see Open).
+Not closed: `make signoff` from a clean checkout rebuilds both levels to GDS, but the rebuild
+misses a few limits at both levels (see Open), so it is not signed off.
 
 Each figure below names its run record in `runs/` and the commit whose files made it. CI
 (`.ci/run` in a fresh clone with an empty HOME, now with the top's early sign-off) passed on
@@ -109,9 +108,11 @@ Open items of the sign-off stand in `signoff/pending` with their figures.
   stopped at the GDS merge on an empty supply wire, fixed in that commit) rebuilt both levels to
   GDS. Its partition (one ECO pass, `eco4` of the rebuild) fails electrical limits only: slew
   0.600 ns at two SRAM `A_DIN[12]` pins against 0.595 ns, and 65.4 fF on one SRAM `A_DOUT[36]`
-  against 64 fF; setup +0.031 ns and hold +0.014 ns pass. The signed-off partition came from two
-  ECO passes, which `make channel-final` does not repeat. The rebuilt top's sign-off is in
-  `runs/make_signoff_1.rst`.
+  against 64 fF; setup +0.031 ns and hold +0.014 ns pass. The rebuilt top misses setup by
+  0.010 ns, and SRAM-pin slew and capacitance and one clock pin's slew by a few percent; its flat
+  timing misses by 0.575 ns from `rst_pix_n` into a partition's reset tree in the scan modes. The
+  signed-off databases came from two (partition) and three (top) ECO passes, which the recipe does
+  not repeat (`runs/make_signoff_1.rst`).
 - The signed-off top database took a third ECO pass (on `v9_eco2_last2`, with sign-off's
   extraction) that `make signoff` does not run; the rebuild's single pass already has the
   constraints that called for it.
