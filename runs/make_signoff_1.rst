@@ -30,7 +30,9 @@ Results
      - FAIL: setup -0.010 ns (func and mbist, slow, ``u_bist_seq/captured_index[2]`` to
        ``cmd_rdata[14]``); slew 0.656 ns at ``u_engine/u_global/u_sram/A_DIN[7]`` and up to
        70.9 fF on six of its ``A_DOUT`` pins; one clock pin at 170 ps at typical (at most 150);
-       IR, mutants, gate-level runs, LVS, crossings and the rest pass
+       also ``levels`` (the rebuilt partition fails) and ``record`` (18,088 excepted endpoints
+       against the recorded 18,248); DRC, IR, mutants, gate-level runs, LVS, crossings and the
+       rest pass (25 of 30)
    * - ``tests/four_state``, ``tests/scan_shift`` at both levels
      - PASS
    * - ``tests/power_grid`` at both levels
