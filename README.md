@@ -66,11 +66,12 @@ commits 0b5c84a (20 min 41 s) and 49bb05c (15 min 16 s).
 | Mutants caught, partition | 85% of 30, 70% of 20 in control | 90% and 80% | `channel_signoff_4` | d457f0e |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 90% | `top_signoff_5` | df07180 |
 | Cells, partition | 15,000 | 25,559 synthesised, 28,951 placed | `channel_signoff_4` | d457f0e |
-| Cells, top's own logic | 15,000 | about 47,700 synthesised | `top_place` (2) | before 0183a99, as its record says |
+| Cells, top's own logic | 15,000 | 47,743 synthesised | `top_signoff_5` | df07180 |
 | Flat timing across the hierarchy | slack >= 0 | setup +0.040 ns (func, slow), hold +0.008 ns (scan modes, fast) | `tests/flat_timing` on `top_signoff_5` | df07180 |
 | Scan shift through the top's chains | every chain | 20 chains of up to 2,476 flops shift | `tests/scan_shift` on `top_signoff_5` | df07180 |
 | Strap and via current at 1.25 x peak, top | under 70% of the DC limit | 39.7% (Metal1 rail); drop 0.88%, south taps 43.9% and 54.9% | `tests/power_grid` on `top_signoff_5` | df07180 |
 | Top DRC | clean | clean | `top_signoff_5` | df07180 |
+| Both levels rebuilt from a clean checkout (`make signoff`) | SIGNOFF PASS at each level | GDS at both; partition 27 of 28 (electrical), top 25 of 30 (slack -0.010 ns, clocks, electrical, levels, record); own checks pass except flat timing (-0.575 ns) | `make_signoff_1` | df07180 |
 
 ## Closed
 
@@ -125,8 +126,10 @@ Open items of the sign-off stand in `signoff/pending` with their figures.
 - Two reset cases found by reading the crossings, both stated in the interface specification:
   a TAP `MEM_ACCESS` read that a pixel reset overlaps can be marked done with cleared data bits,
   and a count read in the cycle where `rst_pix_n` clears the counts can return a mixed value.
-- Size: the partition has 25,559 cells and the top's own logic about 47,700, against the plan's
-  15,000 each.
+- Size: the partition has 25,559 cells and the top's own logic 47,743, against the plan's 15,000
+  each.
+- The flat check's damaged-input case damages setup only, so no bad input has yet been seen to
+  fail its hold judgement.
 - `tests/check_floorplan.tcl` follows scan chains only through buffers, so it is run on globally
   placed databases, before hold repair adds delay cells.
 
