@@ -122,15 +122,104 @@ if {$mode in {scan_shift flow}} {
 
 # Scan ports outside scan test
 # They carry nothing here, but stay on the tester's clock with the partitions' 2 ns scan budget, so
-# that no path goes untimed. Most chains' flops run on their functional clocks, so these paths are
-# crossings to clk_test, bounded like the others to one pixel period.
+# that no path goes untimed. The stitcher orders the top's chains by location, so a chain can start or
+# end on a TAP flop, which runs on clk_test here too: such a port is a tester port, budgeted at the
+# clock's mean arrival and timed for hold. The other ports meet flops on the functional clocks, so
+# their paths are crossings to clk_test, bounded like the others to one pixel period.
+
+# Walk from nets through buffers, inverters and delay cells, forward to loads or back to drivers;
+# gives the other pins met and the ports on the nets walked.
+proc scan_walk {nets forward} {
+  set direction [expr {$forward ? "input" : "output"}]
+  set other [expr {$forward ? "output" : "input"}]
+  set reached {}
+  set ports {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [get_full_name $net]]} continue
+    dict set seen [get_full_name $net] 1
+    lappend ports {*}[get_ports -quiet -of_objects $net]
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne $direction} continue
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
+        foreach next [get_pins -of_objects $cell -filter "direction == $other"] {
+          lappend nets {*}[get_nets -quiet -of_objects $next]
+        }
+      } else {
+        lappend reached $pin
+      }
+    }
+  }
+  return [list $reached $ports]
+}
+
+# Scan ports whose chain starts or ends on a flop that the clock port reaches through buffers and
+# inverters alone, not through a clock mux. Read from the netlist, so that it holds in every mode of a
+# multi-mode session; only buffers, inverters and delay cells lie between a chain's end flops and its
+# ports.
+proc scan_ports_on_clock_port {clock_port scan_ports} {
+  set wanted {}
+  foreach port $scan_ports {
+    dict set wanted [get_full_name $port] 1
+  }
+  set found {}
+  lassign [scan_walk [get_nets [get_full_name $clock_port]] 1] clock_pins
+  foreach clock_pin $clock_pins {
+    set flop [get_full_name [get_cells -of_objects $clock_pin]]
+    foreach {pin forward} [list $flop/SCD 0 $flop/Q 1] {
+      set start [get_pins -quiet $pin]
+      if {![llength $start]} continue
+      foreach port [lindex [scan_walk [get_nets -quiet -of_objects $start] $forward] 1] {
+        if {[dict exists $wanted [get_full_name $port]]} {
+          dict set found [get_full_name $port] 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 if {$mode in {func mbist}} {
-  set_input_delay -clock clk_test -max 2.0 $scan_inputs
-  set_input_delay -clock clk_test -min 0.0 $scan_inputs
-  set_output_delay -clock clk_test -max 2.0 $scan_outputs
-  set_output_delay -clock clk_test -min 0.0 $scan_outputs
-  # scan_en is 0, so no flop or partition takes scan data and no hold relation applies
-  set_false_path -hold -from $scan_inputs
+  set tester_scan_ports [scan_ports_on_clock_port [get_ports clk_test] [concat $scan_inputs $scan_outputs]]
+  set tester_scan_inputs {}
+  set crossing_scan_inputs {}
+  foreach port $scan_inputs {
+    if {[get_full_name $port] in $tester_scan_ports} {
+      lappend tester_scan_inputs $port
+    } else {
+      lappend crossing_scan_inputs $port
+    }
+  }
+  set tester_scan_outputs {}
+  set crossing_scan_outputs {}
+  foreach port $scan_outputs {
+    if {[get_full_name $port] in $tester_scan_ports} {
+      lappend tester_scan_outputs $port
+    } else {
+      lappend crossing_scan_outputs $port
+    }
+  }
+  if {[llength $tester_scan_inputs]} {
+    set_input_delay {*}$test_outside -max 2.0 $tester_scan_inputs
+    set_input_delay {*}$test_outside -min 0.0 $tester_scan_inputs
+  }
+  if {[llength $tester_scan_outputs]} {
+    set_output_delay {*}$test_outside -max 2.0 $tester_scan_outputs
+    set_output_delay {*}$test_outside -min 0.0 $tester_scan_outputs
+  }
+  if {[llength $crossing_scan_inputs]} {
+    set_input_delay -clock clk_test -max 2.0 $crossing_scan_inputs
+    set_input_delay -clock clk_test -min 0.0 $crossing_scan_inputs
+    # scan_en is 0, so no flop or partition on a functional clock takes scan data
+    set_false_path -hold -from $crossing_scan_inputs
+  }
+  if {[llength $crossing_scan_outputs]} {
+    set_output_delay -clock clk_test -max 2.0 $crossing_scan_outputs
+    set_output_delay -clock clk_test -min 0.0 $crossing_scan_outputs
+  }
 }
 
 # Mode pins in the flow
