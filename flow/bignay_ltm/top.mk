@@ -36,8 +36,7 @@ top: | channel-final
 # ECO passes on the routed top, each a variant of its own
 # Pass 1 repairs timing and electrical limits in every sign-off mode and corner at once on the flow's
 # own extraction. Sign-off's extraction of pass 1 is then run as a stage of its own, and pass 2
-# repairs on it, so that its slack is sign-off's. A third pass changed nothing
-# (runs/make_signoff_2.rst). Modes with fewer clocks come first (see eco.tcl).
+# repairs on it, so that its slack is sign-off's. Modes with fewer clocks come first (see eco.tcl).
 TOP_ECO1 = $(TOP_VARIANT)_eco1
 TOP_FINAL_VARIANT ?= $(TOP_VARIANT)_eco2
 TOP_LAST = $(call results,bignay_ltm,$(TOP_FINAL_VARIANT))

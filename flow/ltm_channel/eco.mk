@@ -1,8 +1,8 @@
 # Electrical ECO passes on the routed partition, each a variant of its own
 # Pass 1 repairs the SRAM pins, the clock buffers over the fanout limit, the scan-out ports and the
 # last setup misses. Its rerouting can push a few SRAM pins that were within the limits over them
-# (make_signoff_1), so pass 2 runs the same script on pass 1's layout. A third pass changed nothing
-# (runs/make_signoff_2.rst).
+# (make_signoff_1), so pass 2 runs the same script on pass 1's layout. A third pass, run by hand,
+# still changed two cells (runs/make_signoff_2.rst): the passes do not converge yet.
 CHANNEL_ECO1 = $(CHANNEL_VARIANT)_eco1
 ECO_VARIANT ?= $(CHANNEL_VARIANT)_eco2
 
