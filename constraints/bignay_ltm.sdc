@@ -138,7 +138,8 @@ proc scan_walk {nets forward} {
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    if {[dict exists $seen [get_full_name $net]]} continue
+    # OpenROAD gives an unconnected pin's net as NULL
+    if {$net eq "NULL" || [dict exists $seen [get_full_name $net]]} continue
     dict set seen [get_full_name $net] 1
     lappend ports {*}[get_ports -quiet -of_objects $net]
     foreach pin [get_pins -quiet -of_objects $net] {
