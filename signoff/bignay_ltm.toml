@@ -4,7 +4,7 @@ design = "design.json"
 patience = 6
 
 [vars]
-variant = "v10_eco2"
+variant = "v10_eco3"
 channel_views = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/b3_eco2"
 
 [files]

@@ -36,9 +36,12 @@ top: | channel-final
 # ECO passes on the routed top, each a variant of its own
 # Pass 1 repairs timing and electrical limits in every sign-off mode and corner at once on the flow's
 # own extraction. Sign-off's extraction of pass 1 is then run as a stage of its own, and pass 2
-# repairs on it, so that its slack is sign-off's. Modes with fewer clocks come first (see eco.tcl).
+# repairs on it, so that its slack is sign-off's. Pass 3 repeats pass 2 on sign-off's extraction of
+# pass 2, whose rerouting lengthened an SRAM output's net by 29% to 64.2 fF (make_signoff_3). Modes
+# with fewer clocks come first (see eco.tcl).
 TOP_ECO1 = $(TOP_VARIANT)_eco1
-TOP_FINAL_VARIANT ?= $(TOP_VARIANT)_eco2
+TOP_ECO2 = $(TOP_VARIANT)_eco2
+TOP_FINAL_VARIANT ?= $(TOP_VARIANT)_eco3
 TOP_LAST = $(call results,bignay_ltm,$(TOP_FINAL_VARIANT))
 ECO_MODES ?= scan_shift scan_capture func mbist
 SIGNOFF_JOBS ?= 8
@@ -62,14 +65,19 @@ endef
 
 # Sign-off's extraction of a variant, in a folder of its own: $(call extraction,VARIANT)
 extraction = $(BUILD)/signoff/extract_$(1)/parasitics/slow_1p08V_125C.spef
-$(call extraction,$(TOP_ECO1)): $(call results,bignay_ltm,$(TOP_ECO1))/6_final.odb
-	signoff run -j $(SIGNOFF_JOBS) signoff/bignay_ltm.toml --only parasitics -D variant=$(TOP_ECO1) \
+define top_extraction
+$(call extraction,$(1)): $(call results,bignay_ltm,$(1))/6_final.odb
+	signoff run -j $(SIGNOFF_JOBS) signoff/bignay_ltm.toml --only parasitics -D variant=$(1) \
 	  -D channel_views=$(CHANNEL_FINAL) \
-	  --out $(BUILD)/signoff/extract_$(TOP_ECO1)
-	test -s $@
+	  --out $(BUILD)/signoff/extract_$(1)
+	test -s $$@
+endef
 
+$(eval $(call top_extraction,$(TOP_ECO1)))
+$(eval $(call top_extraction,$(TOP_ECO2)))
 $(eval $(call top_eco,$(TOP_VARIANT),$(TOP_ECO1),))
-$(eval $(call top_eco,$(TOP_ECO1),$(TOP_FINAL_VARIANT),$(call extraction,$(TOP_ECO1))))
+$(eval $(call top_eco,$(TOP_ECO1),$(TOP_ECO2),$(call extraction,$(TOP_ECO1))))
+$(eval $(call top_eco,$(TOP_ECO2),$(TOP_FINAL_VARIANT),$(call extraction,$(TOP_ECO2))))
 
 .PHONY: eco-top top-final
 eco-top top-final: $(TOP_LAST)/6_final.odb
