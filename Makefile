@@ -85,14 +85,17 @@ include flow/bignay_ltm/top.mk
 # the run goes on, so that every check is seen; the target fails at the end if any mark is left.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 FAILED = $(BUILD)/signoff/failed
-signoff-channel: $(BUILD)/signoff/ltm_channel.done
-$(BUILD)/signoff/ltm_channel.done: $(CHANNEL_FINAL)/ltm_channel.lef
+# Each mark names the variant that it signed off, so that a later ECO pass is never taken as done.
+CHANNEL_DONE = $(BUILD)/signoff/ltm_channel.$(ECO_VARIANT).done
+TOP_DONE = $(BUILD)/signoff/bignay_ltm.$(TOP_FINAL_VARIANT).done
+signoff-channel: $(CHANNEL_DONE)
+$(CHANNEL_DONE): $(CHANNEL_FINAL)/ltm_channel.lef
 	mkdir -p $(FAILED) && rm -f $(FAILED)/ltm_channel
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/ltm_channel.toml -D variant=$(ECO_VARIANT) || touch $(FAILED)/ltm_channel
 	touch $@
 
-signoff-top: $(BUILD)/signoff/bignay_ltm.done
-$(BUILD)/signoff/bignay_ltm.done: $(TOP_LAST)/6_final.odb $(BUILD)/signoff/ltm_channel.done
+signoff-top: $(TOP_DONE)
+$(TOP_DONE): $(TOP_LAST)/6_final.odb $(CHANNEL_DONE)
 	mkdir -p $(FAILED) && rm -f $(FAILED)/bignay_ltm
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/bignay_ltm.toml -D variant=$(TOP_FINAL_VARIANT) \
 	  -D channel_views=$(CHANNEL_FINAL) || touch $(FAILED)/bignay_ltm
