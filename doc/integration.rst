@@ -596,8 +596,10 @@ Open
 * The VSS taps of the north edge and the VDD taps of the south edge lie behind the other
   rail's TopMetal2 bus, so no chip wire on TopMetal2 can reach them from outside the outline.
   How the chip feeds them is not yet agreed.
-* The signed-off databases are ``v9_eco3`` and ``eco4``. The clean rebuild of ``make signoff``
-  signs off its partition (``b3_eco2``, run ``make_signoff_2``); see that run for the top.
+* The figures here are those of ``v9_eco3`` and ``eco4``. The databases that ``make signoff``
+  rebuilds, ``v10_eco3`` and ``b3_eco2``, are also signed off (run ``make_signoff_3``), and
+  ``make handoff`` builds their views, though it has not yet been run on them. The positions, tap
+  currents and chain lengths here have not yet been taken again from them.
 * The partitions' timing views have an ideal clock edge and no derates, and read hold at the
   partition inputs up to 0.383 ns (slow) and 0.128 ns (fast) better than flat timing (run
   ``partition_hold_1``). The top's constraints cover 0.1 ns of it. An integrator who times the

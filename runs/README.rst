@@ -53,10 +53,16 @@ make_signoff_2 (v10)   bignay_ltm  6_final      -0.364    -         -0.423      
 make_signoff_2 (eco1)  bignay_ltm  ECO          +0.079    0         +0.050         0        -     every mode, nominal RC
 make_signoff_2 (eco2)  bignay_ltm  ECO          +0.067    0         +0.052         0        -     on sign-off's extraction
 make_signoff_2         bignay_ltm  sign-off     +0.063    0         +0.052         0        0     27 of 29; sdc, constrained fail
+make_signoff_3         ltm_channel sign-off     +0.048    0         +0.014         0        0     SIGNOFF PASS, b3_eco2
+make_signoff_3 (eco1)  bignay_ltm  ECO          +0.041    0         +0.052         0        -     every mode, nominal RC
+make_signoff_3 (eco2)  bignay_ltm  ECO          +0.142    0         +0.057         0        -     on sign-off's extraction
+make_signoff_3 (eco2)  bignay_ltm  sign-off     +0.151    0         +0.057         0        0     28 of 29; A_DOUT[22] 64.2 fF
+make_signoff_3 (eco3)  bignay_ltm  ECO          +0.151    0         +0.057         0        -     11 cells, on sign-off's extraction
+make_signoff_3         bignay_ltm  sign-off     +0.151    0         +0.057         0        0     SIGNOFF PASS, v10_eco3
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by
 ``klayout -zz -r flow/common/picture.py -rd gds=GDS -rd out=runs/ltm_channel.png``.
 
-``bignay_ltm.png`` is the signed-off top of ``top_signoff_5`` (variant ``v9_eco3``), drawn from its
+``bignay_ltm.png`` is the rebuilt top of ``make_signoff_3`` (variant ``v10_eco3``), drawn from its
 GDS by the same script.
