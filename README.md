@@ -84,15 +84,15 @@ Open items of the sign-off stand in `signoff/pending` with their figures.
 
 - No single uninterrupted `make signoff` at one commit. `make_signoff_3` needed four invocations:
   the top's first ECO pass stopped on an unconnected pin in the new scan-port walk, the second
-  pass left one SRAM output at 64.2 against 64 fF (so a third pass joined the recipe), and a stale
+  pass left one SRAM output at 64.2 against 64 fF (`v10_eco2` at d415275, so a third pass joined the recipe), and a stale
   sign-off mark made make skip the sign-off of the new pass (the marks now name their variants).
   Release 1.0 waits for that run.
-- The ECO passes converge at neither level. The partition's third pass, run by hand, still
+- The ECO passes converge at neither level. The partition's third pass, run by hand on `b3_eco2` at d9fe6c2, still
   changes two cells and a fourth none, but the recipe runs two. At the top every pass buffers the
   same partition inputs again (`u_channel2/rst_pix_n`, `u_channel2/bist_half`,
   `u_channel1/curve_valid`), since a `sg13g2_buf_4` beside such a widely fanned-out pin does not
-  bring it under 0.3 ns; pass 4, run by hand, changed only those 8 buffers. The partition's worst
-  SRAM input is at 95% of its slew limit, above the 90% aimed for, and the flow does not yet
+  bring it under 0.3 ns; pass 4, run by hand on `v10_eco3` at 58a586b, changed only those 8 buffers (all in `make_signoff_3`). The partition's worst
+  SRAM input is at 95% of its slew limit (`make_signoff_3`, d9fe6c2), above the 90% aimed for, and the flow does not yet
   place the SRAM capture registers and DIN drivers at the pins.
 - The partitions' timing views read hold at the partition inputs up to 0.383 ns (slow) and
   0.128 ns (fast) better than flat timing (`partition_hold_1`, on `v9_eco3`/`eco4` at 56c9662).
@@ -104,7 +104,7 @@ Open items of the sign-off stand in `signoff/pending` with their figures.
 - Two reset cases stated in the interface specification remain as designed: a TAP `MEM_ACCESS`
   read that a pixel reset overlaps can be marked done with cleared data bits, and a count read in
   the cycle where `rst_pix_n` clears the counts can return a mixed value.
-- Size: the partition has 25,559 cells and the top's own logic 47,743 (`make_signoff_3`) against
+- Size: the partition has 25,559 cells and the top's own logic 47,743 (`make_signoff_3`, d9fe6c2 and 58a586b) against
   the plan's 15,000 each; the specification's Size section gives the breakdown by unit.
 - The north VSS taps and south VDD taps lie behind the other rail's TopMetal2 bus, so the chip
   can't reach them on TopMetal2 from outside the outline.
@@ -115,8 +115,9 @@ Open items of the sign-off stand in `signoff/pending` with their figures.
   those of `v9_eco3`.
 - The top's LEF and Liberty from `make handoff` are not judged by sign-off, since no level above
   the block reads them. `make handoff` was tried on `v9_eco3`/`eco4`, not on the rebuild.
-- `signoff run --release` passed on the rebuilt partition; it was not run on `v10_eco3`.
+- `signoff run --release` passed on the rebuilt partition (`make_signoff_3`, d9fe6c2); it was not run on `v10_eco3`.
 - CI has not yet run on this session's commits.
+
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with
