@@ -5,7 +5,7 @@ patience = 6
 
 [vars]
 variant = "v10_eco3"
-channel_views = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/b3_eco2"
+channel_views = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/b3_eco3"
 
 [files]
 synth = "build/bignay_ltm/results/ihp-sg13g2/bignay_ltm/$variant/1_2_yosys.v"

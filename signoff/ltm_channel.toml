@@ -4,7 +4,7 @@ design = "designs/ltm_channel.json"
 patience = 3
 
 [vars]
-variant = "b3_eco2"
+variant = "b3_eco3"
 
 [files]
 synth = "build/ltm_channel/results/ihp-sg13g2/ltm_channel/$variant/1_2_yosys.v"

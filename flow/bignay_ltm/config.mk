@@ -20,7 +20,7 @@ SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 # Written by the partition flow after its electrical ECO, one session a corner. An empty
 # CHANNEL_VIEWS leaves them out, and synthesis then takes the black box from the partition's RTL
 # ports. Only the netlist can be built that way, since the later stages need the abstract.
-CHANNEL_VIEWS ?= $(ROOT)/build/ltm_channel/results/ihp-sg13g2/ltm_channel/b3_eco2
+CHANNEL_VIEWS ?= $(ROOT)/build/ltm_channel/results/ihp-sg13g2/ltm_channel/b3_eco3
 ifneq ($(CHANNEL_VIEWS),)
 export ADDITIONAL_LEFS += $(CHANNEL_VIEWS)/ltm_channel.lef
 export ADDITIONAL_GDS += $(CHANNEL_VIEWS)/6_final.gds

@@ -213,7 +213,7 @@ set_edge_limits 0.6 0.17 1.0
 
 # Partition inputs with slow edges
 source [file join [file dirname [info script]] partition_pins.tcl]
-buffer_partition_inputs 0.3 eco_pin
+buffer_partition_inputs 0.3 eco_pin {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Clock pins with slow edges, before the repair, so that it times the tree as it will be
 source [file join [file dirname [info script]] eco_clock.tcl]

@@ -1,10 +1,12 @@
 # Electrical ECO passes on the routed partition, each a variant of its own
 # Pass 1 repairs the SRAM pins, the clock buffers over the fanout limit, the scan-out ports and the
 # last setup misses. Its rerouting can push a few SRAM pins that were within the limits over them
-# (make_signoff_1), so pass 2 runs the same script on pass 1's layout. A third pass, run by hand,
-# still changed two cells (runs/make_signoff_2.rst): the passes do not converge yet.
+# (make_signoff_1), so pass 2 runs the same script on pass 1's layout. Pass 2's rerouting in turn
+# left two SRAM inputs over the session's slew limit, which pass 3 buffers; a fourth pass, run by
+# hand on pass 3's layout, changed nothing (make_signoff_3).
 CHANNEL_ECO1 = $(CHANNEL_VARIANT)_eco1
-ECO_VARIANT ?= $(CHANNEL_VARIANT)_eco2
+CHANNEL_ECO2 = $(CHANNEL_VARIANT)_eco2
+ECO_VARIANT ?= $(CHANNEL_VARIANT)_eco3
 
 # $(call channel_eco,SOURCE,TARGET)
 define channel_eco
@@ -22,7 +24,8 @@ $(CHANNEL)/6_final.odb:
 	$(call orfs,ltm_channel,$(CHANNEL_VARIANT)) finish
 
 $(eval $(call channel_eco,$(CHANNEL_VARIANT),$(CHANNEL_ECO1)))
-$(eval $(call channel_eco,$(CHANNEL_ECO1),$(ECO_VARIANT)))
+$(eval $(call channel_eco,$(CHANNEL_ECO1),$(CHANNEL_ECO2)))
+$(eval $(call channel_eco,$(CHANNEL_ECO2),$(ECO_VARIANT)))
 
 .PHONY: eco-channel
 eco-channel: $(call results,ltm_channel,$(ECO_VARIANT))/6_final.odb
