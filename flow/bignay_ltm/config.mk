@@ -57,7 +57,15 @@ export PDN_TCL = $(LEVEL)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL)/pdn_post.tcl
 
 # Placement
+# Routability-driven placement is off. Its congestion estimate counts the routing over the
+# partitions and stays near 1.34 however far it inflates the cells (up to 15%), while the global
+# router uses 18% of the resource with no overflow. The inflation spreads the band and stretches
+# its nets, and whether it kept or dropped that spread turned on picoseconds in the partition's
+# views: with pass 3's views the top left 2,239 slew violations after placement and 4,699 overflows
+# at global route, where the same flow on pass 2's views had 41 and none (make_signoff_4). Without
+# it, placement converges at iteration 427, with 0 overflows and 5.93 m of wire at global route.
 export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
 # Timing-driven placement once stopped while rebuffering rst_pix_n (RSZ-2008, wire step options
 # empty), so it can be switched off here.
 export GPL_TIMING_DRIVEN ?= 1
