@@ -59,6 +59,13 @@ make_signoff_3 (eco2)  bignay_ltm  ECO          +0.142    0         +0.057      
 make_signoff_3 (eco2)  bignay_ltm  sign-off     +0.151    0         +0.057         0        0     28 of 29; A_DOUT[22] 64.2 fF
 make_signoff_3 (eco3)  bignay_ltm  ECO          +0.151    0         +0.057         0        -     11 cells, on sign-off's extraction
 make_signoff_3         bignay_ltm  sign-off     +0.151    0         +0.057         0        0     SIGNOFF PASS, v10_eco3
+make_signoff_4         ltm_channel sign-off     +0.047    0         +0.014         0        0     SIGNOFF PASS, b3_eco3 (29 release)
+make_signoff_4 (v10)   bignay_ltm  5_1 grt      -         -         -              4,699    -     stopped, routability-driven spread
+make_signoff_4 (v11a)  bignay_ltm  5_1 grt      -0.51     -         -0.09          0        -     routability-driven placement off
+make_signoff_4 (eco1)  bignay_ltm  ECO          +0.087    0         +0.051         0        -     working tree, nominal RC
+make_signoff_4 (eco2)  bignay_ltm  ECO          +0.119    0         -0.098         0        -     working tree, session's own figure
+make_signoff_4 (eco3)  bignay_ltm  ECO          +0.163    0         +0.050         0        -     working tree, 54 cells
+partition_hold_2       both        view/flat    -         -         0.353 / 0.137  -        -     on make_signoff_3's rebuild
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by

@@ -20,38 +20,46 @@ supply buses.
 
 ## Status
 
-Both levels are **signed off** on the databases that `make signoff` rebuilds from a clean
-checkout (`make_signoff_3`, a fresh clone with an empty build folder): the partition `b3_eco2`
-(SIGNOFF PASS, 28 checks, and 29 with `--release`) and the top `v10_eco3` (SIGNOFF PASS, 29
-checks). Every own check that `make signoff` runs passes on them: four-state, scan shift at both levels, flat timing, the power grid at both levels and the floorplan check on the routed databases. The rebuild took four invocations of make in one clone, with a fix at its
-cause between them (`runs/make_signoff_3.rst`), so a single uninterrupted run at one commit, and
-with it release 1.0, is still to be made.
+Both levels are **signed off** on databases that `make signoff` rebuilt from a clean checkout,
+but not yet in one uninterrupted run at one commit, so release 1.0 is not made:
+
+- The partition `b3_eco3` (`make_signoff_4`, a fresh clone at 609aafe, one invocation): SIGNOFF
+  PASS, 28 checks, and 29 with `--release`. Its three ECO passes converge (a fourth, run by hand,
+  changes nothing).
+- The top `v10_eco3` of `make_signoff_3` (commit 58a586b), built on the partition's earlier variant
+  `b3_eco2`: SIGNOFF PASS, 29 checks, with every own check that `make signoff` runs passing on it
+  (four-state, scan shift at both levels, flat timing, the power grid at both levels, the
+  floorplan check on the routed databases). That run took four invocations of make, with a fix
+  between each (`runs/make_signoff_3.rst`).
+- In `make_signoff_4` the top's flow stopped at global route with 4,699 overflows: routability-driven
+  placement spread the band when it read `b3_eco3`'s views, whose timing differs from `b3_eco2`'s by
+  picoseconds. It is off since 6417586 (`runs/make_signoff_4.rst`); the top at that commit has been
+  built in the working tree, not yet by `make signoff` from a clean checkout.
 
 Each figure below names its run record in `runs/` and the commit whose files made it; the README
-itself is at the last commit on main. In `make_signoff_3` the partition's stages ran at d9fe6c2 and
-the top's sign-off at 58a586b; the commits between them change no file that an earlier stage read.
+itself is at the last commit on main.
 
 | Target (specification) | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.048 ns, hold +0.014 ns over every mode and corner | `make_signoff_3` | d9fe6c2 |
+| Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.047 ns, hold +0.014 ns over every mode and corner | `make_signoff_4` | 609aafe |
 | Pixel clock, top | slack >= 0 | setup +0.151 ns, hold +0.057 ns over every mode and corner | `make_signoff_3` | 58a586b |
-| Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `make_signoff_3` | d9fe6c2 |
-| Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `make_signoff_3` | d9fe6c2 |
-| Frame-end pass, four channels ending together | at most 64,480 cycles | 19,275 | bench `workload` in `make_signoff_3` | d9fe6c2 |
-| Partition outline | 1,444,000 um2 (1,900 x 760) | 1,444,000 um2, 53% | `make_signoff_3` | d9fe6c2 |
+| Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `make_signoff_4` | 609aafe |
+| Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `make_signoff_4` | 609aafe |
+| Frame-end pass, four channels ending together | at most 64,480 cycles | 19,275 | bench `workload` in `make_signoff_4` | 609aafe |
+| Partition outline | 1,444,000 um2 (1,900 x 760) | 1,444,000 um2, 53% | `make_signoff_4` | 609aafe |
 | Top outline | 9,744,000 um2 (2,100 x 4,640) | 9,744,000 um2 | `make_signoff_3` | 58a586b |
 | Channels between partitions | at most 30 um | 29.2 and 29.6 um | `top_route_8` | ef475d9 |
-| Static IR drop, partition share | 0.6% | 0.105% at peak | `make_signoff_3` | d9fe6c2 |
+| Static IR drop, partition share | 0.6% | 0.105% at peak | `make_signoff_4` | 609aafe |
 | Static IR drop, top share | 1% | 0.761% (VDD), 0.729% (VSS) at peak | `make_signoff_3` | 58a586b |
 | Static drop summed over both levels at 1.25 x peak | 2% per rail | 1.01% (VDD), 0.99% (VSS), estimates | `peak_power` (on `v9_eco3`) | 3fc91ae |
 | Strap and via current at 1.25 x peak | under 70% of the DC limit | 36.9% (Metal1 rail, top), estimates | `peak_power` (on `v9_eco3`) | 3fc91ae |
 | Power of the peak workload, typical corner | reported | 416 mW (top's own logic 127 mW, each partition 72 mW), estimates | `peak_power` (on `v9_eco3`) | 3fc91ae |
-| DRC, LVS, antennas, electrical limits, partition | clean | clean; worst SRAM input slew 0.563 of 0.595 ns, load 56.3 of 64 fF | `make_signoff_3` | d9fe6c2 |
+| DRC, LVS, antennas, electrical limits, partition | clean | clean; worst SRAM input slew 0.512 of 0.595 ns (86%), load 56.3 of 64 fF (88%) | `make_signoff_4` | 609aafe |
 | DRC, LVS, antennas, clocks, electrical limits, top | clean | clean; worst SRAM input slew 0.526 of 0.595 ns, load 56.6 of 64 fF, clock pins at most 122 ps | `make_signoff_3` | 58a586b |
-| Gate-level runs | every run passes | 22 of 22 at each level | `make_signoff_3` | d9fe6c2 (partition), 58a586b (top) |
-| Mutants caught, partition | 85% of 30, 70% of 20 in control | 90% and 80% | `make_signoff_3` | d9fe6c2 |
+| Gate-level runs | every run passes | 22 of 22 at each level | `make_signoff_4` (partition), `make_signoff_3` (top) | 609aafe, 58a586b |
+| Mutants caught, partition | 85% of 30, 70% of 20 in control | 90% and 80% | `make_signoff_4` | 609aafe |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 90% | `make_signoff_3` | 58a586b |
-| Cells, partition | 15,000 planned | 25,559 synthesised, 29,008 placed | `make_signoff_3` | d9fe6c2 |
+| Cells, partition | 15,000 planned | 25,559 synthesised, 29,010 placed | `make_signoff_4` | 609aafe |
 | Cells, top's own logic | 15,000 planned | 47,743 synthesised, 70,361 placed | `make_signoff_3` | 58a586b |
 | Flat timing across the hierarchy | slack >= 0 | setup +0.047 ns, hold +0.054 ns (scan modes, fast) | `tests/flat_timing` in `make_signoff_3` | 58a586b |
 | Scan shift through every chain | every chain | 20 chains of up to 2,476 flops shift | `tests/scan_shift` in `make_signoff_3` | 58a586b |
@@ -72,32 +80,38 @@ the top's sign-off at 58a586b; the commits between them change no file that an e
   routed databases, through delay cells), and the partition view's hold margin
   (`tests/partition_hold`).
 - The recipe: `make signoff` runs a fixed sequence with file targets, from the partition's flow
-  through two ECO passes and its views, the top's flow, three ECO passes with sign-off's
+  through three ECO passes and its views, the top's flow, three ECO passes with sign-off's
   extraction as a stage before the second and the third, then both sign-offs and every own check.
   The supply grid is drawn in its final form at floorplan.
-- Both levels rebuilt by that recipe sign off (`make_signoff_3`). The top's scan ports follow the
-  clock of each chain's end flops, which cleared `make_signoff_2`'s `sdc` and `constrained` misses.
+- The partition's ECO passes converge: a fourth pass, run by hand on `b3_eco3`, changes nothing
+  (`make_signoff_4`, 609aafe). Its worst SRAM pins are at 86% (slew) and 88% (load) of their limits.
+- At the top, no ECO pass buffers a partition input twice: the buffer beside an input that carries
+  the partition's wire to several SRAMs is sized up instead (`make_signoff_4`, working tree).
 
 ## Open
 
 Open items of the sign-off stand in `signoff/pending` with their figures.
 
-- No single uninterrupted `make signoff` at one commit. `make_signoff_3` needed four invocations:
-  the top's first ECO pass stopped on an unconnected pin in the new scan-port walk, the second
-  pass left one SRAM output at 64.2 against 64 fF (`v10_eco2` at d415275, so a third pass joined the recipe), and a stale
-  sign-off mark made make skip the sign-off of the new pass (the marks now name their variants).
-  Release 1.0 waits for that run.
-- The ECO passes converge at neither level. The partition's third pass, run by hand on `b3_eco2` at d9fe6c2, still
-  changes two cells and a fourth none, but the recipe runs two. At the top every pass buffers the
-  same partition inputs again (`u_channel2/rst_pix_n`, `u_channel2/bist_half`,
-  `u_channel1/curve_valid`), since a `sg13g2_buf_4` beside such a widely fanned-out pin does not
-  bring it under 0.3 ns; pass 4, run by hand on `v10_eco3` at 58a586b, changed only those 8 buffers (all in `make_signoff_3`). The partition's worst
-  SRAM input is at 95% of its slew limit (`make_signoff_3`, d9fe6c2), above the 90% aimed for, and the flow does not yet
-  place the SRAM capture registers and DIN drivers at the pins.
-- The partitions' timing views read hold at the partition inputs up to 0.383 ns (slow) and
-  0.128 ns (fast) better than flat timing (`partition_hold_1`, on `v9_eco3`/`eco4` at 56c9662).
-  The top's constraints cover 0.1 ns, and none in `scan_capture`. The derived per-corner margins
-  are in the specification but not in the constraints; flat timing is the check that stands in.
+- No single uninterrupted `make signoff` at one commit. `make_signoff_3` needed four invocations.
+  `make_signoff_4` ran once at 609aafe: the partition signed off and released, but the top's flow
+  stopped at global route (4,699 overflows), since routability-driven placement spread the band on
+  the partition's new views. It is off since 6417586. At that commit the top was built in the
+  working tree only (`v11a`, its three ECO passes to +0.163 ns setup and +0.050 ns hold in the last
+  ECO session); its sign-off there is in `runs/make_signoff_4.rst`. Release 1.0 waits for one clean
+  run at 6417586 or later.
+- The top's ECO passes do not converge: each reroute moves hold slack by tens of ps about the
+  0.05 ns margin, so the third pass still adds 27 hold buffers (`make_signoff_4`, working tree).
+  The second pass's session also reads one port path (`u_channel3/pix_in_g[9]`, scan shift, fast)
+  0.2 ns worse than sign-off does, and its hold repair stops there; the cause is not found.
+- The flow does not place the SRAM capture registers and DIN drivers at the pins; the ECO passes
+  bring the SRAM pins under 90% of their limits.
+- The partitions' timing views read hold at the partition inputs up to 0.353 ns (slow) and
+  0.137 ns (fast) better than flat timing on the rebuild (`partition_hold_2`, on `make_signoff_3`'s
+  databases at 58a586b; 0.383 and 0.128 ns in `partition_hold_1`). Every pin keeps positive view
+  slack with those margins (+0.252 and +0.030 ns), but the top's constraints cover 0.1 ns, and
+  none in `scan_capture`; flat timing is the check that stands in. The views start at an ideal
+  edge at the clock pin and leave out the 5% derates; the top's ECO reads one set of constraints
+  for all corners of a mode, so a per-corner margin needs a session per mode and corner.
 - Four top mutants survive (review rows MU-1 to MU-4); no port in specified use shows them. The
   bench's eleven runs take about 42 s against the 40 s aimed for (one run at 76169c3 on a loaded
   machine, not kept as a run record).
@@ -115,7 +129,7 @@ Open items of the sign-off stand in `signoff/pending` with their figures.
   those of `v9_eco3`.
 - The top's LEF and Liberty from `make handoff` are not judged by sign-off, since no level above
   the block reads them. `make handoff` was tried on `v9_eco3`/`eco4`, not on the rebuild.
-- `signoff run --release` passed on the rebuilt partition (`make_signoff_3`, d9fe6c2); it was not run on `v10_eco3`.
+- `signoff run --release` passed on the rebuilt partition (`b3_eco3`, `make_signoff_4`, 609aafe); it was not run on a top.
 - CI has not yet run on this session's commits.
 
 ## Tools
@@ -129,7 +143,7 @@ NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench and coverage at both levels and mutants at the top, partition through global placement with its checks, floorplan check on a good and a damaged database, early sign-off of the placed partition and of the top's netlist |
-| `make channel-final` | partition to GDS, its two ECO passes, then its timing views, one corner a session |
+| `make channel-final` | partition to GDS, its three ECO passes, then its timing views, one corner a session |
 | `make top-final` | the top to GDS on the partition's views, then its three ECO passes, the second and third on sign-off's extraction of the pass before |
 | `make -j2 -k signoff SIGNOFF_FLAGS=--record` | every level from a clean checkout, `signoff run` at both levels, then the project's own checks; the partition's sign-off runs beside the top's flow |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF per corner, SDC per mode at both levels, and the peak workload's activity |
