@@ -168,3 +168,38 @@ read -0.004 ns over the whole design before its repair. The repair of pass 2 sto
 (``RSZ-0064 Unable to repair all hold checks within margin``) with 106 endpoints under the margin
 and one cell resized; pass 3 repaired them. Why the multi-scene session reads that port path
 0.2 ns worse than sign-off has not been found.
+
+A fourth pass by hand on ``v11a_eco3`` with sign-off's extraction (outside the recipe, stopped
+after its repair) read setup +0.164 ns and hold +0.045 ns, buffered one partition input and added
+one hold buffer: ``FLW-0980 2 cells new or resized``.
+
+``signoff run -j 14 signoff/bignay_ltm.toml -D variant=v11a_eco3 -D channel_views=...b3_eco3`` in
+the working tree, stopped at the session's landing with its DRC deck still running after 75
+minutes, so it gives no verdict. Every other check had ended; all passed except ``lvs``, which
+could not find the partition's sign-off in the working tree's build folder::
+
+   PASS  electrical   37 of 37 items passed
+   PASS  slack        78 of 78 items passed
+   PASS  clocks       32 of 32 items passed
+   PASS  constrained  33 of 33 items passed
+   PASS  sdc          44 of 44 items passed
+   PASS  ir            2 of 2 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants       2 of 2 items passed
+   ERROR lvs          12 of 13 items passed
+           error inside/ltm_channel: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+With the clone's sign-off of ``b3_eco3`` linked into the build folder,
+``--only lvs,levels`` (``build/signoff/lvs_v11a_eco3``) gave ``PASS lvs 12 of 12`` and
+``PASS levels 1 of 1``. The own checks were not run on ``v11a_eco3``.
+
+Not run or open
+---------------
+
+- No single uninterrupted ``make signoff`` at one commit signs off both levels. The next step is
+  one clean run at 6417586 or later; it needs about five hours.
+- The top's ECO passes do not converge exactly (pass 3 adds 27 hold buffers, a fourth 2 cells).
+- The top's DRC and own checks were not run to the end on a top built with routability-driven
+  placement off.
+- ``runs/signoff.csv``: the partition's rows come from this run's sign-off of ``b3_eco3``; the
+  top's rows are still those of ``v10_eco3`` in ``make_signoff_3``.

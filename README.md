@@ -97,7 +97,7 @@ Open items of the sign-off stand in `signoff/pending` with their figures.
   stopped at global route (4,699 overflows), since routability-driven placement spread the band on
   the partition's new views. It is off since 6417586. At that commit the top was built in the
   working tree only (`v11a`, its three ECO passes to +0.163 ns setup and +0.050 ns hold in the last
-  ECO session); its sign-off there is in `runs/make_signoff_4.rst`. Release 1.0 waits for one clean
+  ECO session); its sign-off there passed every check that ended before the session stopped it in DRC (`runs/make_signoff_4.rst`). Release 1.0 waits for one clean
   run at 6417586 or later.
 - The top's ECO passes do not converge: each reroute moves hold slack by tens of ps about the
   0.05 ns margin, so the third pass still adds 27 hold buffers (`make_signoff_4`, working tree).
