@@ -31,7 +31,7 @@ but not yet in one uninterrupted run at one commit, so release 1.0 is not made:
   (four-state, scan shift at both levels, flat timing, the power grid at both levels, the
   floorplan check on the routed databases). That run took four invocations of make, with a fix
   between each (`runs/make_signoff_3.rst`).
-- In `make_signoff_4` the top's flow stopped at global route with 4,699 overflows: routability-driven
+- In `make_signoff_4` (609aafe) the top's flow stopped at global route with 4,699 overflows: routability-driven
   placement spread the band when it read `b3_eco3`'s views, whose timing differs from `b3_eco2`'s by
   picoseconds. It is off since 6417586 (`runs/make_signoff_4.rst`); the top at that commit has been
   built in the working tree, not yet by `make signoff` from a clean checkout.
@@ -86,7 +86,7 @@ itself is at the last commit on main.
 - The partition's ECO passes converge: a fourth pass, run by hand on `b3_eco3`, changes nothing
   (`make_signoff_4`, 609aafe). Its worst SRAM pins are at 86% (slew) and 88% (load) of their limits.
 - At the top, no ECO pass buffers a partition input twice: the buffer beside an input that carries
-  the partition's wire to several SRAMs is sized up instead (`make_signoff_4`, working tree).
+  the partition's wire to several SRAMs is sized up instead (`make_signoff_4`, working tree at 6417586).
 
 ## Open
 
@@ -96,11 +96,11 @@ Open items of the sign-off stand in `signoff/pending` with their figures.
   `make_signoff_4` ran once at 609aafe: the partition signed off and released, but the top's flow
   stopped at global route (4,699 overflows), since routability-driven placement spread the band on
   the partition's new views. It is off since 6417586. At that commit the top was built in the
-  working tree only (`v11a`, its three ECO passes to +0.163 ns setup and +0.050 ns hold in the last
+  working tree only (`v11a` in `make_signoff_4`, its three ECO passes to +0.163 ns setup and +0.050 ns hold in the last
   ECO session); its sign-off there passed every check that ended before the session stopped it in DRC (`runs/make_signoff_4.rst`). Release 1.0 waits for one clean
   run at 6417586 or later.
 - The top's ECO passes do not converge: each reroute moves hold slack by tens of ps about the
-  0.05 ns margin, so the third pass still adds 27 hold buffers (`make_signoff_4`, working tree).
+  0.05 ns margin, so the third pass still adds 27 hold buffers (`make_signoff_4`, working tree at 6417586).
   The second pass's session also reads one port path (`u_channel3/pix_in_g[9]`, scan shift, fast)
   0.2 ns worse than sign-off does, and its hold repair stops there; the cause is not found.
 - The flow does not place the SRAM capture registers and DIN drivers at the pins; the ECO passes
