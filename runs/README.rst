@@ -66,10 +66,15 @@ make_signoff_4 (eco1)  bignay_ltm  ECO          +0.087    0         +0.051      
 make_signoff_4 (eco2)  bignay_ltm  ECO          +0.119    0         -0.098         0        -     working tree, session's own figure
 make_signoff_4 (eco3)  bignay_ltm  ECO          +0.163    0         +0.050         0        -     working tree, 54 cells
 partition_hold_2       both        view/flat    -         -         0.353 / 0.137  -        -     on make_signoff_3's rebuild
+make_signoff_5         ltm_channel sign-off     +0.047    0         +0.014         0        0     SIGNOFF PASS, b3_eco3 (29 release)
+make_signoff_5 (v10)   bignay_ltm  5_1 grt      -0.51     -         -0.09          0        -     one invocation at 48c8bef
+make_signoff_5 (eco3)  bignay_ltm  ECO          +0.163    0         +0.050         0        -     54 cells, on sign-off's extraction
+make_signoff_5         bignay_ltm  sign-off     +0.164    0         +0.045         0        0     SIGNOFF PASS, v10_eco3
+peak_power_2           both        power/IR     -         -         -              -        -     430 mW typ; 1.05%/1.04% at 1.25x
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by
 ``klayout -zz -r flow/common/picture.py -rd gds=GDS -rd out=runs/ltm_channel.png``.
 
-``bignay_ltm.png`` is the rebuilt top of ``make_signoff_3`` (variant ``v10_eco3``), drawn from its
+``bignay_ltm.png`` is the rebuilt top of ``make_signoff_5`` (variant ``v10_eco3``), drawn from its
 GDS by the same script.
