@@ -6,9 +6,9 @@ Bignay-LTM integration notes
 the curve engine, the register file, the TAP and the BIST sequencer. Its signals are routed on
 Metal1 to TopMetal1 inside the outline, and TopMetal2 carries only its power straps, edge buses
 and supply taps, so the chip cannot route over the block on any layer. The positions and figures
-here are those of the signed-off databases, the top's variant ``v9_eco3`` (run
-``top_signoff_5``) and the partition's variant ``eco4`` (run ``channel_signoff_4``), and
-``make handoff`` builds the views of the final databases that the recipe produces. The
+here are those of release 1.0, the databases that ``make signoff`` rebuilt and signed off at
+commit 48c8bef: the top's variant ``v10_eco3`` and the partition's variant ``b3_eco3`` (run
+``make_signoff_5``). ``make handoff`` builds the views of those databases. The
 ports, registers and protocols are specified in the interface specification, and this document
 gives what the chip needs around them.
 
@@ -105,7 +105,7 @@ output drives, as the top does at the edges of its partitions.
 Clocks
 ======
 
-.. list-table:: Clocks, with the mean arrival at the top's port registers (run ``top_signoff_5``)
+.. list-table:: Clocks, with the mean arrival at the top's port registers in ``func`` (run ``make_signoff_5``)
    :header-rows: 1
 
    * - Port
@@ -117,21 +117,21 @@ Clocks
    * - ``clk_pix``
      - 7.212 ns
      - pixel ports, status, links, engine, BIST engines
-     - 4.19 ns
-     - 2.71 ns
-     - 1.88 ns
+     - 4.21 ns
+     - 2.73 ns
+     - 1.90 ns
    * - ``clk_reg``
      - 20 ns
      - register port
-     - 2.71 ns
-     - 1.79 ns
-     - 1.26 ns
+     - 2.68 ns
+     - 1.75 ns
+     - 1.23 ns
    * - ``clk_test``
      - 40 ns
      - TAP, and every register in test mode
-     - 4.31 ns
-     - 2.74 ns
-     - 1.90 ns
+     - 4.42 ns
+     - 2.82 ns
+     - 1.98 ns
 
 The three clocks are asynchronous to each other, and none is divided inside. Every crossing
 inside the block goes through a two-flop synchroniser or a four-phase handshake. ``clk_test``
@@ -274,7 +274,7 @@ TopMetal2 along the die edge, and its taps sit on that bus at the edge. The othe
 lies on TopMetal1 behind it, and its taps are the ends of that rail's TopMetal2 straps over
 it, 62 um (VSS, north) and 56 um (VDD, south) inside the outline.
 
-.. list-table:: Supply taps on TopMetal2, centre and size, with their currents (estimates, run ``peak_power`` on ``v9_eco3``)
+.. list-table:: Supply taps on TopMetal2, centre and size, with their currents (estimates, run ``peak_power_2``)
    :header-rows: 1
 
    * - Tap
@@ -285,62 +285,61 @@ it, 62 um (VSS, north) and 56 um (VDD, south) inside the outline.
    * - VDD north 1
      - 525.0, 4,628.0
      - 20 x 24
-     - 71.3
-     - 89.2
+     - 73.9
+     - 92.4
    * - VDD north 2
      - 1,050.0, 4,628.0
      - 20 x 24
-     - 43.5
-     - 54.4
+     - 44.8
+     - 56.1
    * - VDD north 3
      - 1,575.0, 4,628.0
      - 20 x 24
-     - 78.1
-     - 97.6
+     - 80.4
+     - 100.5
    * - VDD south 1
      - 701.9, 82.9
      - 16 x 53
-     - 69.0
-     - 86.2
+     - 71.2
+     - 89.1
    * - VDD south 2
      - 1,407.5, 82.9
      - 16 x 53
-     - 69.0
-     - 86.3
+     - 71.2
+     - 89.0
    * - VSS north 1
      - 525.5, 4,551.4
      - 16 x 53
-     - 53.4
-     - 66.8
+     - 55.2
+     - 69.0
    * - VSS north 2
      - 1,029.5, 4,551.4
      - 16 x 53
-     - 51.2
-     - 64.0
+     - 52.8
+     - 66.0
    * - VSS north 3
      - 1,583.9, 4,551.4
      - 16 x 53
-     - 54.1
-     - 67.7
+     - 55.8
+     - 69.8
    * - VSS south 1
      - 700.0, 12.0
      - 20 x 24
-     - 93.8
-     - 117.2
+     - 97.0
+     - 121.3
    * - VSS south 2
      - 1,400.0, 12.0
      - 20 x 24
-     - 99.2
-     - 124.0
+     - 102.3
+     - 127.9
 
 Sign-off takes the taps as ideal sources. From the taps to every cell and partition pin the
-static drop is 0.70% on VDD and 0.68% on VSS at the peak workload's power (run
-``top_signoff_5``), against the top's share of 1.0%. The drop inside a partition comes on top
-(0.105% at peak against its share of 0.6%, run ``channel_signoff_4``), and so does the chip's
-own drop up to the taps. The grid is resistive, so 1.6% at peak power is the 2% limit at 1.25
-times that power. At 1.25 times peak no strap or via of the top carries more than 39.7% of its
-DC current limit, and the south taps feed 43.9% of the VDD current and 54.9% of the VSS current
-(``tests/power_grid`` on ``v9_eco3``, run ``top_signoff_5``).
+static drop is 0.731% on VDD and 0.720% on VSS at sign-off's activity (run ``make_signoff_5``),
+against the top's share of 1.0%. The drop inside a partition comes on top (0.105% against its
+share of 0.6%), and so does the chip's own drop up to the taps. The grid is resistive, so 1.6%
+at peak power is the 2% limit at 1.25 times that power. At 1.25 times sign-off's power no strap
+or via of the top carries more than 36.0% of its DC current limit, and the south taps feed 43.9%
+of the VDD current and 54.9% of the VSS current (``tests/power_grid`` in ``make_signoff_5``).
 
 Test access
 ===========
@@ -353,7 +352,7 @@ Full scan uses mux-D scan flops in 20 chains. Shift needs ``test_mode`` and ``sc
 ``scan_en`` to 0 and pulses ``clk_test`` at the same rate, since no at-speed capture is provided.
 A full load takes as many ``clk_test`` cycles as the longest chain, 2,476, or 99 us at 25 MHz.
 
-.. list-table:: Scan chains (``tests/scan_shift`` on ``v9_eco3``, run ``top_signoff_5``)
+.. list-table:: Scan chains (``tests/scan_shift`` in ``make_signoff_5``)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -555,7 +554,7 @@ project's scripts. The partition's SDC carry the slow corner's source latency at
 The activity is the bench's ``workload`` test on the routed netlists of both levels, with full
 scale noise on all four channels, every clock gate open and the engine building a tile row's
 curves. Its power window runs from 664,412.712 ns to 1,024,435.752 ns of the run, in which
-sign-off reads 418.5 mW at the typical corner (run ``top_signoff_5``). The SAIF covers that
+sign-off reads 431.9 mW at the typical corner (run ``make_signoff_5``). The SAIF covers that
 window alone (its ``DURATION`` is 360,023,040 ps), with the block under
 ``TOP/bignay_ltm_tb/dut/u_netlist``. Slashes in the flat netlist's names are escaped (``u_pipe\/net7510``),
 which OpenSTA's SAIF reader does not accept.
@@ -596,14 +595,11 @@ Open
 * The VSS taps of the north edge and the VDD taps of the south edge lie behind the other
   rail's TopMetal2 bus, so no chip wire on TopMetal2 can reach them from outside the outline.
   How the chip feeds them is not yet agreed.
-* The figures here are those of ``v9_eco3`` and ``eco4``. The databases that ``make signoff``
-  rebuilds, ``v10_eco3`` and ``b3_eco2``, are also signed off (run ``make_signoff_3``), and
-  ``make handoff`` builds their views, though it has not yet been run on them. The positions, tap
-  currents and chain lengths here have not yet been taken again from them.
 * The partitions' timing views have an ideal clock edge and no derates, and read hold at the
-  partition inputs up to 0.383 ns (slow) and 0.128 ns (fast) better than flat timing (run
-  ``partition_hold_1``). The top's constraints cover 0.1 ns of it. An integrator who times the
-  block with its views must add the derived margin at the partition clock pins or time it flat.
+  partition inputs up to 0.353 ns (slow) and 0.137 ns (fast) better than flat timing (run
+  ``partition_hold_2``, on the databases of ``make_signoff_3``). The top's constraints cover
+  0.1 ns of it. An integrator who times the block with its views must add the derived margin at
+  the partition clock pins or time it flat.
 * The tap currents, drop maps and power rest on the SRAMs' typical-only Liberty and are
   estimates (run ``peak_power``).
 * The top's abstract and timing views are not judged by sign-off, because no level above the
