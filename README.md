@@ -13,57 +13,50 @@ SRAMs. The specification is `doc/specification.rst`, the ports and registers are
 
 ![bignay_ltm, routed](runs/bignay_ltm.png)
 
-The top as rebuilt by `make signoff`, 2,100 x 4,640 um (`make_signoff_3`, variant `v10_eco3`,
-commit 58a586b): partitions 0 and 1 north of the engine band, 2 and 3 south of it, the 150 um west
+The top as rebuilt by `make signoff`, 2,100 x 4,640 um (`make_signoff_5`, variant `v10_eco3`,
+commit 48c8bef): partitions 0 and 1 north of the engine band, 2 and 3 south of it, the 150 um west
 corridor, the band with its five SRAMs along its edges, and the 120 um edge strips that hold the
 supply buses.
 
 ## Status
 
-Both levels are **signed off** on databases that `make signoff` rebuilt from a clean checkout,
-but not yet in one uninterrupted run at one commit, so release 1.0 is not made:
+**Release 1.0 is commit 48c8bef** (tag `v1.0`). One `make -j2 -k signoff` from a fresh clone at
+that commit, with an empty build folder and 10 threads, invoked once, built both levels and
+signed them off in 4 h 18 min (`runs/make_signoff_5.rst`):
 
-- The partition `b3_eco3` (`make_signoff_4`, a fresh clone at 609aafe, one invocation): SIGNOFF
-  PASS, 28 checks, and 29 with `--release`. Its three ECO passes converge (a fourth, run by hand,
-  changes nothing).
-- The top `v10_eco3` of `make_signoff_3` (commit 58a586b), built on the partition's earlier variant
-  `b3_eco2`: SIGNOFF PASS, 29 checks, with every own check that `make signoff` runs passing on it
-  (four-state, scan shift at both levels, flat timing, the power grid at both levels, the
-  floorplan check on the routed databases). That run took four invocations of make, with a fix
-  between each (`runs/make_signoff_3.rst`).
-- In `make_signoff_4` (609aafe) the top's flow stopped at global route with 4,699 overflows: routability-driven
-  placement spread the band when it read `b3_eco3`'s views, whose timing differs from `b3_eco2`'s by
-  picoseconds. It is off since 6417586 (`runs/make_signoff_4.rst`); the top at that commit has been
-  built in the working tree, not yet by `make signoff` from a clean checkout.
+- the partition `b3_eco3`: SIGNOFF PASS, 28 checks, and 29 with `--release`;
+- the top `v10_eco3` on the partition's views: SIGNOFF PASS, 29 checks, and 30 with `--release`;
+- every own check that `make signoff` runs: four-state, scan shift at both levels, flat timing,
+  the power grid at both levels, the floorplan check on the routed databases.
 
 Each figure below names its run record in `runs/` and the commit whose files made it; the README
 itself is at the last commit on main.
 
 | Target (specification) | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.047 ns, hold +0.014 ns over every mode and corner | `make_signoff_4` | 609aafe |
-| Pixel clock, top | slack >= 0 | setup +0.151 ns, hold +0.057 ns over every mode and corner | `make_signoff_3` | 58a586b |
-| Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `make_signoff_4` | 609aafe |
-| Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `make_signoff_4` | 609aafe |
-| Frame-end pass, four channels ending together | at most 64,480 cycles | 19,275 | bench `workload` in `make_signoff_4` | 609aafe |
-| Partition outline | 1,444,000 um2 (1,900 x 760) | 1,444,000 um2, 53% | `make_signoff_4` | 609aafe |
-| Top outline | 9,744,000 um2 (2,100 x 4,640) | 9,744,000 um2 | `make_signoff_3` | 58a586b |
+| Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.047 ns, hold +0.014 ns over every mode and corner | `make_signoff_5` | 48c8bef |
+| Pixel clock, top | slack >= 0 | setup +0.164 ns, hold +0.045 ns over every mode and corner | `make_signoff_5` | 48c8bef |
+| Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `make_signoff_5` | 48c8bef |
+| Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `make_signoff_5` | 48c8bef |
+| Frame-end pass, four channels ending together | at most 64,480 cycles | 19,275 | bench `workload` in `make_signoff_5` | 48c8bef |
+| Partition outline | 1,444,000 um2 (1,900 x 760) | 1,444,000 um2, 52.6% | `make_signoff_5` | 48c8bef |
+| Top outline | 9,744,000 um2 (2,100 x 4,640) | 9,744,000 um2, 81.9% | `make_signoff_5` | 48c8bef |
 | Channels between partitions | at most 30 um | 29.2 and 29.6 um | `top_route_8` | ef475d9 |
-| Static IR drop, partition share | 0.6% | 0.105% at peak | `make_signoff_4` | 609aafe |
-| Static IR drop, top share | 1% | 0.761% (VDD), 0.729% (VSS) at peak | `make_signoff_3` | 58a586b |
-| Static drop summed over both levels at 1.25 x peak | 2% per rail | 1.01% (VDD), 0.99% (VSS), estimates | `peak_power` (on `v9_eco3`) | 3fc91ae |
-| Strap and via current at 1.25 x peak | under 70% of the DC limit | 36.9% (Metal1 rail, top), estimates | `peak_power` (on `v9_eco3`) | 3fc91ae |
-| Power of the peak workload, typical corner | reported | 416 mW (top's own logic 127 mW, each partition 72 mW), estimates | `peak_power` (on `v9_eco3`) | 3fc91ae |
-| DRC, LVS, antennas, electrical limits, partition | clean | clean; worst SRAM input slew 0.512 of 0.595 ns (86%), load 56.3 of 64 fF (88%) | `make_signoff_4` | 609aafe |
-| DRC, LVS, antennas, clocks, electrical limits, top | clean | clean; worst SRAM input slew 0.526 of 0.595 ns, load 56.6 of 64 fF, clock pins at most 122 ps | `make_signoff_3` | 58a586b |
-| Gate-level runs | every run passes | 22 of 22 at each level | `make_signoff_4` (partition), `make_signoff_3` (top) | 609aafe, 58a586b |
-| Mutants caught, partition | 85% of 30, 70% of 20 in control | 90% and 80% | `make_signoff_4` | 609aafe |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 90% | `make_signoff_3` | 58a586b |
-| Cells, partition | 15,000 planned | 25,559 synthesised, 29,010 placed | `make_signoff_4` | 609aafe |
-| Cells, top's own logic | 15,000 planned | 47,743 synthesised, 70,361 placed | `make_signoff_3` | 58a586b |
-| Flat timing across the hierarchy | slack >= 0 | setup +0.047 ns, hold +0.054 ns (scan modes, fast) | `tests/flat_timing` in `make_signoff_3` | 58a586b |
-| Scan shift through every chain | every chain | 20 chains of up to 2,476 flops shift | `tests/scan_shift` in `make_signoff_3` | 58a586b |
-| Drop and current density of each level's grid at 1.25 x peak (own check) | under 70% of the DC limit | top 0.95%/0.91%, worst 43.6% (Metal1 rail); partition 0.13%, 30.8% | `tests/power_grid` in `make_signoff_3` | 58a586b |
+| Static IR drop, partition share | 0.6% | 0.105% at peak | `make_signoff_5` | 48c8bef |
+| Static IR drop, top share | 1% | 0.731% (VDD), 0.720% (VSS) at peak | `make_signoff_5` | 48c8bef |
+| Static drop summed over both levels at 1.25 x peak | 2% per rail | 1.045% (VDD), 1.036% (VSS), estimates | `peak_power_2` (on `make_signoff_5`) | 48c8bef |
+| Strap and via current at 1.25 x peak | under 70% of the DC limit | 36.0% (Metal1 rail, top), estimates | `peak_power_2` (on `make_signoff_5`) | 48c8bef |
+| Power of the peak workload, typical corner | reported | 429.8 mW (top's own logic 140.0 mW, each partition 72.4 to 72.5 mW), estimates | `peak_power_2` (on `make_signoff_5`) | 48c8bef |
+| DRC, LVS, antennas, electrical limits, partition | clean | clean; worst SRAM input slew 0.512 of 0.595 ns (86%), load 56.3 of 64 fF (88%) | `make_signoff_5` | 48c8bef |
+| DRC, LVS, antennas, clocks, electrical limits, top | clean | clean; worst SRAM input slew 0.533 of 0.595 ns (90%), load 54.6 of 64 fF (85%), clock pins at most 127 ps | `make_signoff_5` | 48c8bef |
+| Gate-level runs | every run passes | 22 of 22 at each level | `make_signoff_5` | 48c8bef |
+| Mutants caught, partition | 85% of 30, 70% of 20 in control | 90% and 80% | `make_signoff_5` | 48c8bef |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 90% | `make_signoff_5` | 48c8bef |
+| Cells, partition | 15,000 planned | 25,559 synthesised, 29,010 placed | `make_signoff_5` | 48c8bef |
+| Cells, top's own logic | 15,000 planned | 47,743 synthesised, 71,724 placed | `make_signoff_5` | 48c8bef |
+| Flat timing across the hierarchy | slack >= 0 | setup +0.047 ns, hold +0.043 ns (scan modes, fast) | `tests/flat_timing` in `make_signoff_5` | 48c8bef |
+| Scan shift through every chain | every chain | 20 chains of up to 2,476 flops shift | `tests/scan_shift` in `make_signoff_5` | 48c8bef |
+| Drop and current density of each level's grid at 1.25 x peak (own check) | under 70% of the DC limit | top 0.91%/0.90%, worst 36.0% (Metal1 rail); partition 0.13%, 30.8% | `tests/power_grid` in `make_signoff_5` | 48c8bef |
 
 ## Closed
 
@@ -86,51 +79,57 @@ itself is at the last commit on main.
 - The partition's ECO passes converge: a fourth pass, run by hand on `b3_eco3`, changes nothing
   (`make_signoff_4`, 609aafe). Its worst SRAM pins are at 86% (slew) and 88% (load) of their limits.
 - At the top, no ECO pass buffers a partition input twice: the buffer beside an input that carries
-  the partition's wire to several SRAMs is sized up instead (`make_signoff_4`, working tree at 6417586).
+  the partition's wire to several SRAMs is sized up instead (`make_signoff_5`, 48c8bef).
+- One uninterrupted `make signoff` from a clean checkout at one commit signs off both levels and
+  passes every own check (`make_signoff_5`, 48c8bef), and `signoff run --release` passes at both
+  levels on its databases (29 and 30 checks). `runs/signoff.csv` comes from that run.
+- Peak workload on release 1.0: power at the typical corner by level and by part, static drop and
+  current density at 1.25 times that power for both rails and every strap and via layer, tap
+  currents, and the maps in `runs/` with their script (`peak_power_2`, all estimates).
+- The integration notes (`doc/integration.rst`) carry release 1.0's clock arrivals, tap currents,
+  drop and chain lengths.
 
 ## Open
 
 Open items of the sign-off stand in `signoff/pending` with their figures.
 
-- No single uninterrupted `make signoff` at one commit. `make_signoff_3` needed four invocations.
-  `make_signoff_4` ran once at 609aafe: the partition signed off and released, but the top's flow
-  stopped at global route (4,699 overflows), since routability-driven placement spread the band on
-  the partition's new views. It is off since 6417586. At that commit the top was built in the
-  working tree only (`v11a` in `make_signoff_4`, its three ECO passes to +0.163 ns setup and +0.050 ns hold in the last
-  ECO session); its sign-off there passed every check that ended before the session stopped it in DRC (`runs/make_signoff_4.rst`). Release 1.0 waits for one clean
-  run at 6417586 or later.
-- The top's ECO passes do not converge: each reroute moves hold slack by tens of ps about the
-  0.05 ns margin, so the third pass still adds 27 hold buffers (`make_signoff_4`, working tree at 6417586).
-  The second pass's session also reads one port path (`u_channel3/pix_in_g[9]`, scan shift, fast)
+- The top's ECO passes do not converge exactly: each reroute moves hold slack by tens of ps about
+  the 0.05 ns margin, so the third pass still adds 27 hold buffers (`make_signoff_5`), and a fourth
+  pass by hand on the same files changed 2 cells (`make_signoff_4`, working tree at 6417586). The
+  second pass's session also reads one port path (`u_channel3/pix_in_g[9]`, scan shift, fast)
   0.2 ns worse than sign-off does, and its hold repair stops there; the cause is not found.
 - The flow does not place the SRAM capture registers and DIN drivers at the pins; the ECO passes
-  bring the SRAM pins under 90% of their limits.
+  bring the SRAM pins to 90% of their limits or less (top's worst 0.533 of 0.595 ns, 90%,
+  `make_signoff_5`).
 - The partitions' timing views read hold at the partition inputs up to 0.353 ns (slow) and
-  0.137 ns (fast) better than flat timing on the rebuild (`partition_hold_2`, on `make_signoff_3`'s
-  databases at 58a586b; 0.383 and 0.128 ns in `partition_hold_1`). Every pin keeps positive view
-  slack with those margins (+0.252 and +0.030 ns), but the top's constraints cover 0.1 ns, and
-  none in `scan_capture`; flat timing is the check that stands in. The views start at an ideal
+  0.137 ns (fast) better than flat timing (`partition_hold_2`, on `make_signoff_3`'s databases at
+  58a586b; not run on `make_signoff_5`). Every pin kept positive view slack with those margins
+  (+0.252 and +0.030 ns), but the top's constraints cover 0.1 ns, and none in `scan_capture`;
+  flat timing, which passes (+0.043 ns), is the check that stands in. The views start at an ideal
   edge at the clock pin and leave out the 5% derates; the top's ECO reads one set of constraints
-  for all corners of a mode, so a per-corner margin needs a session per mode and corner.
+  for all corners of a mode, so a per-corner margin needs a session per mode and corner, or a
+  margin chosen by sign-off's corner.
 - Four top mutants survive (review rows MU-1 to MU-4); no port in specified use shows them. The
   bench's eleven runs take about 42 s against the 40 s aimed for (one run at 76169c3 on a loaded
   machine, not kept as a run record).
 - Two reset cases stated in the interface specification remain as designed: a TAP `MEM_ACCESS`
   read that a pixel reset overlaps can be marked done with cleared data bits, and a count read in
   the cycle where `rst_pix_n` clears the counts can return a mixed value.
-- Size: the partition has 25,559 cells and the top's own logic 47,743 (`make_signoff_3`, d9fe6c2 and 58a586b) against
+- Size: the partition has 25,559 cells and the top's own logic 47,743 (`make_signoff_5`) against
   the plan's 15,000 each; the specification's Size section gives the breakdown by unit.
 - The north VSS taps and south VDD taps lie behind the other rail's TopMetal2 bus, so the chip
   can't reach them on TopMetal2 from outside the outline.
-- Power, drop maps and tap currents come from the earlier signed-off databases (`peak_power`, on
-  `v9_eco3`/`eco4` at 3fc91ae), not from the rebuild, and rest on the SRAMs' typical-only Liberty
-  and on sign-off's activity for the top's own logic; they are estimates. OpenSTA's SAIF reader
-  does not take the hand-off activity file's flat net names. The integration notes' figures are
-  those of `v9_eco3`.
+- Power, drop maps and tap currents rest on the SRAMs' typical-only Liberty and on sign-off's
+  activity for the top's own logic; they are estimates (`peak_power_2`, on release 1.0). OpenSTA's SAIF reader
+  does not take the hand-off activity file's flat net names.
 - The top's LEF and Liberty from `make handoff` are not judged by sign-off, since no level above
-  the block reads them. `make handoff` was tried on `v9_eco3`/`eco4`, not on the rebuild.
-- `signoff run --release` passed on the rebuilt partition (`b3_eco3`, `make_signoff_4`, 609aafe); it was not run on a top.
-- CI has not yet run on this session's commits.
+  the block reads them. `make handoff`'s three targets (`handoff-channel`, `handoff-top`,
+  `handoff-activity`) ran one after another in the clone of `make_signoff_5`, on release 1.0's
+  databases, and wrote every file that it lists at both levels (about 20 minutes); `make handoff`
+  itself, as one target from a clean checkout, was not run.
+- `lock` is not applicable in a clone without the lock folder beside it; `signoff lock` in the
+  working tree passes on the same limits files.
+- CI has not yet run on the commits after 48c8bef.
 
 ## Tools
 
