@@ -85,7 +85,7 @@ itself is at the last commit on main.
   levels on its databases (29 and 30 checks). `runs/signoff.csv` comes from that run.
 - Peak workload on release 1.0: power at the typical corner by level and by part, static drop and
   current density at 1.25 times that power for both rails and every strap and via layer, tap
-  currents, and the maps in `runs/` with their script (`peak_power_2`, all estimates).
+  currents, and the maps in `runs/` with their script (`peak_power_2`, 48c8bef, all estimates).
 - The integration notes (`doc/integration.rst`) carry release 1.0's clock arrivals, tap currents,
   drop and chain lengths.
 
@@ -94,18 +94,19 @@ itself is at the last commit on main.
 Open items of the sign-off stand in `signoff/pending` with their figures.
 
 - The top's ECO passes do not converge exactly: each reroute moves hold slack by tens of ps about
-  the 0.05 ns margin, so the third pass still adds 27 hold buffers (`make_signoff_5`), and a fourth
+  the 0.05 ns margin, so the third pass still adds 27 hold buffers (`make_signoff_5`, 48c8bef), and a fourth
   pass by hand on the same files changed 2 cells (`make_signoff_4`, working tree at 6417586). The
   second pass's session also reads one port path (`u_channel3/pix_in_g[9]`, scan shift, fast)
-  0.2 ns worse than sign-off does, and its hold repair stops there; the cause is not found.
+  0.2 ns worse than sign-off does (`make_signoff_5`, 48c8bef), and its hold repair stops there; the
+  cause is not found.
 - The flow does not place the SRAM capture registers and DIN drivers at the pins; the ECO passes
   bring the SRAM pins to 90% of their limits or less (top's worst 0.533 of 0.595 ns, 90%,
-  `make_signoff_5`).
+  `make_signoff_5`, 48c8bef).
 - The partitions' timing views read hold at the partition inputs up to 0.353 ns (slow) and
   0.137 ns (fast) better than flat timing (`partition_hold_2`, on `make_signoff_3`'s databases at
   58a586b; not run on `make_signoff_5`). Every pin kept positive view slack with those margins
   (+0.252 and +0.030 ns), but the top's constraints cover 0.1 ns, and none in `scan_capture`;
-  flat timing, which passes (+0.043 ns), is the check that stands in. The views start at an ideal
+  flat timing, which passes (+0.043 ns, `make_signoff_5`, 48c8bef), is the check that stands in. The views start at an ideal
   edge at the clock pin and leave out the 5% derates; the top's ECO reads one set of constraints
   for all corners of a mode, so a per-corner margin needs a session per mode and corner, or a
   margin chosen by sign-off's corner.
@@ -115,16 +116,17 @@ Open items of the sign-off stand in `signoff/pending` with their figures.
 - Two reset cases stated in the interface specification remain as designed: a TAP `MEM_ACCESS`
   read that a pixel reset overlaps can be marked done with cleared data bits, and a count read in
   the cycle where `rst_pix_n` clears the counts can return a mixed value.
-- Size: the partition has 25,559 cells and the top's own logic 47,743 (`make_signoff_5`) against
+- Size: the partition has 25,559 cells and the top's own logic 47,743 (`make_signoff_5`, 48c8bef) against
   the plan's 15,000 each; the specification's Size section gives the breakdown by unit.
 - The north VSS taps and south VDD taps lie behind the other rail's TopMetal2 bus, so the chip
   can't reach them on TopMetal2 from outside the outline.
 - Power, drop maps and tap currents rest on the SRAMs' typical-only Liberty and on sign-off's
-  activity for the top's own logic; they are estimates (`peak_power_2`, on release 1.0). OpenSTA's SAIF reader
+  activity for the top's own logic; they are estimates (`peak_power_2`, on release 1.0 at 48c8bef). OpenSTA's SAIF
+  reader
   does not take the hand-off activity file's flat net names.
 - The top's LEF and Liberty from `make handoff` are not judged by sign-off, since no level above
   the block reads them. `make handoff`'s three targets (`handoff-channel`, `handoff-top`,
-  `handoff-activity`) ran one after another in the clone of `make_signoff_5`, on release 1.0's
+  `handoff-activity`) ran one after another in the clone of `make_signoff_5` (48c8bef), on release 1.0's
   databases, and wrote every file that it lists at both levels (about 20 minutes); `make handoff`
   itself, as one target from a clean checkout, was not run.
 - `lock` is not applicable in a clone without the lock folder beside it; `signoff lock` in the
