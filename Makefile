@@ -108,7 +108,8 @@ check-floorplan-routed: channel-final top-final
 	LEVEL=bignay_ltm ODB=$(TOP_LAST)/6_final.odb CONFIG=flow/bignay_ltm/config.mk \
 	  openroad -exit -no_init -no_splash tests/check_floorplan.tcl
 
-OWN_CHECKS = four_state scan_shift_channel scan_shift_top flat_timing power_grid_channel power_grid_top floorplan
+OWN_CHECKS = four_state scan_shift_channel scan_shift_top flat_timing partition_hold power_grid_channel power_grid_top floorplan
+HOLD_JOBS ?= 4
 own-checks: signoff-channel signoff-top
 	rm -f $(addprefix $(FAILED)/,$(OWN_CHECKS))
 	tests/four_state/run.sh || touch $(FAILED)/four_state
@@ -117,6 +118,8 @@ own-checks: signoff-channel signoff-top
 	  || touch $(FAILED)/scan_shift_top
 	FLAT_PARTITION_DIR=$(BUILD)/signoff/ltm_channel tests/flat_timing/run.sh $(TOP_FINAL_VARIANT) \
 	  || touch $(FAILED)/flat_timing
+	HOLD_JOBS=$(HOLD_JOBS) tests/partition_hold/run.sh --out $(BUILD)/partition_hold $(TOP_FINAL_VARIANT) $(ECO_VARIANT) \
+	  || touch $(FAILED)/partition_hold
 	python3 tests/power_grid/power_grid.py ltm_channel || touch $(FAILED)/power_grid_channel
 	python3 tests/power_grid/power_grid.py bignay_ltm $(TOP_FINAL_VARIANT) || touch $(FAILED)/power_grid_top
 	$(MAKE) --no-print-directory check-floorplan-routed || touch $(FAILED)/floorplan

@@ -16,6 +16,9 @@ create_clock -name clk_test -period 40.0 [get_ports clk_test]
 set_clock_uncertainty -setup 0.22 [get_clocks clk_test]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_test]
 
+# Partition clock pins
+source constraints/bignay_ltm.partition_pins.sdc
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -54,11 +54,7 @@ set_clock_uncertainty -setup 0.22 [get_clocks clk_test]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_test]
 
 # Partition clock pins
-# The partitions' timing views see an ideal edge at their clock pins and leave out the 5% derates,
-# which write_timing_model sets aside, so at the fast corner they read hold at the partitions' ports
-# up to 0.094 ns better than the flat netlists do (u_channel3, whose clock pin sees 0.36 ns of slew).
-# A pin's uncertainty replaces its clock's, so 0.15 ns adds 0.1 ns to every hold check at them.
-set_clock_uncertainty -hold 0.15 [get_pins {u_channel*/clk_pix u_channel*/clk_test}]
+source constraints/bignay_ltm.partition_pins.sdc
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

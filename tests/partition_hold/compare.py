@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-# usage: compare.py --corners "C..." --modes "M..." --partition-timing DIR [--step NS] WORK
+# usage: compare.py --corners "C..." --modes "M..." --partition-timing DIR --margins "C NS ..." [--step NS] WORK
 #
 # Joins the hierarchical and flat hold tables that run.sh wrote in WORK, per input pin and per
 # partition endpoint, and writes pins.tsv, results.tsv and internal.tsv (the 20 largest losses of each
-# instance) there.
+# instance) there. Fails when a corner's margin in the constraints is below the view's worst optimism
+# there.
 import argparse
 import math
 import os
@@ -107,6 +108,7 @@ def main():
     parser.add_argument("--corners", required=True)
     parser.add_argument("--modes", required=True)
     parser.add_argument("--partition-timing", required=True)
+    parser.add_argument("--margins", required=True)
     parser.add_argument("--step", type=float, default=0.005)
     parser.add_argument("work")
     arguments = parser.parse_args()
@@ -196,11 +198,25 @@ def main():
         for row in internal_rows:
             stream.write("\t".join(row) + "\n")
 
+    fields = arguments.margins.split()
+    if len(fields) % 2:
+        fail(f"margins '{arguments.margins}' are not corner and value pairs")
+    margins = {corner: number(value, "--margins") for corner, value in zip(fields[::2], fields[1::2])}
+
     # The margin shifts every check at the pins, so the least view slack less the margin is what
-    # sign-off would then report there.
+    # sign-off reports there.
+    short = []
     for corner, (optimism, mode, pin) in worst.items():
-        margin = ceiling(optimism, arguments.step)
-        print(f"HOLD_MARGIN {corner} {margin:.3f} worst optimism {optimism:.4f} at {pin} in {mode}, "
-              f"least view slack {least_view[corner]:.4f} less margin {least_view[corner] - margin:.4f}")
+        if corner not in margins:
+            fail(f"the constraints give no margin at {corner}")
+        needed = ceiling(optimism, arguments.step)
+        given = margins[corner]
+        print(f"HOLD_MARGIN {corner} needed {needed:.3f} given {given:.3f}, worst optimism {optimism:.4f} at {pin} "
+              f"in {mode}, least view slack {least_view[corner]:.4f} less margin {least_view[corner] - given:.4f}")
+        if given < optimism:
+            short.append(corner)
+    if short:
+        fail(f"the constraints' margin is below the view's optimism at {' '.join(short)}")
+    print("PASS partition_hold: every corner's margin covers the view's optimism")
 
 main()

@@ -43,6 +43,10 @@ for pair in "$top $top_database" "$partition $partition_results/6_final.odb"; do
   [ "$1/layout/final.odb" -nt "$2" ] || fail "$1 is older than $2"
 done
 
+# The margins that the constraints give each corner, judged below against the measured optimism
+margins=$(sed -n 's/^set partition_hold_margins {\(.*\)}$/\1/p' constraints/bignay_ltm.partition_pins.sdc)
+[ -n "$margins" ] || fail "no partition_hold_margins in constraints/bignay_ltm.partition_pins.sdc"
+
 # Top constraints without the partition clock pins' hold uncertainty
 mkdir -p $work/constraints
 cp constraints/bignay_ltm*.sdc $work/constraints/ || fail "cannot copy the top's constraints"
@@ -57,12 +61,12 @@ echo "partition_hold: $removed pin uncertainty lines taken out"
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 srams="RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist"
-corners="slow_1p08V_125C fast_1p32V_m40C"
+corners="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
 modes="func scan_shift scan_capture mbist"
 
 # The SRAMs have no fast view at -40 C, so their -55 C view stands in.
-declare -A sram_corner=([slow_1p08V_125C]=slow_1p08V_125C [fast_1p32V_m40C]=fast_1p32V_m55C)
-declare -A view_corner=([slow_1p08V_125C]=slow [fast_1p32V_m40C]=fast)
+declare -A sram_corner=([slow_1p08V_125C]=slow_1p08V_125C [typ_1p20V_25C]=typ_1p20V_25C [fast_1p32V_m40C]=fast_1p32V_m55C)
+declare -A view_corner=([slow_1p08V_125C]=slow [typ_1p20V_25C]=typ [fast_1p32V_m40C]=fast)
 
 # Flat parasitics of each corner
 for corner in $corners; do
@@ -107,11 +111,13 @@ measure() {
   grep -q "^HOLD_FLAT $mode $corner " $work/flat.$mode.$corner.log
 }
 
-# Two sessions at a time, one thread each
+# HOLD_JOBS sessions at a time, one thread each
+sessions=${HOLD_JOBS:-2}
+[[ $sessions =~ ^[1-9][0-9]*$ ]] || fail "HOLD_JOBS must be a count"
 declare -A jobs
 for corner in $corners; do
   for mode in $modes; do
-    while [ $(jobs -rp | wc -l) -ge 2 ]; do
+    while [ $(jobs -rp | wc -l) -ge $sessions ]; do
       wait -n
     done
     measure $mode $corner &
@@ -125,5 +131,5 @@ done
 [ $failed -eq 0 ] || fail "a session failed"
 
 python3 $here/compare.py \
-  --partition-timing $partition/timing --corners "$corners" --modes "$modes" $work ||
+  --partition-timing $partition/timing --corners "$corners" --modes "$modes" --margins "$margins" $work ||
   fail "could not compare the sessions"

@@ -1,0 +1,21 @@
+# bignay_ltm, hold margin at the partitions' clock pins, read by every mode
+
+# The partitions' timing views start at an ideal edge at their clock pins and have no derates, so a
+# hold check at a partition input reads better through a view than through the flat netlists. Each
+# corner's margin covers the largest such optimism (Timing budgets, Partition timing views). The
+# flow's sessions hold both corners under one set of constraints and take the fast corner's, where
+# hold binds. A pin's uncertainty replaces its clock's, so the pins get the clock's 0.05 ns plus the
+# margin. Flat sessions read the partitions' netlists, where the margin does not apply.
+set partition_hold_margins {slow_1p08V_125C 0.40 typ_1p20V_25C 0.25 fast_1p32V_m40C 0.17}
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set margin_corner $::env(SIGNOFF_CORNER)
+} else {
+  set margin_corner fast_1p32V_m40C
+}
+set partition_pin_hold [expr {0.05 + [dict get $partition_hold_margins $margin_corner]}]
+set partitions {u_channel0 u_channel1 u_channel2 u_channel3}
+if {[llength [get_cells -quiet -filter "is_hierarchical == 0" $partitions]] == 4} {
+  set_clock_uncertainty -hold $partition_pin_hold [get_pins {u_channel*/clk_pix u_channel*/clk_test}]
+} elseif {[llength [get_cells -quiet -filter "is_hierarchical == 1" $partitions]] != 4} {
+  error "the four partitions are neither views nor netlists"
+}
