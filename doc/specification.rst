@@ -884,14 +884,15 @@ read flat. We cover the difference with a hold uncertainty on the partitions' ``
 ``clk_test`` pins. A pin's uncertainty replaces its clock's, so the pin gets the clock's
 0.05 ns plus the margin.
 
-The margin is taken from the signed-off databases ``v9_eco3`` (top) and ``eco4``
-(partition) with sign-off's extraction (``tests/partition_hold``). For every input pin of
-``u_channel0`` to ``u_channel3``, in every mode at the slow and fast corners, we compare two
-hold slacks. One is the slack that the hierarchical session reports at the pin, with the
-clock's 0.05 ns alone. The other is the worst slack of the paths through that pin in a flat
-session of both netlists. Both sessions count the port budgets from the same reference
-registers. The view's optimism is the first slack less the second, and the table gives the
-largest over each instance's 130 to 134 timed inputs.
+The margin is taken from release 1.0's signed-off databases, ``v10_eco3`` (top) and
+``b3_eco3`` (partition), with sign-off's extraction (``tests/partition_hold``, run
+``partition_hold_3``). For every input pin of ``u_channel0`` to ``u_channel3``, in every mode
+at the slow, typical and fast corners, we compare two hold slacks. One is the slack that the
+hierarchical session reports at the pin, with the clock's 0.05 ns alone. The other is the
+worst slack of the paths through that pin in a flat session of both netlists. Both sessions
+count the port budgets from the same reference registers. The view's optimism is the first
+slack less the second, and the table gives the largest over each instance's 130 to 134 timed
+inputs.
 
 .. list-table:: Largest optimism of the view at the partition inputs (ns)
    :header-rows: 1
@@ -906,84 +907,114 @@ largest over each instance's 130 to 134 timed inputs.
      - Pin of the largest
    * - ``u_channel0``
      - slow
-     - 0.314
-     - 0.383
-     - 0.383
-     - 0.314
-     - ``pix_in_r[2]``
+     - 0.344
+     - 0.344
+     - 0.344
+     - 0.344
+     - ``bist_wdata[8]``
    * - ``u_channel1``
      - slow
-     - 0.190
-     - 0.060
-     - 0.349
-     - 0.190
-     - ``pix_in_r[2]``
+     - 0.172
+     - 0.334
+     - 0.334
+     - 0.172
+     - ``bist_sel[0]``
    * - ``u_channel2``
      - slow
-     - 0.179
-     - -0.090
-     - 0.311
-     - 0.179
-     - ``pix_in_g[7]``
+     - 0.183
+     - -0.192
+     - 0.286
+     - 0.183
+     - ``pix_in_r[2]``
    * - ``u_channel3``
      - slow
-     - 0.344
-     - 0.334
-     - 0.347
-     - 0.344
-     - ``pix_in_g[8]``
+     - 0.337
+     - 0.345
+     - 0.345
+     - 0.337
+     - ``bist_addr[4]``
+   * - ``u_channel0``
+     - typical
+     - 0.207
+     - 0.161
+     - 0.161
+     - 0.207
+     - ``curve_data[30]``
+   * - ``u_channel1``
+     - typical
+     - 0.096
+     - 0.146
+     - 0.146
+     - 0.096
+     - ``curve_data[8]``
+   * - ``u_channel2``
+     - typical
+     - 0.111
+     - -0.146
+     - 0.175
+     - 0.111
+     - ``curve_data[30]``
+   * - ``u_channel3``
+     - typical
+     - 0.203
+     - 0.156
+     - 0.156
+     - 0.203
+     - ``curve_addr[6]``
    * - ``u_channel0``
      - fast
-     - 0.099
-     - 0.127
-     - 0.127
-     - 0.099
-     - ``pix_in_b[3]``
+     - 0.129
+     - 0.077
+     - 0.077
+     - 0.129
+     - ``curve_data[30]``
    * - ``u_channel1``
      - fast
+     - 0.064
      - 0.067
-     - 0.048
-     - 0.128
      - 0.067
-     - ``curve_data[29]``
+     - 0.064
+     - ``curve_data[24]``
    * - ``u_channel2``
      - fast
-     - 0.061
-     - -0.050
-     - 0.116
-     - 0.061
+     - 0.073
+     - -0.109
+     - 0.114
+     - 0.073
      - ``curve_data[30]``
    * - ``u_channel3``
      - fast
-     - 0.107
-     - 0.075
-     - 0.113
-     - 0.107
-     - ``pix_in_b[3]``
+     - 0.122
+     - 0.062
+     - 0.062
+     - 0.122
+     - ``curve_addr[6]``
 
-The largest figures are on the pixel inputs and the curve link. On other pins the view is
-pessimistic, by up to 0.635 ns at ``u_channel2/bist_wdata[12]`` in ``scan_shift`` at the slow
-corner. In ``scan_shift`` the flat registers take ``clk_test`` through the partition's mux,
-while the view times every port against its ``clk_pix`` pin, which is why that mode differs
-from ``scan_capture`` in ``u_channel1`` and ``u_channel2``.
+The largest figures are on the BIST write port and the curve link. In ``scan_shift`` the flat
+registers take ``clk_test`` through the partition's mux, while the view times every port
+against its ``clk_pix`` pin, which is why that mode differs from ``scan_capture`` in
+``u_channel2``, where the view is pessimistic.
 
-The margin is the corner's largest optimism rounded up to 5 ps, 0.385 ns at the slow corner
-and 0.130 ns at the fast corner. The pin uncertainty is then 0.435 ns and 0.18 ns, in every
-mode including ``scan_capture``. The constraints of the current build still carry the earlier
-0.1 ns at both corners, sized on ``u_channel3`` at the fast corner alone, and none in
-``scan_capture``. That margin is not a safe bound, although flat timing finds no hold miss on
-these databases. With it the least hold slack at the partition inputs is
-0.276 ns at the slow corner and 0.060 ns at the fast corner. One figure for both corners
-would not do, because 0.385 ns at the fast corner exceeds the view's least slack there
-(0.190 ns) while every flat slack is positive. The optimism follows the top's clock tree
-and the partition's insertion delay, so the figures hold for these databases only, and a
-later ECO must repeat the comparison.
+The worst optimism is 0.345 ns at the slow corner, 0.207 ns at typical and 0.129 ns at the fast
+corner. Two earlier builds read 0.383 and 0.353 ns (slow) and 0.128 and 0.137 ns (fast) by the
+same method (``partition_hold_1`` and ``partition_hold_2``), so the figure moves by about 0.03
+ns from build to build with the top's tree and repair. Each corner's margin is its largest
+figure seen, rounded up, plus about 0.03 ns for that drift: 0.40 ns at the slow corner, 0.25 ns
+at typical (one build measured) and 0.17 ns at the fast corner, so the pin uncertainty is 0.45,
+0.30 and 0.22 ns. One figure for all corners would not do: the slow one at the fast corner
+would ask for 0.23 ns of hold buffers where every flat slack is positive. The margins sit in
+the top's constraints, chosen by sign-off's corner and applied in every mode including
+``scan_capture``. The flow's sessions time slow and fast together under one set of constraints,
+so they take the fast margin, where hold repair binds; at the slow corner the least view slack
+on release 1.0 is 0.586 ns, which covers the slow margin with 0.186 ns to spare.
+``tests/partition_hold`` repeats the comparison on every build that ``make signoff`` makes and
+fails when a corner's margin is below the optimism measured there.
 
 Paths that start and end inside a partition are not in the view. The partition's own
-sign-off covers them, and no such endpoint of the four instances reads more than 3.1 ps
-worse flat than there. The least of them is the scan path from ``eol[5]`` to the
-``SCD`` pin of ``pixel5[11]`` in the scan modes at the fast corner, at 0.008 ns flat in
-``u_channel0`` against 0.011 ns in the partition's sign-off.
+sign-off covers them, and on release 1.0 no such endpoint of the four instances reads more
+than 1.8 ps worse flat than there. The least of them is the scan path to the ``SCD`` pin of
+``u_pipe/blue_term2[4]`` in ``scan_shift`` at the fast corner, at 0.054 ns flat in
+``u_channel0`` against 0.056 ns in the partition's sign-off.
 
 Floorplan
 =========

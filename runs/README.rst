@@ -71,6 +71,7 @@ make_signoff_5 (v10)   bignay_ltm  5_1 grt      -0.51     -         -0.09       
 make_signoff_5 (eco3)  bignay_ltm  ECO          +0.163    0         +0.050         0        -     54 cells, on sign-off's extraction
 make_signoff_5         bignay_ltm  sign-off     +0.164    0         +0.045         0        0     SIGNOFF PASS, v10_eco3
 peak_power_2           both        power/IR     -         -         -              -        -     430 mW typ; 1.05%/1.04% at 1.25x
+partition_hold_3       both        view/flat    -         -         0.345 / 0.129  -        -     release 1.0; typical 0.207
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by
