@@ -2,13 +2,16 @@
 
 # The partitions' timing views start at an ideal edge at their clock pins and have no derates, so a
 # hold check at a partition input reads better through a view than through the flat netlists. Each
-# corner's margin covers the largest such optimism (Timing budgets, Partition timing views). The
-# flow's sessions hold both corners under one set of constraints and take the fast corner's, where
-# hold binds. A pin's uncertainty replaces its clock's, so the pins get the clock's 0.05 ns plus the
-# margin. Flat sessions read the partitions' netlists, where the margin does not apply.
+# corner's margin covers the largest such optimism (Timing budgets, Partition timing views). A
+# session takes the margin of sign-off's corner, or of the flow's one corner. The flow's sessions
+# of several corners share one set of constraints and take the fast corner's, where hold binds. A
+# pin's uncertainty replaces its clock's, so the pins get the clock's 0.05 ns plus the margin. Flat
+# sessions read the partitions' netlists, where the margin does not apply.
 set partition_hold_margins {slow_1p08V_125C 0.40 typ_1p20V_25C 0.25 fast_1p32V_m40C 0.17}
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set margin_corner $::env(SIGNOFF_CORNER)
+} elseif {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] == 1} {
+  set margin_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $::env(CORNERS)]
 } else {
   set margin_corner fast_1p32V_m40C
 }
