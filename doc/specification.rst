@@ -1004,11 +1004,12 @@ at typical (one build measured) and 0.17 ns at the fast corner, so the pin uncer
 0.30 and 0.22 ns. One figure for all corners would not do: the slow one at the fast corner
 would ask for 0.23 ns of hold buffers where every flat slack is positive. The margins sit in
 the top's constraints, chosen by sign-off's corner and applied in every mode including
-``scan_capture``. The flow's sessions time slow and fast together under one set of constraints,
-so they take the fast margin, where hold repair binds; at the slow corner the least view slack
-on release 1.0 is 0.586 ns, which covers the slow margin with 0.186 ns to spare.
-``tests/partition_hold`` repeats the comparison on every build that ``make signoff`` makes and
-fails when a corner's margin is below the optimism measured there.
+``scan_capture``. The flow's sessions time several corners under one set of constraints (slow
+and fast, and typical too in the ECO passes), so they take the fast margin, where hold repair
+binds (a session of one corner, as for the top's hand-off views, takes that corner's); at the
+slow corner the least view slack on release 1.0 is 0.586 ns, which covers the slow margin with
+0.186 ns to spare. ``tests/partition_hold`` repeats the comparison on every build that ``make
+signoff`` makes and fails when a corner's margin is below the optimism measured there.
 
 Paths that start and end inside a partition are not in the view. The partition's own
 sign-off covers them, and on release 1.0 no such endpoint of the four instances reads more
