@@ -8,7 +8,10 @@ Metal1 to TopMetal1 inside the outline, and TopMetal2 carries only its power str
 and supply taps, so the chip cannot route over the block on any layer. The positions and figures
 here are those of release 1.0, the databases that ``make signoff`` rebuilt and signed off at
 commit 48c8bef: the top's variant ``v10_eco3`` and the partition's variant ``b3_eco3`` (run
-``make_signoff_5``). ``make handoff`` builds the views of those databases. The
+``make_signoff_5``). Release 1.1 (commit 9c34760, run ``make_signoff_6``) changes the top's
+hold margin at the partition clock pins and, with it, the top's hold buffers; its clock
+arrivals, tap currents and drop are not yet carried here. ``make handoff`` builds the views of
+the databases of a release. The
 ports, registers and protocols are specified in the interface specification, and this document
 gives what the chip needs around them.
 
@@ -596,10 +599,10 @@ Open
   rail's TopMetal2 bus, so no chip wire on TopMetal2 can reach them from outside the outline.
   How the chip feeds them is not yet agreed.
 * The partitions' timing views have an ideal clock edge and no derates, and read hold at the
-  partition inputs up to 0.353 ns (slow) and 0.137 ns (fast) better than flat timing (run
-  ``partition_hold_2``, on the databases of ``make_signoff_3``). The top's constraints cover
-  0.1 ns of it. An integrator who times the block with its views must add the derived margin at
-  the partition clock pins or time it flat.
+  partition inputs up to 0.353 ns (slow), 0.210 ns (typical) and 0.136 ns (fast) better than
+  flat timing on release 1.1 (``tests/partition_hold`` in run ``make_signoff_6``). The top's
+  constraints carry 0.40, 0.25 and 0.17 ns at the partition clock pins for that. An integrator
+  who times the block with its views keeps those constraints, or times it flat.
 * The tap currents, drop maps and power rest on the SRAMs' typical-only Liberty and are
   estimates (run ``peak_power``).
 * The top's abstract and timing views are not judged by sign-off, because no level above the

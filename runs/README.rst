@@ -72,10 +72,15 @@ make_signoff_5 (eco3)  bignay_ltm  ECO          +0.163    0         +0.050      
 make_signoff_5         bignay_ltm  sign-off     +0.164    0         +0.045         0        0     SIGNOFF PASS, v10_eco3
 peak_power_2           both        power/IR     -         -         -              -        -     430 mW typ; 1.05%/1.04% at 1.25x
 partition_hold_3       both        view/flat    -         -         0.345 / 0.129  -        -     release 1.0; typical 0.207
+make_signoff_6         ltm_channel sign-off     +0.047    0         +0.014         0        0     SIGNOFF PASS, b3_eco3 (29 release)
+make_signoff_6 (v10)   bignay_ltm  5_1 grt      -0.41     -         -0.57          0        -     per-corner pin margin, 9c34760
+make_signoff_6 (eco3)  bignay_ltm  ECO          +0.107    0         +0.051         0        -     8 cells, on sign-off's extraction
+make_signoff_6         bignay_ltm  sign-off     +0.107    0         +0.051         0        0     SIGNOFF PASS, v10_eco3 (30 release)
+make_signoff_6         both        view/flat    -         -         0.353 / 0.136  -        -     tests/partition_hold in make signoff
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by
 ``klayout -zz -r flow/common/picture.py -rd gds=GDS -rd out=runs/ltm_channel.png``.
 
-``bignay_ltm.png`` is the rebuilt top of ``make_signoff_5`` (variant ``v10_eco3``), drawn from its
+``bignay_ltm.png`` is the rebuilt top of ``make_signoff_6`` (variant ``v10_eco3``), drawn from its
 GDS by the same script.

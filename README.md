@@ -13,50 +13,56 @@ SRAMs. The specification is `doc/specification.rst`, the ports and registers are
 
 ![bignay_ltm, routed](runs/bignay_ltm.png)
 
-The top as rebuilt by `make signoff`, 2,100 x 4,640 um (`make_signoff_5`, variant `v10_eco3`,
-commit 48c8bef): partitions 0 and 1 north of the engine band, 2 and 3 south of it, the 150 um west
+The top as rebuilt by `make signoff`, 2,100 x 4,640 um (`make_signoff_6`, variant `v10_eco3`,
+commit 9c34760): partitions 0 and 1 north of the engine band, 2 and 3 south of it, the 150 um west
 corridor, the band with its five SRAMs along its edges, and the 120 um edge strips that hold the
 supply buses.
 
 ## Status
 
-**Release 1.0 is commit 48c8bef** (tag `v1.0`). One `make -j2 -k signoff` from a fresh clone at
+**Release 1.1 is commit 9c34760** (tag `v1.1`). One `make -j2 -k signoff` from a fresh clone at
 that commit, with an empty build folder and 10 threads, invoked once, built both levels and
-signed them off in 4 h 18 min (`runs/make_signoff_5.rst`):
+signed them off in 4 h 42 min (`runs/make_signoff_6.rst`):
 
 - the partition `b3_eco3`: SIGNOFF PASS, 28 checks, and 29 with `--release`;
 - the top `v10_eco3` on the partition's views: SIGNOFF PASS, 29 checks, and 30 with `--release`;
 - every own check that `make signoff` runs: four-state, scan shift at both levels, flat timing,
-  the power grid at both levels, the floorplan check on the routed databases.
+  the partition views' hold margin, the power grid at both levels, the floorplan check on the
+  routed databases.
+
+Release 1.1 differs from release 1.0 (48c8bef, `make_signoff_5`) in the hold margin at the
+partition clock pins, now set for each corner from the views' measured optimism, and in the
+check of that margin in `make signoff`.
 
 Each figure below names its run record in `runs/` and the commit whose files made it; the README
 itself is at the last commit on main.
 
 | Target (specification) | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.047 ns, hold +0.014 ns over every mode and corner | `make_signoff_5` | 48c8bef |
-| Pixel clock, top | slack >= 0 | setup +0.164 ns, hold +0.045 ns over every mode and corner | `make_signoff_5` | 48c8bef |
-| Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `make_signoff_5` | 48c8bef |
-| Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `make_signoff_5` | 48c8bef |
-| Frame-end pass, four channels ending together | at most 64,480 cycles | 19,275 | bench `workload` in `make_signoff_5` | 48c8bef |
-| Partition outline | 1,444,000 um2 (1,900 x 760) | 1,444,000 um2, 52.6% | `make_signoff_5` | 48c8bef |
-| Top outline | 9,744,000 um2 (2,100 x 4,640) | 9,744,000 um2, 81.9% | `make_signoff_5` | 48c8bef |
+| Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.047 ns, hold +0.014 ns over every mode and corner | `make_signoff_6` | 9c34760 |
+| Pixel clock, top | slack >= 0 | setup +0.107 ns, hold +0.051 ns over every mode and corner | `make_signoff_6` | 9c34760 |
+| Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `make_signoff_6` | 9c34760 |
+| Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `make_signoff_6` | 9c34760 |
+| Frame-end pass, four channels ending together | at most 64,480 cycles | 19,275 | bench `workload` in `make_signoff_6` | 9c34760 |
+| Partition outline | 1,444,000 um2 (1,900 x 760) | 1,444,000 um2, 52.6% | `make_signoff_6` | 9c34760 |
+| Top outline | 9,744,000 um2 (2,100 x 4,640) | 9,744,000 um2, 81.9% | `make_signoff_6` | 9c34760 |
 | Channels between partitions | at most 30 um | 29.2 and 29.6 um | `top_route_8` | ef475d9 |
-| Static IR drop, partition share | 0.6% | 0.105% at peak | `make_signoff_5` | 48c8bef |
-| Static IR drop, top share | 1% | 0.731% (VDD), 0.720% (VSS) at peak | `make_signoff_5` | 48c8bef |
+| Static IR drop, partition share | 0.6% | 0.105% at peak | `make_signoff_6` | 9c34760 |
+| Static IR drop, top share | 1% | 0.731% (VDD), 0.721% (VSS) at peak | `make_signoff_6` | 9c34760 |
 | Static drop summed over both levels at 1.25 x peak | 2% per rail | 1.045% (VDD), 1.036% (VSS), estimates | `peak_power_2` (on `make_signoff_5`) | 48c8bef |
 | Strap and via current at 1.25 x peak | under 70% of the DC limit | 36.0% (Metal1 rail, top), estimates | `peak_power_2` (on `make_signoff_5`) | 48c8bef |
 | Power of the peak workload, typical corner | reported | 429.8 mW (top's own logic 140.0 mW, each partition 72.4 to 72.5 mW), estimates | `peak_power_2` (on `make_signoff_5`) | 48c8bef |
-| DRC, LVS, antennas, electrical limits, partition | clean | clean; worst SRAM input slew 0.512 of 0.595 ns (86%), load 56.3 of 64 fF (88%) | `make_signoff_5` | 48c8bef |
-| DRC, LVS, antennas, clocks, electrical limits, top | clean | clean; worst SRAM input slew 0.533 of 0.595 ns (90%), load 54.6 of 64 fF (85%), clock pins at most 127 ps | `make_signoff_5` | 48c8bef |
-| Gate-level runs | every run passes | 22 of 22 at each level | `make_signoff_5` | 48c8bef |
-| Mutants caught, partition | 85% of 30, 70% of 20 in control | 90% and 80% | `make_signoff_5` | 48c8bef |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 90% | `make_signoff_5` | 48c8bef |
-| Cells, partition | 15,000 planned | 25,559 synthesised, 29,010 placed | `make_signoff_5` | 48c8bef |
-| Cells, top's own logic | 15,000 planned | 47,743 synthesised, 71,724 placed | `make_signoff_5` | 48c8bef |
-| Flat timing across the hierarchy | slack >= 0 | setup +0.047 ns, hold +0.043 ns (scan modes, fast) | `tests/flat_timing` in `make_signoff_5` | 48c8bef |
-| Scan shift through every chain | every chain | 20 chains of up to 2,476 flops shift | `tests/scan_shift` in `make_signoff_5` | 48c8bef |
-| Drop and current density of each level's grid at 1.25 x peak (own check) | under 70% of the DC limit | top 0.91%/0.90%, worst 36.0% (Metal1 rail); partition 0.13%, 30.8% | `tests/power_grid` in `make_signoff_5` | 48c8bef |
+| DRC, LVS, antennas, electrical limits, partition | clean | clean; worst SRAM input slew 0.512 of 0.595 ns (86%), load 56.3 of 64 fF (88%) | `make_signoff_6` | 9c34760 |
+| DRC, LVS, antennas, clocks, electrical limits, top | clean | clean; worst SRAM input slew 0.531 of 0.595 ns (89%), load 57.8 of 64 fF (90.4%), clock pins at most 116 ps | `make_signoff_6` | 9c34760 |
+| Gate-level runs | every run passes | 22 of 22 at each level | `make_signoff_6` | 9c34760 |
+| Mutants caught, partition | 85% of 30, 70% of 20 in control | 90% and 80% | `make_signoff_6` | 9c34760 |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 90% | `make_signoff_6` | 9c34760 |
+| Cells, partition | 15,000 planned | 25,559 synthesised, 29,010 placed | `make_signoff_6` | 9c34760 |
+| Cells, top's own logic | 15,000 planned | 47,743 synthesised, 71,727 placed | `make_signoff_6` | 9c34760 |
+| Flat timing across the hierarchy | slack >= 0 | setup +0.047 ns, hold +0.049 ns (scan modes, fast) | `tests/flat_timing` in `make_signoff_6` | 9c34760 |
+| Partition views' hold margin at the partition clock pins (own check) | at least the views' worst optimism over flat timing, each corner | margins 0.40 / 0.25 / 0.17 ns (slow / typical / fast) against worst optimism 0.353 / 0.210 / 0.136 ns | `tests/partition_hold` in `make_signoff_6` | 9c34760 |
+| Scan shift through every chain | every chain | 20 chains of up to 2,476 flops shift | `tests/scan_shift` in `make_signoff_6` | 9c34760 |
+| Drop and current density of each level's grid at 1.25 x peak (own check) | under 70% of the DC limit | top 0.91%/0.90%, worst 36.2% (Metal1 rail); partition 0.13%, 30.8% | `tests/power_grid` in `make_signoff_6` | 9c34760 |
 
 ## Closed
 
@@ -79,10 +85,17 @@ itself is at the last commit on main.
 - The partition's ECO passes converge: a fourth pass, run by hand on `b3_eco3`, changes nothing
   (`make_signoff_4`, 609aafe). Its worst SRAM pins are at 86% (slew) and 88% (load) of their limits.
 - At the top, no ECO pass buffers a partition input twice: the buffer beside an input that carries
-  the partition's wire to several SRAMs is sized up instead (`make_signoff_5`, 48c8bef).
+  the partition's wire to several SRAMs is sized up instead (`make_signoff_6`, 9c34760).
 - One uninterrupted `make signoff` from a clean checkout at one commit signs off both levels and
-  passes every own check (`make_signoff_5`, 48c8bef), and `signoff run --release` passes at both
-  levels on its databases (29 and 30 checks). `runs/signoff.csv` comes from that run.
+  passes every own check (`make_signoff_5` at 48c8bef, and `make_signoff_6` at 9c34760), and
+  `signoff run --release` passes at both levels on its databases (29 and 30 checks).
+  `runs/signoff.csv` comes from `make_signoff_6`.
+- The partition views' hold margin: the top's constraints give the partition clock pins a hold
+  margin for each corner (0.40, 0.25 and 0.17 ns at slow, typical and fast), derived in the
+  specification (Timing budgets, Partition timing views) from the views' optimism over flat
+  timing on release 1.0 (`partition_hold_3`), in every mode including `scan_capture`. `make
+  signoff` measures the optimism again on what it built and fails if a margin is short
+  (`make_signoff_6`, 9c34760: worst optimism 0.353, 0.210 and 0.136 ns).
 - Peak workload on release 1.0: power at the typical corner by level and by part, static drop and
   current density at 1.25 times that power for both rails and every strap and via layer, tap
   currents, and the maps in `runs/` with their script (`peak_power_2`, 48c8bef, all estimates).
@@ -91,32 +104,37 @@ itself is at the last commit on main.
 
 ## Open
 
-Open items of the sign-off stand in `signoff/pending` with their figures.
+`signoff/pending` holds no row: no check of the sign-off is open at either level.
 
 - The top's ECO passes do not converge exactly: each reroute moves hold slack by tens of ps about
-  the 0.05 ns margin, so the third pass still adds 27 hold buffers (`make_signoff_5`, 48c8bef), and a fourth
-  pass by hand on the same files changed 2 cells (`make_signoff_4`, working tree at 6417586). The
-  second pass's session also reads one port path (`u_channel3/pix_in_g[9]`, scan shift, fast)
-  0.2 ns worse than sign-off does (`make_signoff_5`, 48c8bef), and its hold repair stops there; the
-  cause is not found.
-- The flow does not place the SRAM capture registers and DIN drivers at the pins; the ECO passes
-  bring the SRAM pins to 90% of their limits or less (top's worst 0.533 of 0.595 ns, 90%,
-  `make_signoff_5`, 48c8bef).
-- The partitions' timing views read hold at the partition inputs up to 0.353 ns (slow) and
-  0.137 ns (fast) better than flat timing (`partition_hold_2`, on `make_signoff_3`'s databases at
-  58a586b; not run on `make_signoff_5`). Every pin kept positive view slack with those margins
-  (+0.252 and +0.030 ns), but the top's constraints cover 0.1 ns, and none in `scan_capture`;
-  flat timing, which passes (+0.043 ns, `make_signoff_5`, 48c8bef), is the check that stands in. The views start at an ideal
-  edge at the clock pin and leave out the 5% derates; the top's ECO reads one set of constraints
-  for all corners of a mode, so a per-corner margin needs a session per mode and corner, or a
-  margin chosen by sign-off's corner.
+  the 0.05 ns margin, so the third pass still changes 8 cells, 2 of them hold buffers
+  (`make_signoff_6`, 9c34760; 54 cells in `make_signoff_5`). A fourth pass was not run on this
+  build. In release 1.0 the second pass's session read `u_channel3/pix_in_g[9]` (scan shift,
+  fast) 0.1 ns short after its own edge repair had buffered `u_channel3/clk_test`, and stopped
+  there, while the third pass's session, on sign-off's extraction of the routed result, read no
+  hold worse than -0.004 ns (`make_signoff_5`, 48c8bef). The nets that a pass changes are timed
+  on placement estimates with the slow corner's wire values in every scene, which is the likely
+  cause; it was not shown by a run. On the pass's input database, the reference register that
+  three corners in one session choose moves that path's port budget by 6 ps only, so that is not
+  the cause.
+- The flow does not place the SRAM capture registers and DIN drivers at the pins. The ECO passes
+  aim at 90% of each SRAM pin's limits; the top's worst load is 57.8 of 64 fF (90.4%,
+  `u_engine/u_global/u_sram/A_DOUT[24]`) and worst slew 0.531 of 0.595 ns (89%)
+  (`make_signoff_6`, 9c34760).
+- The flow's sessions time every corner with the fast corner's margin at the partition clock
+  pins, since one set of constraints serves all corners of a mode there; sign-off judges each
+  corner with its own. On release 1.1 that leaves +0.276 ns (slow) and +0.150 ns (typical) at
+  the partition inputs after the margin (`tests/partition_hold` in `make_signoff_6`, 9c34760),
+  but the repair does not aim at those corners' margins.
+- The integration notes carry release 1.0's clock arrivals, tap currents and drop; release 1.1's
+  are not yet written there, and `make peak-power` and `make handoff` have not been rerun on it.
 - Four top mutants survive (review rows MU-1 to MU-4); no port in specified use shows them. The
   bench's eleven runs take about 42 s against the 40 s aimed for (one run at 76169c3 on a loaded
   machine, not kept as a run record).
 - Two reset cases stated in the interface specification remain as designed: a TAP `MEM_ACCESS`
   read that a pixel reset overlaps can be marked done with cleared data bits, and a count read in
   the cycle where `rst_pix_n` clears the counts can return a mixed value.
-- Size: the partition has 25,559 cells and the top's own logic 47,743 (`make_signoff_5`, 48c8bef) against
+- Size: the partition has 25,559 cells and the top's own logic 47,743 (`make_signoff_6`, 9c34760) against
   the plan's 15,000 each; the specification's Size section gives the breakdown by unit.
 - The north VSS taps and south VDD taps lie behind the other rail's TopMetal2 bus, so the chip
   can't reach them on TopMetal2 from outside the outline.
@@ -131,7 +149,7 @@ Open items of the sign-off stand in `signoff/pending` with their figures.
   itself, as one target from a clean checkout, was not run.
 - `lock` is not applicable in a clone without the lock folder beside it; `signoff lock` in the
   working tree passes on the same limits files.
-- CI has not yet run on the commits after 48c8bef.
+- CI passed on 032e104 (984 s); it has not yet run on the commits after it.
 
 ## Tools
 
