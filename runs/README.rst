@@ -77,6 +77,7 @@ make_signoff_6 (v10)   bignay_ltm  5_1 grt      -0.41     -         -0.57       
 make_signoff_6 (eco3)  bignay_ltm  ECO          +0.107    0         +0.051         0        -     8 cells, on sign-off's extraction
 make_signoff_6         bignay_ltm  sign-off     +0.107    0         +0.051         0        0     SIGNOFF PASS, v10_eco3 (30 release)
 make_signoff_6         both        view/flat    -         -         0.353 / 0.136  -        -     tests/partition_hold in make signoff
+peak_power_3           both        power/IR     -         -         -              -        -     430 mW typ; 1.05%/1.04% at 1.25x
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by

@@ -49,9 +49,9 @@ itself is at the last commit on main.
 | Channels between partitions | at most 30 um | 29.2 and 29.6 um | `top_route_8` | ef475d9 |
 | Static IR drop, partition share | 0.6% | 0.105% at peak | `make_signoff_6` | 9c34760 |
 | Static IR drop, top share | 1% | 0.731% (VDD), 0.721% (VSS) at peak | `make_signoff_6` | 9c34760 |
-| Static drop summed over both levels at 1.25 x peak | 2% per rail | 1.045% (VDD), 1.036% (VSS), estimates | `peak_power_2` (on `make_signoff_5`) | 48c8bef |
-| Strap and via current at 1.25 x peak | under 70% of the DC limit | 36.0% (Metal1 rail, top), estimates | `peak_power_2` (on `make_signoff_5`) | 48c8bef |
-| Power of the peak workload, typical corner | reported | 429.8 mW (top's own logic 140.0 mW, each partition 72.4 to 72.5 mW), estimates | `peak_power_2` (on `make_signoff_5`) | 48c8bef |
+| Static drop summed over both levels at 1.25 x peak | 2% per rail | 1.046% (VDD), 1.036% (VSS), estimates | `peak_power_3` (on `make_signoff_6`) | 9c34760 |
+| Strap and via current at 1.25 x peak | under 70% of the DC limit | 35.9% (Metal1 rail, top), estimates | `peak_power_3` (on `make_signoff_6`) | 9c34760 |
+| Power of the peak workload, typical corner | reported | 429.9 mW (top's own logic 140.1 mW, each partition 72.4 to 72.5 mW), estimates | `peak_power_3` (on `make_signoff_6`) | 9c34760 |
 | DRC, LVS, antennas, electrical limits, partition | clean | clean; worst SRAM input slew 0.512 of 0.595 ns (86%), load 56.3 of 64 fF (88%) | `make_signoff_6` | 9c34760 |
 | DRC, LVS, antennas, clocks, electrical limits, top | clean | clean; worst SRAM input slew 0.531 of 0.595 ns (89%), load 57.8 of 64 fF (90.4%), clock pins at most 116 ps | `make_signoff_6` | 9c34760 |
 | Gate-level runs | every run passes | 22 of 22 at each level | `make_signoff_6` | 9c34760 |
@@ -96,9 +96,10 @@ itself is at the last commit on main.
   timing on release 1.0 (`partition_hold_3`), in every mode including `scan_capture`. `make
   signoff` measures the optimism again on what it built and fails if a margin is short
   (`make_signoff_6`, 9c34760: worst optimism 0.353, 0.210 and 0.136 ns).
-- Peak workload on release 1.0: power at the typical corner by level and by part, static drop and
+- Peak workload on release 1.1: power at the typical corner by level and by part, static drop and
   current density at 1.25 times that power for both rails and every strap and via layer, tap
-  currents, and the maps in `runs/` with their script (`peak_power_2`, 48c8bef, all estimates).
+  currents, and the maps in `runs/` with their script (`peak_power_3`, 9c34760, all estimates;
+  `peak_power_2` on release 1.0).
 - The integration notes (`doc/integration.rst`) carry release 1.0's clock arrivals, tap currents,
   drop and chain lengths.
 
@@ -127,7 +128,10 @@ itself is at the last commit on main.
   the partition inputs after the margin (`tests/partition_hold` in `make_signoff_6`, 9c34760),
   but the repair does not aim at those corners' margins.
 - The integration notes carry release 1.0's clock arrivals, tap currents and drop; release 1.1's
-  are not yet written there, and `make peak-power` and `make handoff` have not been rerun on it.
+  (`make_signoff_6`, `peak_power_3`) are not yet written there. On release 1.1 `make
+  handoff-channel` and `make handoff-top` ran in the clone of `make_signoff_6` (5 minutes) and
+  wrote each level's files, the top's Liberty at three corners; `make handoff-activity` was not
+  rerun.
 - Four top mutants survive (review rows MU-1 to MU-4); no port in specified use shows them. The
   bench's eleven runs take about 42 s against the 40 s aimed for (one run at 76169c3 on a loaded
   machine, not kept as a run record).
@@ -139,9 +143,8 @@ itself is at the last commit on main.
 - The north VSS taps and south VDD taps lie behind the other rail's TopMetal2 bus, so the chip
   can't reach them on TopMetal2 from outside the outline.
 - Power, drop maps and tap currents rest on the SRAMs' typical-only Liberty and on sign-off's
-  activity for the top's own logic; they are estimates (`peak_power_2`, on release 1.0 at 48c8bef). OpenSTA's SAIF
-  reader
-  does not take the hand-off activity file's flat net names.
+  activity for the top's own logic; they are estimates (`peak_power_3`, on release 1.1 at 9c34760). OpenSTA's SAIF reader does
+  not take the hand-off activity file's flat net names.
 - The top's LEF and Liberty from `make handoff` are not judged by sign-off, since no level above
   the block reads them. `make handoff`'s three targets (`handoff-channel`, `handoff-top`,
   `handoff-activity`) ran one after another in the clone of `make_signoff_5` (48c8bef), on release 1.0's
