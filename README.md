@@ -72,7 +72,7 @@ itself is at the last commit on main.
 - RTL of both levels, one module per file, with `NODE_UNITS = 1`, frozen at commit 0183a99; the
   one change since, 9b1e474, names its failing test.
 - The self-checking top bench: eleven runs pass on the RTL and on the partition's and the top's
-  synthesised and routed netlists. Coverage runs in CI at both levels.
+  synthesised and routed netlists (`make_signoff_6`, 9c34760). Coverage runs in CI at both levels.
 - Own checks, each seen to fail on a damaged input: four-state run of the whole top in Icarus,
   scan shift through every chain, flat timing across the hierarchy (a damaged setup and a damaged
   hold case), the grid's drop and current density, the floorplan and scan targets (also on the
@@ -83,7 +83,8 @@ itself is at the last commit on main.
   extraction as a stage before the second and the third, then both sign-offs and every own check.
   The supply grid is drawn in its final form at floorplan.
 - The partition's ECO passes converge: a fourth pass, run by hand on `b3_eco3`, changes nothing
-  (`make_signoff_4`, 609aafe). Its worst SRAM pins are at 86% (slew) and 88% (load) of their limits.
+  (`make_signoff_4`, 609aafe). Its worst SRAM pins are at 86% (slew) and 88% (load) of their limits
+  (`make_signoff_6`, 9c34760).
 - At the top, no ECO pass buffers a partition input twice: the buffer beside an input that carries
   the partition's wire to several SRAMs is sized up instead (`make_signoff_6`, 9c34760).
 - One uninterrupted `make signoff` from a clean checkout at one commit signs off both levels and
@@ -101,7 +102,7 @@ itself is at the last commit on main.
   currents, and the maps in `runs/` with their script (`peak_power_3`, 9c34760, all estimates;
   `peak_power_2` on release 1.0).
 - The integration notes (`doc/integration.rst`) carry release 1.0's clock arrivals, tap currents,
-  drop and chain lengths.
+  drop and chain lengths (`make_signoff_5` and `peak_power_2`, 48c8bef).
 
 ## Open
 
@@ -129,10 +130,11 @@ itself is at the last commit on main.
   but the repair does not aim at those corners' margins.
 - The integration notes carry release 1.0's clock arrivals, tap currents and drop; release 1.1's
   (`make_signoff_6`, `peak_power_3`) are not yet written there. On release 1.1 `make
-  handoff-channel` and `make handoff-top` ran in the clone of `make_signoff_6` (5 minutes) and
+  handoff-channel` and `make handoff-top` ran in the clone of `make_signoff_6` (9c34760, 5 minutes) and
   wrote each level's files, the top's Liberty at three corners; `make handoff-activity` was not
   rerun.
-- Four top mutants survive (review rows MU-1 to MU-4); no port in specified use shows them. The
+- Four top mutants survive (review rows MU-1 to MU-4; 27 of 30 caught, `make_signoff_6`,
+  9c34760); no port in specified use shows them. The
   bench's eleven runs take about 42 s against the 40 s aimed for (one run at 76169c3 on a loaded
   machine, not kept as a run record).
 - Two reset cases stated in the interface specification remain as designed: a TAP `MEM_ACCESS`
