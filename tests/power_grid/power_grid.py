@@ -292,23 +292,37 @@ def classify(grid, net, row, limits, lumps):
     raise CannotRun(f"row {number}: no {cut} array of {net} at {point0} or {point1}")
 
 
-def source_currents(grid, net, rows):
-    """Current leaving each source of the net, found where the rows cross the source's box."""
+def source_boxes(script):
+    """The boxes that sign-off's ir script makes the net's pins: [(layer, (x0, y0, x1, y1))] in um."""
+    if not script.exists():
+        raise CannotRun(f"missing {script}, whose sources the feed is judged by")
+    found = re.search(r'^set ::so::sources \[list (.*)\]$', script.read_text(), re.M)
+    if not found:
+        raise CannotRun(f"{script} sets no ::so::sources")
+    boxes = [(layer, tuple(int(value) / 1000 for value in box))
+             for layer, *box in re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', found.group(1))]
+    if not boxes:
+        raise CannotRun(f"cannot read the sources in {script}")
+    return boxes
+
+
+def source_currents(grid, net, rows, boxes):
+    """Current leaving each source of the net: the rows that cross the edge of the box that sign-off
+    feeds for it. Sign-off makes each source point a square that it keeps inside the die, so a point
+    on the die edge is not the square's middle."""
     found = []
     for layer, x, y in grid.sources[net]:
-        under = [box for box, _ in grid.wires[net].at(layer, (x, y)) + grid.pins[net].at(layer, (x, y))]
-        if not under:
-            raise CannotRun(f"source {layer} ({x}, {y}) lies on no shape of {net}")
-        box = under[0]
-        half = min(box[2] - box[0], box[3] - box[1]) / 2
+        mine = [box for lay, box in boxes if lay == layer
+                and box[0] - EPSILON <= x <= box[2] + EPSILON and box[1] - EPSILON <= y <= box[3] + EPSILON]
+        if len(mine) != 1:
+            raise CannotRun(f"source {layer} ({x}, {y}) of {net} lies in {len(mine)} of sign-off's source boxes, not one")
+        box = mine[0]
         nodes = {point for row in rows for lay, point in ((row[0], row[1]), (row[2], row[3]))
                  if lay == layer and box[0] - EPSILON <= point[0] <= box[2] + EPSILON
                  and box[1] - EPSILON <= point[1] <= box[3] + EPSILON}
         if not nodes:
-            raise CannotRun(f"no node of {net} lies on the shape under source ({x}, {y})")
-        # The solver moves a source that covers no node to the nearest one along its shape.
-        reach = max(half, min(max(abs(point[0] - x), abs(point[1] - y)) for point in nodes)) + EPSILON
-        inside = {(layer, point) for point in nodes if max(abs(point[0] - x), abs(point[1] - y)) <= reach}
+            raise CannotRun(f"no node of {net} lies in sign-off's source box {box}")
+        inside = {(layer, point) for point in nodes}
         current = sum(row[4] for row in rows
                       if ((row[0], row[1]) in inside) != ((row[2], row[3]) in inside))
         found.append((layer, x, y, current))
@@ -425,7 +439,7 @@ def analyse(grid, folder, work):
         # Feed from both edges
         if grid.sources[net]:
             middle = (grid.die[1] + grid.die[3]) / 2
-            fed = source_currents(grid, net, rows)
+            fed = source_currents(grid, net, rows, source_boxes(folder / f"{net}.tcl"))
             total = sum(current for *_, current in fed)
             north = sum(current for _, _, y, current in fed if y > middle)
             for layer, x, y, current in fed:
