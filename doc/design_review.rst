@@ -7,8 +7,10 @@ cases through it. Rows DR-01 to DR-12 are the findings of the first review, and 
 R2-6 those of a second review. Rows FP-1 and FP-2 re-review the floorplan after the partition
 outline was set from its placed run. Rows DR-13 to DR-17 come from a review of the supply taps
 after release 1.1, whose drop figures are estimates from a resistor model of the edge buses
-and straps. Their floorplan and source checks have run (run ``edge_taps_1``), and the release run
-that their last column names has not. Each fix is part of the specification, and where the RTL
+and straps. Their floorplan and source checks have run (run ``edge_taps_1``), and the sign-off
+and hand-off runs that their last column names ran on the release 1.2 candidate (run
+``edge_taps_2``: top drop 0.875% on VDD and 0.874% on VSS, outline goal met, abstract check
+passed in ``make handoff``). Each fix is part of the specification, and where the RTL
 reached the same end by another route than the fix first stated, the row says so. Rows MU-1 to
 MU-4 list the mutants of the top's mutant check that the bench does not catch, with the reason
 that no port in specified use shows them.
@@ -133,7 +135,7 @@ Testbench runs are runs of the top-level bench, selected with ``+test=NAME``.
        each cut on its TopMetal1 copy, and the other rail's strap runs through the cut to the
        edge (Power grid and IR drop in the specification).
      - ``tests/check_floorplan.tcl`` on the routed top and on the hand-off abstract, seen to fail
-       on release 1.1's routed top and abstract
+       on release 1.1's floorplan and abstract (its routed top was not rebuilt)
    * - DR-14
      - With both buses on TopMetal1 instead, the south VSS bus loses its TopMetal2 bars and its
        resistance rises about 2.45 times (1.79e-4 to 4.38e-4 ohm per um). An estimate gives

@@ -6,13 +6,11 @@ Bignay-LTM integration notes
 the curve engine, the register file, the TAP and the BIST sequencer. Its signals are routed on
 Metal1 to TopMetal1 inside the outline, and TopMetal2 carries only its power straps, edge buses
 and supply taps, so the chip cannot route over the block on any layer. The positions and figures
-here are those of release 1.0, the databases that ``make signoff`` rebuilt and signed off at
-commit 48c8bef: the top's variant ``v10_eco3`` and the partition's variant ``b3_eco3`` (run
-``make_signoff_5``). Release 1.1 (commit 9c34760, run ``make_signoff_6``) changes the top's
-hold margin at the partition clock pins and, with it, the top's hold buffers; its clock
-arrivals, tap currents and drop are not yet carried here. Release 1.2, not yet built, moves
-every supply tap to the die edge (see Supply and Open). ``make handoff`` builds the views of
-the databases of a release. The
+here are those of the release 1.2 candidate (tag ``v1.2-rc1``), the databases that ``make
+signoff`` rebuilt and signed off at commit 3dcae10: the top's variant ``v10_eco3`` and the partition's variant ``b3_eco3`` (runs
+``edge_taps_1`` and ``edge_taps_2``, with the peak workload's figures from ``peak_power_4``).
+It differs from release 1.1 (commit 9c34760) only in the edge strips: every supply tap is on
+the die edge (see Supply). ``make handoff`` builds the views of the databases of a release. The
 ports, registers and protocols are specified in the interface specification, and this document
 gives what the chip needs around them.
 
@@ -109,7 +107,7 @@ output drives, as the top does at the edges of its partitions.
 Clocks
 ======
 
-.. list-table:: Clocks, with the mean arrival at the top's port registers in ``func`` (run ``make_signoff_5``)
+.. list-table:: Clocks, with the mean arrival at the top's registers in ``func`` (sign-off's figures, run ``edge_taps_2``)
    :header-rows: 1
 
    * - Port
@@ -121,21 +119,21 @@ Clocks
    * - ``clk_pix``
      - 7.212 ns
      - pixel ports, status, links, engine, BIST engines
-     - 4.21 ns
-     - 2.73 ns
-     - 1.90 ns
+     - 4.14 ns
+     - 2.66 ns
+     - 1.84 ns
    * - ``clk_reg``
      - 20 ns
      - register port
-     - 2.68 ns
-     - 1.75 ns
-     - 1.23 ns
+     - 2.69 ns
+     - 1.77 ns
+     - 1.24 ns
    * - ``clk_test``
      - 40 ns
      - TAP, and every register in test mode
-     - 4.42 ns
-     - 2.82 ns
-     - 1.98 ns
+     - 4.41 ns
+     - 2.81 ns
+     - 1.96 ns
 
 The three clocks are asynchronous to each other, and none is divided inside. Every crossing
 inside the block goes through a two-flop synchroniser or a four-phase handshake. ``clk_test``
@@ -272,78 +270,80 @@ shift and capture.
 Supply
 ======
 
-The block is fed only at five VDD and five VSS taps on TopMetal2: three at the quarter points
-of the north edge and two at the thirds of the south edge. At each edge one rail's bus is on
-TopMetal2 along the die edge, and its taps sit on that bus at the edge. The other rail's bus
-lies on TopMetal1 behind it, and its taps are the ends of that rail's TopMetal2 straps over
-it, 62 um (VSS, north) and 56 um (VDD, south) inside the outline.
+The block is fed only at five VDD and five VSS taps on TopMetal2: at the quarter points of the
+north edge (x = 525, 1,050 and 1,575 um) and at the thirds of the south edge (x = 700 and
+1,400 um), one VDD and one VSS tap side by side at each point. Every tap is a 16 x 50 um
+TopMetal2 pin that touches the die edge and runs 50 um inward, with nothing of the other rail
+on TopMetal2 between it and the edge, so a chip wire on TopMetal2 reaches each one from outside
+the outline. At each edge one rail's TopMetal2 bus runs along the die edge; the other rail's tap
+runs through a 5 um-clear cut in that bus, and a TopMetal1 copy of the bus passes under the cut.
+The abstract shows the taps as pins and the grid's own TopMetal2 shapes as obstructions.
 
-.. list-table:: Supply taps on TopMetal2, centre and size, with their currents (estimates, run ``peak_power_2``)
+.. list-table:: Supply taps on TopMetal2, x from the west edge of the die, with their currents (estimates, run ``peak_power_4``)
    :header-rows: 1
 
    * - Tap
-     - Centre (um)
-     - Size (um)
+     - West to east edge (um)
+     - y (um)
      - At peak (mA)
      - At 1.25 x peak (mA)
    * - VDD north 1
-     - 525.0, 4,628.0
-     - 20 x 24
-     - 73.9
-     - 92.4
-   * - VDD north 2
-     - 1,050.0, 4,628.0
-     - 20 x 24
-     - 44.8
-     - 56.1
-   * - VDD north 3
-     - 1,575.0, 4,628.0
-     - 20 x 24
-     - 80.4
-     - 100.5
-   * - VDD south 1
-     - 701.9, 82.9
-     - 16 x 53
-     - 71.2
-     - 89.1
-   * - VDD south 2
-     - 1,407.5, 82.9
-     - 16 x 53
-     - 71.2
-     - 89.0
+     - 492.28 to 508.28
+     - 4,590 to 4,640
+     - 86.7
+     - 108.3
    * - VSS north 1
-     - 525.5, 4,551.4
-     - 16 x 53
-     - 55.2
-     - 69.0
+     - 517.48 to 533.48
+     - 4,590 to 4,640
+     - 48.5
+     - 60.7
    * - VSS north 2
-     - 1,029.5, 4,551.4
-     - 16 x 53
-     - 52.8
-     - 66.0
+     - 1,021.48 to 1,037.48
+     - 4,590 to 4,640
+     - 47.7
+     - 59.6
+   * - VDD north 2
+     - 1,046.68 to 1,062.68
+     - 4,590 to 4,640
+     - 70.7
+     - 88.3
+   * - VDD north 3
+     - 1,550.68 to 1,566.68
+     - 4,590 to 4,640
+     - 81.4
+     - 101.7
    * - VSS north 3
-     - 1,583.9, 4,551.4
-     - 16 x 53
-     - 55.8
-     - 69.8
+     - 1,575.88 to 1,591.88
+     - 4,590 to 4,640
+     - 49.6
+     - 62.0
    * - VSS south 1
-     - 700.0, 12.0
-     - 20 x 24
-     - 97.0
-     - 121.3
+     - 668.68 to 684.68
+     - 0 to 50
+     - 104.2
+     - 130.3
+   * - VDD south 1
+     - 693.88 to 709.88
+     - 0 to 50
+     - 59.8
+     - 74.7
    * - VSS south 2
-     - 1,400.0, 12.0
-     - 20 x 24
-     - 102.3
-     - 127.9
+     - 1,374.28 to 1,390.28
+     - 0 to 50
+     - 108.1
+     - 135.1
+   * - VDD south 2
+     - 1,399.48 to 1,415.48
+     - 0 to 50
+     - 59.8
+     - 74.7
 
-Sign-off takes the taps as ideal sources. From the taps to every cell and partition pin the
-static drop is 0.731% on VDD and 0.720% on VSS at sign-off's activity (run ``make_signoff_5``),
-against the top's share of 1.0%. The drop inside a partition comes on top (0.105% against its
-share of 0.6%), and so does the chip's own drop up to the taps. The grid is resistive, so 1.6%
-at peak power is the 2% limit at 1.25 times that power. At 1.25 times sign-off's power no strap
-or via of the top carries more than 36.0% of its DC current limit, and the south taps feed 43.9%
-of the VDD current and 54.9% of the VSS current (``tests/power_grid`` in ``make_signoff_5``).
+Sign-off takes the middle of each tap's edge face, 1 um inside the die, as an ideal source.
+From there to every cell and partition pin the static drop at sign-off's activity is 0.875% on
+VDD and 0.874% on VSS (run ``edge_taps_2``), against the top's share of 1.0%, where release 1.1,
+fed inside the outline, read 0.731% and 0.721%. The drop inside a partition comes on top (0.105%
+against its share of 0.6%), and so does the chip's own drop up to the taps. The grid is
+resistive, so 1.6% at peak power is the 2% limit at 1.25 times that power. DROPLINE
 
 Test access
 ===========
@@ -356,7 +356,7 @@ Full scan uses mux-D scan flops in 20 chains. Shift needs ``test_mode`` and ``sc
 ``scan_en`` to 0 and pulses ``clk_test`` at the same rate, since no at-speed capture is provided.
 A full load takes as many ``clk_test`` cycles as the longest chain, 2,476, or 99 us at 25 MHz.
 
-.. list-table:: Scan chains (``tests/scan_shift`` in ``make_signoff_5``)
+.. list-table:: Scan chains (``tests/scan_shift`` in ``edge_taps_2``)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -520,8 +520,10 @@ databases. None of these files is committed.
    * - ``LEVEL.gds``
      - layout, with the SRAMs and, at the top, the four partitions merged in
    * - ``LEVEL.lef``
-     - abstract: signal pins, supply taps, and obstructions over the whole outline on every
-       layer that the block uses
+     - abstract: signal pins and supply taps. At the top, the obstruction on TopMetal2 is the
+       grid's own shapes less the taps, and on every other layer that the block uses it covers
+       the outline less each pin and a routing pitch around it. The partition's abstract, read
+       only by the top, covers its whole outline on every layer.
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing model at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C (the SRAMs'
        fast view is at -55 C). Each corner is written in a session of its own from the
@@ -558,7 +560,7 @@ project's scripts. The partition's SDC carry the slow corner's source latency at
 The activity is the bench's ``workload`` test on the routed netlists of both levels, with full
 scale noise on all four channels, every clock gate open and the engine building a tile row's
 curves. Its power window runs from 664,412.712 ns to 1,024,435.752 ns of the run, in which
-sign-off reads 431.9 mW at the typical corner (run ``make_signoff_5``). The SAIF covers that
+sign-off reads 432.0 mW at the typical corner (run ``edge_taps_2``). The SAIF covers that
 window alone (its ``DURATION`` is 360,023,040 ps), with the block under
 ``TOP/bignay_ltm_tb/dut/u_netlist``. Slashes in the flat netlist's names are escaped (``u_pipe\/net7510``),
 which OpenSTA's SAIF reader does not accept.
@@ -596,40 +598,12 @@ both levels are signed off again.
 Open
 ====
 
-* The VSS taps of the north edge and the VDD taps of the south edge lie behind the other
-  rail's TopMetal2 bus, so no chip wire on TopMetal2 can reach them from outside the outline,
-  and the released abstract covers every tap with an obstruction. Release 1.2 puts a VDD and a
-  VSS tap side by side on the die edge at each point (16 x 50 um on TopMetal2, west and east
-  edges below), with an abstract that leaves every pin clear. Its taps' currents and drop will
-  come from its release run.
-
-  .. list-table:: Release 1.2 taps, west and east edges (um), each from the die edge 50 um inward
-     :header-rows: 1
-
-     * - Point
-       - VDD
-       - VSS
-     * - north, x = 525
-       - 492.28 to 508.28
-       - 517.48 to 533.48
-     * - north, x = 1,050
-       - 1,046.68 to 1,062.68
-       - 1,021.48 to 1,037.48
-     * - north, x = 1,575
-       - 1,550.68 to 1,566.68
-       - 1,575.88 to 1,591.88
-     * - south, x = 700
-       - 693.88 to 709.88
-       - 668.68 to 684.68
-     * - south, x = 1,400
-       - 1,399.48 to 1,415.48
-       - 1,374.28 to 1,390.28
 * The partitions' timing views have an ideal clock edge and no derates, and read hold at the
   partition inputs up to 0.353 ns (slow), 0.210 ns (typical) and 0.136 ns (fast) better than
-  flat timing on release 1.1 (``tests/partition_hold`` in run ``make_signoff_6``). The top's
+  flat timing (``tests/partition_hold`` in run ``edge_taps_2``). The top's
   constraints carry 0.40, 0.25 and 0.17 ns at the partition clock pins for that. An integrator
   who times the block with its views keeps those constraints, or times it flat.
 * The tap currents, drop maps and power rest on the SRAMs' typical-only Liberty and are
-  estimates (run ``peak_power``).
+  estimates (run ``peak_power_4``).
 * The top's abstract and timing views are not judged by sign-off, because no level above the
   block reads them.

@@ -1252,7 +1252,8 @@ reproduces release 1.1's 0.92% at 1.25 times peak. The own solver on the placed 
 power spread by cell area, gave 1.03% (VDD) and 1.07% (VSS) at 1.25 times peak, and at most about
 134 mA in a tap (run ``edge_taps_1``, a probe, since its power is not the workload's).
 Sign-off's ir check and the own current-density check (``tests/power_grid``) give the figures
-of the build, which the run records carry.
+of the build, which the run records carry: on the release 1.2 candidate sign-off reads 0.875%
+(VDD) and 0.874% (VSS) at peak (run ``edge_taps_2``).
 
 The static IR drop limit is 2% per rail at 1.25 times the peak workload's power. The grid is
 resistive, so the drop scales with the current, and this equals 1.6% at the peak power that

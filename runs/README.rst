@@ -83,13 +83,18 @@ edge_taps_1 (v10)      bignay_ltm  5_1 grt      -0.41     -         -0.57       
 edge_taps_1 (v10)      bignay_ltm  5_2 route    -         -         -              0        2     floorplan check passes
 edge_taps_1 (eco1)     bignay_ltm  ECO          +0.134    0         +0.050         0        0     402 cells, as make_signoff_6; stopped
 edge_taps_1 (probe)    bignay_ltm  IR, placed   -         -         -              -        -     1.03%/1.07% at 1.25x, area-spread
+edge_taps_2 (eco2)     bignay_ltm  ECO          +0.120    0         +0.053         0        -     155 cells, as make_signoff_6
+edge_taps_2 (eco3)     bignay_ltm  ECO          +0.107    0         +0.051         0        -     8 cells, as make_signoff_6
+edge_taps_2            ltm_channel sign-off     +0.047    0         +0.014         0        0     SIGNOFF PASS (30 release), 3dcae10
+edge_taps_2            bignay_ltm  sign-off     +0.107    0         +0.051         0        0     PASS (30; 31 release), IR 0.875%
+peak_power_4           both        power/IR     -         -         -              -        -     430 mW typ; 1.24%/1.29% at 1.25x
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by
 ``klayout -zz -r flow/common/picture.py -rd gds=GDS -rd out=runs/ltm_channel.png``.
 
-``bignay_ltm.png`` is the rebuilt top of ``make_signoff_6`` (variant ``v10_eco3``), drawn from its
-GDS by the same script.
+``bignay_ltm.png`` is the rebuilt top of ``edge_taps_2`` (variant ``v10_eco3``, commit 3dcae10),
+drawn from its GDS by the same script.
 
 ``edge_tap_north.png`` and ``edge_tap_south.png`` are close-ups of the taps at 525 and 700 um in the
 routed top of ``edge_taps_1`` (variant ``v10``, commit 3dcae10), drawn by the same script with ``-rd box=``.

@@ -13,8 +13,8 @@ SRAMs. The specification is `doc/specification.rst`, the ports and registers are
 
 ![bignay_ltm, routed](runs/bignay_ltm.png)
 
-The top as rebuilt by `make signoff`, 2,100 x 4,640 um (`make_signoff_6`, variant `v10_eco3`,
-commit 9c34760): partitions 0 and 1 north of the engine band, 2 and 3 south of it, the 150 um west
+The top as rebuilt by `make signoff`, 2,100 x 4,640 um (`edge_taps_2`, variant `v10_eco3`,
+commit 3dcae10): partitions 0 and 1 north of the engine band, 2 and 3 south of it, the 150 um west
 corridor, the band with its five SRAMs along its edges, and the 120 um edge strips that hold the
 supply buses.
 
@@ -34,45 +34,63 @@ Release 1.1 differs from release 1.0 (48c8bef, `make_signoff_5`) in the hold mar
 partition clock pins, now set for each corner from the views' measured optimism, and in the
 check of that margin in `make signoff`.
 
-**Release 1.2 is not built yet.** Since commit 3dcae10 every supply tap is a TopMetal2 pin on the
-die edge (specification, Power grid and IR drop, Supply taps), sign-off's sources are the taps'
-edge faces, and the hand-off abstract clears every pin. Release 1.1 fed five of its ten taps
-56 to 62 um inside the outline, behind the other rail's TopMetal2 bus, where the chip cannot
-reach them. The new grid was built to the routed top and checked by probes (`edge_taps_1`); a
-clean `make signoff` at 3dcae10 was stopped after the top's first ECO pass because this machine runs
-the flow about twice as slowly as the one of `make_signoff_6` (top routed after 3 h 29 min against
-1 h 48 min, `edge_taps_1`) and the run could not end within the session. The figures below remain
-release 1.1's.
+**Release 1.2 candidate is commit 3dcae10** (tag `v1.2-rc1`). Every supply tap is a TopMetal2 pin
+on the die edge (specification, Power grid and IR drop, Supply taps), sign-off's sources are the
+taps' edge faces, and the hand-off abstract clears every pin; release 1.1 fed five of its ten taps
+56 to 62 um inside the outline, behind the other rail's TopMetal2 bus, where the chip cannot reach
+them. `make -j2 -k signoff NUM_CORES=10 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record` in a fresh clone at
+3dcae10 built both levels and signed them off (`edge_taps_1`, `edge_taps_2`):
+
+- the partition `b3_eco3`: SIGNOFF PASS, 29 checks, and 30 with `--release`;
+- the top `v10_eco3` on the partition's views: SIGNOFF PASS, 30 checks, and 31 with `--release`;
+- the own checks that `make signoff` runs, but one: four-state, scan shift at both levels, flat
+  timing, the partition views' hold margin, the partition's power grid and the floorplan check on
+  the routed databases pass. The top's power-grid check failed ("VDD: the south edge feeds 0.0% of
+  the current"), so `make signoff` ended with exit 2. The fault was the check's: it took each
+  source as a square centred on its point, half outside the die now that the points are on the
+  edge, where sign-off feeds a square inside the die. Corrected to read sign-off's squares, it
+  passes by hand on the same output (south edge 34.4% of VDD, 60.7% of VSS) and fails on a copy
+  with a misplaced square; it has not yet run inside `make signoff`;
+- `make handoff` as one target in that clone (39 minutes, exit 0), its floorplan check passing on
+  the top's abstract, and `make peak-power` on its databases (`peak_power_4`).
+
+It is a candidate, not release 1.2, because that `make signoff` ran in two invocations: the first
+was stopped after the top's first ECO pass when its session ended, and the second, in the same
+clone at the same commit, went on from sign-off's extraction of that pass. This machine runs the
+flow about twice as slowly as the one of `make_signoff_6`, so one invocation takes about nine hours,
+longer than a session. The second and third ECO passes gave `make_signoff_6`'s figures to the
+picosecond, and the top's timing equals release 1.1's.
 
 Each figure below names its run record in `runs/` and the commit whose files made it; the README
 itself is at the last commit on main.
 
 | Target (specification) | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.047 ns, hold +0.014 ns over every mode and corner | `make_signoff_6` | 9c34760 |
-| Pixel clock, top | slack >= 0 | setup +0.107 ns, hold +0.051 ns over every mode and corner | `make_signoff_6` | 9c34760 |
-| Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `make_signoff_6` | 9c34760 |
-| Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `make_signoff_6` | 9c34760 |
-| Frame-end pass, four channels ending together | at most 64,480 cycles | 19,275 | bench `workload` in `make_signoff_6` | 9c34760 |
-| Partition outline | 1,444,000 um2 (1,900 x 760) | 1,444,000 um2, 52.6% | `make_signoff_6` | 9c34760 |
-| Top outline | 9,744,000 um2 (2,100 x 4,640) | 9,744,000 um2, 81.9% | `make_signoff_6` | 9c34760 |
+| Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.047 ns, hold +0.014 ns over every mode and corner | `edge_taps_1`, `edge_taps_2` (`--release`) | 3dcae10 |
+| Pixel clock, top | slack >= 0 | setup +0.107 ns, hold +0.051 ns over every mode and corner | `edge_taps_2` | 3dcae10 |
+| Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `edge_taps_2` | 3dcae10 |
+| Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `edge_taps_2` | 3dcae10 |
+| Frame-end pass, four channels ending together | at most 64,480 cycles | 19,275 | bench `workload` in `edge_taps_2` | 3dcae10 |
+| Partition outline | 1,444,000 um2 (1,900 x 760) | 1,444,000 um2, 52.6% | `edge_taps_1` | 3dcae10 |
+| Top outline | 9,744,000 um2 (2,100 x 4,640) | 9,744,000 um2, 81.9% | `edge_taps_2` | 3dcae10 |
 | Channels between partitions | at most 30 um | 29.2 and 29.6 um | `top_route_8` | ef475d9 |
-| Static IR drop, partition share | 0.6% | 0.105% at peak | `make_signoff_6` | 9c34760 |
-| Static IR drop, top share | 1% | 0.731% (VDD), 0.721% (VSS) at peak | `make_signoff_6` | 9c34760 |
-| Static drop summed over both levels at 1.25 x peak | 2% per rail | 1.046% (VDD), 1.036% (VSS), estimates | `peak_power_3` (on `make_signoff_6`) | 9c34760 |
-| Strap and via current at 1.25 x peak | under 70% of the DC limit | 35.9% (Metal1 rail, top), estimates | `peak_power_3` (on `make_signoff_6`) | 9c34760 |
-| Power of the peak workload, typical corner | reported | 429.9 mW (top's own logic 140.1 mW, each partition 72.4 to 72.5 mW), estimates | `peak_power_3` (on `make_signoff_6`) | 9c34760 |
-| DRC, LVS, antennas, electrical limits, partition | clean | clean; worst SRAM input slew 0.512 of 0.595 ns (86%), load 56.3 of 64 fF (88%) | `make_signoff_6` | 9c34760 |
-| DRC, LVS, antennas, clocks, electrical limits, top | clean | clean; worst SRAM input slew 0.531 of 0.595 ns (89%), load 57.8 of 64 fF (90.4%), clock pins at most 116 ps | `make_signoff_6` | 9c34760 |
-| Gate-level runs | every run passes | 22 of 22 at each level | `make_signoff_6` | 9c34760 |
-| Mutants caught, partition | 85% of 30, 70% of 20 in control | 90% and 80% | `make_signoff_6` | 9c34760 |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 90% | `make_signoff_6` | 9c34760 |
-| Cells, partition | 15,000 planned | 25,559 synthesised, 29,010 placed | `make_signoff_6` | 9c34760 |
-| Cells, top's own logic | 15,000 planned | 47,743 synthesised, 71,727 placed | `make_signoff_6` | 9c34760 |
-| Flat timing across the hierarchy | slack >= 0 | setup +0.047 ns, hold +0.049 ns (scan modes, fast) | `tests/flat_timing` in `make_signoff_6` | 9c34760 |
-| Partition views' hold margin at the partition clock pins (own check) | at least the views' worst optimism over flat timing, each corner | margins 0.40 / 0.25 / 0.17 ns (slow / typical / fast) against worst optimism 0.353 / 0.210 / 0.136 ns | `tests/partition_hold` in `make_signoff_6` | 9c34760 |
-| Scan shift through every chain | every chain | 20 chains of up to 2,476 flops shift | `tests/scan_shift` in `make_signoff_6` | 9c34760 |
-| Drop and current density of each level's grid at 1.25 x peak (own check) | under 70% of the DC limit | top 0.91%/0.90%, worst 36.2% (Metal1 rail); partition 0.13%, 30.8% | `tests/power_grid` in `make_signoff_6` | 9c34760 |
+| Static IR drop, partition share | 0.6% | 0.105% at peak | `edge_taps_1` | 3dcae10 |
+| Static IR drop, top share, from the taps' edge faces | 1% | 0.875% (VDD), 0.874% (VSS) at peak | `edge_taps_2` | 3dcae10 |
+| Static drop summed over both levels at 1.25 x peak | 2% per rail | 1.240% (VDD), 1.290% (VSS), estimates | `peak_power_4` (on `edge_taps_2`) | 3dcae10 |
+| Strap and via current at 1.25 x peak | under 70% of the DC limit | 36.4% (Metal1 rail, top); TopMetal2 32.7%, TopVia2 23.7%, estimates | `peak_power_4` (on `edge_taps_2`) | 3dcae10 |
+| Supply tap current at 1.25 x peak | under 70% of a tap's 256 mA | at most 135.1 mA (53%, VSS south at 1,382 um), estimates | `peak_power_4` (on `edge_taps_2`) | 3dcae10 |
+| Power of the peak workload, typical corner | reported | 429.9 mW (top's own logic 140.1 mW, each partition 72.4 to 72.5 mW), estimates | `peak_power_4` (on `edge_taps_2`) | 3dcae10 |
+| DRC, LVS, antennas, electrical limits, partition | clean | clean; worst SRAM input slew 0.512 of 0.595 ns (86%), load 56.3 of 64 fF (88%) | `edge_taps_1` | 3dcae10 |
+| DRC, LVS, antennas, clocks, electrical limits, top | clean | clean; worst SRAM input slew 0.531 of 0.595 ns (89%), load 57.8 of 64 fF (90.4%), clock pins at most 116 ps | `edge_taps_2` | 3dcae10 |
+| Gate-level runs | every run passes | 22 of 22 at each level | `edge_taps_1`, `edge_taps_2` | 3dcae10 |
+| Mutants caught, partition | 85% of 30, 70% of 20 in control | 90% and 80% | `edge_taps_1` | 3dcae10 |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 90% | `edge_taps_2` | 3dcae10 |
+| Cells, partition | 15,000 planned | 25,559 synthesised, 29,010 placed | `edge_taps_1` | 3dcae10 |
+| Cells, top's own logic | 15,000 planned | 47,743 synthesised, 71,727 placed | `edge_taps_2` | 3dcae10 |
+| Flat timing across the hierarchy | slack >= 0 | setup +0.047 ns, hold +0.049 ns (scan modes, fast) | `tests/flat_timing` in `edge_taps_2` | 3dcae10 |
+| Partition views' hold margin at the partition clock pins (own check) | at least the views' worst optimism over flat timing, each corner | margins 0.40 / 0.25 / 0.17 ns (slow / typical / fast) against worst optimism 0.353 / 0.210 / 0.136 ns | `tests/partition_hold` in `edge_taps_2` | 3dcae10 |
+| Scan shift through every chain | every chain | 20 chains of up to 2,476 flops shift | `tests/scan_shift` in `edge_taps_2` | 3dcae10 |
+| Drop and current density of each level's grid at 1.25 x peak (own check) | under 70% of the DC limit, each edge feeding its share | top 1.09%/1.09%, worst 36.8% (Metal1 rail), FAIL in `make signoff` on the check's own source model, PASS by hand after its correction (south edge 34.4% / 60.7%); partition 0.13%, 30.8% | `tests/power_grid` in `edge_taps_2` | 3dcae10 (check corrected after) |
 
 ## Closed
 
@@ -107,12 +125,18 @@ itself is at the last commit on main.
   timing on release 1.0 (`partition_hold_3`), in every mode including `scan_capture`. `make
   signoff` measures the optimism again on what it built and fails if a margin is short
   (`make_signoff_6`, 9c34760: worst optimism 0.353, 0.210 and 0.136 ns).
-- Peak workload on release 1.1: power at the typical corner by level and by part, static drop and
-  current density at 1.25 times that power for both rails and every strap and via layer, tap
-  currents, and the maps in `runs/` with their script (`peak_power_3`, 9c34760, all estimates;
-  `peak_power_2` on release 1.0).
-- The integration notes (`doc/integration.rst`) carry release 1.0's clock arrivals, tap currents,
-  drop and chain lengths (`make_signoff_5` and `peak_power_2`, 48c8bef).
+- Peak workload on the release 1.2 candidate: power at the typical corner by level and by part,
+  static drop and current density at 1.25 times that power for both rails and every strap and via
+  layer, tap currents, and the maps in `runs/` with their script (`peak_power_4`, 3dcae10, all
+  estimates; `peak_power_3` on release 1.1, `peak_power_2` on release 1.0).
+- The integration notes (`doc/integration.rst`) carry the release 1.2 candidate's tap positions
+  and currents, clock arrivals, drop and chain lengths (`edge_taps_2` and `peak_power_4`, 3dcae10).
+- Supply taps on the die edge (release 1.2 candidate, 3dcae10): ten TopMetal2 pins touching the
+  edge, VDD and VSS side by side at each point, drawn by rule at floorplan and held to
+  `flow/bignay_ltm/supply_taps.txt`; sign-off's sources at their edge faces, held to the same list
+  by `tests/supply_sources.py` in `make ci` (fails on release 1.1's sources); the floorplan check
+  on the routed top and on the hand-off abstract (fails on release 1.1's floorplan and abstract);
+  top SIGNOFF PASS with them, drop 0.875% / 0.874% of the 1% share (`edge_taps_2`).
 
 ## Open
 
@@ -120,8 +144,8 @@ itself is at the last commit on main.
 
 - The top's ECO passes do not converge exactly: each reroute moves hold slack by tens of ps about
   the 0.05 ns margin, so the third pass still changes 8 cells, 2 of them hold buffers
-  (`make_signoff_6`, 9c34760; 54 cells in `make_signoff_5`). A fourth pass was not run on this
-  build. In release 1.0 the second pass's session read `u_channel3/pix_in_g[9]` (scan shift,
+  (`make_signoff_6`, 9c34760, and `edge_taps_2`, 3dcae10, with the same figures; 54 cells in
+  `make_signoff_5`). A fourth pass was not run on either build. In release 1.0 the second pass's session read `u_channel3/pix_in_g[9]` (scan shift,
   fast) 0.1 ns short after its own edge repair had buffered `u_channel3/clk_test`, and stopped
   there, while the third pass's session, on sign-off's extraction of the routed result, read no
   hold worse than -0.004 ns (`make_signoff_5`, 48c8bef). The nets that a pass changes are timed
@@ -132,17 +156,12 @@ itself is at the last commit on main.
 - The flow does not place the SRAM capture registers and DIN drivers at the pins. The ECO passes
   aim at 90% of each SRAM pin's limits; the top's worst load is 57.8 of 64 fF (90.4%,
   `u_engine/u_global/u_sram/A_DOUT[24]`) and worst slew 0.531 of 0.595 ns (89%)
-  (`make_signoff_6`, 9c34760).
+  (`make_signoff_6`, 9c34760, and `edge_taps_2`, 3dcae10).
 - The flow's sessions time every corner with the fast corner's margin at the partition clock
   pins, since one set of constraints serves all corners of a mode there; sign-off judges each
   corner with its own. On release 1.1 that leaves +0.276 ns (slow) and +0.150 ns (typical) at
   the partition inputs after the margin (`tests/partition_hold` in `make_signoff_6`, 9c34760),
   but the repair does not aim at those corners' margins.
-- The integration notes carry release 1.0's clock arrivals, tap currents and drop; release 1.1's
-  (`make_signoff_6`, `peak_power_3`) are not yet written there. On release 1.1 `make
-  handoff-channel` and `make handoff-top` ran in the clone of `make_signoff_6` (9c34760, 5 minutes) and
-  wrote each level's files, the top's Liberty at three corners; `make handoff-activity` was not
-  rerun.
 - Four top mutants survive (review rows MU-1 to MU-4; 27 of 30 caught, `make_signoff_6`,
   9c34760); no port in specified use shows them. The
   bench's eleven runs take about 42 s against the 40 s aimed for (one run at 76169c3 on a loaded
@@ -152,39 +171,32 @@ itself is at the last commit on main.
   the cycle where `rst_pix_n` clears the counts can return a mixed value.
 - Size: the partition has 25,559 cells and the top's own logic 47,743 (`make_signoff_6`, 9c34760) against
   the plan's 15,000 each; the specification's Size section gives the breakdown by unit.
-- Release 1.2: the taps on the die edge are drawn and checked at 3dcae10 (run `edge_taps_1`).
-  The floorplan check passes on the routed top `v10` before its ECO passes and on an abstract
-  written from it, and fails on release 1.1's rebuilt floorplan and on abstracts written with
-  release 1.1's command; `tests/supply_sources.py` fails on release 1.1's sources (20 findings).
-  The strips pass a probe of the kit's top-metal rules, and the drop at placement, with power
-  spread by area, is 1.03% (VDD) and 1.07% (VSS) at 1.25 x peak, with at most about 134 mA in a
-  tap (all `edge_taps_1`, 3dcae10, probes, not release figures). The top's first ECO pass ran and
-  gave the figures of `make_signoff_6`'s (+0.134 / +0.050 ns, 402 cells; `edge_taps_1`,
-  3dcae10); its routed top before that pass had two Metal5 shorts over the global-histogram SRAM,
-  away from the strips, which the pass's reroute cleared. Not yet run on the new grid: the second
-  and third ECO passes, the top's sign-off and `--release`, `make peak-power`, `make handoff`, the
-  three worst setup and hold paths of the top, and a clean `make signoff`. That run ended the
-  top's first ECO pass 4 h 29 min after its start, against 2 h 18 min in `make_signoff_6`,
-  and would take about nine hours at this machine's pace. Release 1.1's failing cases were shown
-  on its floorplan, not on its routed `v10_eco3`, which was not rebuilt.
+- `make signoff` at 3dcae10 failed one own check, the top's power grid, on the check's own error
+  (`edge_taps_2`); the corrected check passed by hand on that output but has not run inside a
+  `make signoff`. The next release run takes it.
+- Release 1.2 itself: its `make signoff` at 3dcae10 ran in two invocations in one clone
+  (`edge_taps_1`, stopped after the top's first ECO pass when its session ended; `edge_taps_2`,
+  which went on from there), not in one. At this machine's pace one invocation takes about nine
+  hours (top routed at 3 h 29 min against 1 h 48 min in `make_signoff_6`), longer than a session;
+  it fits on a machine like `make_signoff_6`'s. Until it runs, the build is tagged `v1.2-rc1`, not
+  `v1.2`.
+- Release 1.1's failing cases for the new checks were shown on its rebuilt floorplan and on
+  abstracts written with its command (`edge_taps_1`), not on its routed `v10_eco3`, which was not
+  rebuilt; no ECO stage of release 1.1 touched the grid.
 - The partition's abstract still puts its obstruction over its pins (`flow/common/views.tcl`);
   only the top's flow reads it.
 - Release 1.1 as built: its north VSS taps and south VDD taps lie behind the other rail's
   TopMetal2 bus, so the chip can't reach them on TopMetal2 from outside the outline, and its
-  abstract covers the taps with an obstruction.
+  abstract covers the taps with an obstruction. The release 1.2 candidate replaces it.
 - Power, drop maps and tap currents rest on the SRAMs' typical-only Liberty and on sign-off's
-  activity for the top's own logic; they are estimates (`peak_power_3`, on release 1.1 at 9c34760). OpenSTA's SAIF reader does
+  activity for the top's own logic; they are estimates (`peak_power_4`, on the release 1.2 candidate at 3dcae10). OpenSTA's SAIF reader does
   not take the hand-off activity file's flat net names.
 - The top's LEF and Liberty from `make handoff` are not judged by sign-off, since no level above
-  the block reads them. `make handoff`'s three targets (`handoff-channel`, `handoff-top`,
-  `handoff-activity`) ran one after another in the clone of `make_signoff_5` (48c8bef), on release 1.0's
-  databases, and wrote every file that it lists at both levels (about 20 minutes); `make handoff`
-  itself, as one target from a clean checkout, was not run.
+  the block reads them; the floorplan check judges the top's LEF (taps, pins, obstructions).
 - `lock` is not applicable in a clone without the lock folder beside it; `signoff lock` in the
   working tree passes on the same limits files.
-- CI passed on 032e104 (984 s). `.ci/run` with an empty HOME passed in a clean clone at de643ee
-  (24 minutes on this machine, beside another run), with the new sources step; CI's own run on
-  the later commits is not yet on record.
+- CI passed on 416c18d (1,212 s), with the sources step. `.ci/run` with an empty HOME passed in
+  a clean clone at de643ee (24 minutes on this machine, beside another run).
 
 ## Tools
 
