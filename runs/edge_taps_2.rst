@@ -82,6 +82,9 @@ failed (below).
 with the partition's verdict of the first (``SIGNOFF PASS ltm_channel: 29 passed``, in
 ``edge_taps_1``). ``lock`` was included, since the lock folder was linked beside the clone.
 ``--record`` left ``runs/signoff.csv`` unchanged: its figures are release 1.1's and equal.
+Sign-off noted the bench's runs at 67 s in all at the top (73 s in the top's ``--release`` run)
+and 49 s at the partition (its ``--release`` run), each beside other runs, against the 40 s
+aimed for.
 
 Release
 -------

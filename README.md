@@ -48,17 +48,18 @@ them. `make -j2 -k signoff NUM_CORES=10 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record` i
   the routed databases pass. The top's power-grid check failed ("VDD: the south edge feeds 0.0% of
   the current"), so `make signoff` ended with exit 2. The fault was the check's: it took each
   source as a square centred on its point, half outside the die now that the points are on the
-  edge, where sign-off feeds a square inside the die. Corrected to read sign-off's squares, it
-  passes by hand on the same output (south edge 34.4% of VDD, 60.7% of VSS) and fails on a copy
-  with a misplaced square; it has not yet run inside `make signoff`;
+  edge, where sign-off feeds a square inside the die. Corrected to read sign-off's squares (commit
+  3a328a9), it passes by hand on the same output (south edge 34.4% of VDD, 60.7% of VSS) and fails
+  on a copy with a misplaced square (`edge_taps_2`); it has not yet run inside `make signoff`;
 - `make handoff` as one target in that clone (39 minutes, exit 0), its floorplan check passing on
-  the top's abstract, and `make peak-power` on its databases (`peak_power_4`).
+  the top's abstract (`edge_taps_2`, 3dcae10), and `make peak-power` on its databases
+  (`peak_power_4`, scripts at d703e66).
 
 It is a candidate, not release 1.2, because that `make signoff` ran in two invocations: the first
 was stopped after the top's first ECO pass when its session ended, and the second, in the same
 clone at the same commit, went on from sign-off's extraction of that pass. This machine runs the
 flow about twice as slowly as the one of `make_signoff_6`, so one invocation takes about nine hours,
-longer than a session. The second and third ECO passes gave `make_signoff_6`'s figures to the
+longer than a session (stage times in `edge_taps_1` and `edge_taps_2`, 3dcae10). The second and third ECO passes gave `make_signoff_6`'s figures to the
 picosecond, and the top's timing equals release 1.1's.
 
 Each figure below names its run record in `runs/` and the commit whose files made it; the README
@@ -100,8 +101,8 @@ itself is at the last commit on main.
 - RTL of both levels, one module per file, with `NODE_UNITS = 1`, frozen at commit 0183a99; the
   one change since, 9b1e474, names its failing test.
 - The self-checking top bench: eleven runs pass on the RTL and on the partition's and the top's
-  synthesised and routed netlists (`make_signoff_6`, 9c34760). Coverage runs in CI at both levels.
-- Own checks, each seen to fail on a damaged input: four-state run of the whole top in Icarus,
+  synthesised and routed netlists (`make_signoff_6`, 9c34760; `edge_taps_2`, 3dcae10). Coverage runs in CI at both levels.
+- Own checks, each seen to fail on a damaged input (the top's power-grid check is open, below): four-state run of the whole top in Icarus,
   scan shift through every chain, flat timing across the hierarchy (a damaged setup and a damaged
   hold case), the grid's drop and current density, the floorplan and scan targets (also on the
   routed databases, through delay cells), and the partition view's hold margin
@@ -160,16 +161,19 @@ itself is at the last commit on main.
 - The flow's sessions time every corner with the fast corner's margin at the partition clock
   pins, since one set of constraints serves all corners of a mode there; sign-off judges each
   corner with its own. On release 1.1 that leaves +0.276 ns (slow) and +0.150 ns (typical) at
-  the partition inputs after the margin (`tests/partition_hold` in `make_signoff_6`, 9c34760),
+  the partition inputs after the margin (`tests/partition_hold` in `make_signoff_6`, 9c34760, and
+  the same in `edge_taps_2`, 3dcae10),
   but the repair does not aim at those corners' margins.
 - Four top mutants survive (review rows MU-1 to MU-4; 27 of 30 caught, `make_signoff_6`,
-  9c34760); no port in specified use shows them. The
-  bench's eleven runs take about 42 s against the 40 s aimed for (one run at 76169c3 on a loaded
-  machine, not kept as a run record).
+  9c34760, and 90% again in `edge_taps_2`, 3dcae10); no port in specified use shows them. The
+  bench's runs take longer than the 40 s aimed for: sign-off's own note read 49 s at the partition
+  and 67 s and 73 s at the top (`edge_taps_2`, 3dcae10, each beside other runs on this slower
+  machine), and about 42 s in one run at 76169c3 on a loaded machine, not kept as a run record.
 - Two reset cases stated in the interface specification remain as designed: a TAP `MEM_ACCESS`
   read that a pixel reset overlaps can be marked done with cleared data bits, and a count read in
   the cycle where `rst_pix_n` clears the counts can return a mixed value.
-- Size: the partition has 25,559 cells and the top's own logic 47,743 (`make_signoff_6`, 9c34760) against
+- Size: the partition has 25,559 cells and the top's own logic 47,743 (`make_signoff_6`, 9c34760, and
+  `edge_taps_2`, 3dcae10) against
   the plan's 15,000 each; the specification's Size section gives the breakdown by unit.
 - `make signoff` at 3dcae10 failed one own check, the top's power grid, on the check's own error
   (`edge_taps_2`); the corrected check passed by hand on that output but has not run inside a
@@ -192,7 +196,8 @@ itself is at the last commit on main.
   activity for the top's own logic; they are estimates (`peak_power_4`, on the release 1.2 candidate at 3dcae10). OpenSTA's SAIF reader does
   not take the hand-off activity file's flat net names.
 - The top's LEF and Liberty from `make handoff` are not judged by sign-off, since no level above
-  the block reads them; the floorplan check judges the top's LEF (taps, pins, obstructions).
+  the block reads them; the floorplan check judges the top's LEF (taps, pins, obstructions;
+  `edge_taps_2`, 3dcae10).
 - `lock` is not applicable in a clone without the lock folder beside it; `signoff lock` in the
   working tree passes on the same limits files.
 - CI passed on 416c18d (1,212 s), with the sources step. `.ci/run` with an empty HOME passed in
