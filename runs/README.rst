@@ -88,6 +88,8 @@ edge_taps_2 (eco3)     bignay_ltm  ECO          +0.107    0         +0.051      
 edge_taps_2            ltm_channel sign-off     +0.047    0         +0.014         0        0     SIGNOFF PASS (30 release), 3dcae10
 edge_taps_2            bignay_ltm  sign-off     +0.107    0         +0.051         0        0     PASS (30; 31 release), IR 0.875%
 peak_power_4           both        power/IR     -         -         -              -        -     430 mW typ; 1.24%/1.29% at 1.25x
+edge_taps_3            both        own checks   +0.047    0         +0.049         -        -     all pass in make signoff, 86a9e6e
+edge_taps_3 (probe)    bignay_ltm  antennas     -         -         -              -        9     stricter deck, 3 gates over 220
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by

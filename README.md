@@ -49,8 +49,9 @@ them. `make -j2 -k signoff NUM_CORES=10 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record` i
   the current"), so `make signoff` ended with exit 2. The fault was the check's: it took each
   source as a square centred on its point, half outside the die now that the points are on the
   edge, where sign-off feeds a square inside the die. Corrected to read sign-off's squares (commit
-  3a328a9), it passes by hand on the same output (south edge 34.4% of VDD, 60.7% of VSS) and fails
-  on a copy with a misplaced square (`edge_taps_2`); it has not yet run inside `make signoff`;
+  3a328a9), it fails on a copy with a misplaced square (`edge_taps_2`). A third `make signoff` in
+  the same clone, with the work tree at 86a9e6e, found both sign-offs done and ran every own check
+  on that build: all pass, exit 0, south edge 34.4% of VDD and 60.7% of VSS (`edge_taps_3`);
 - `make handoff` as one target in that clone (39 minutes, exit 0), its floorplan check passing on
   the top's abstract (`edge_taps_2`, 3dcae10), and `make peak-power` on its databases
   (`peak_power_4`, scripts at d703e66).
@@ -91,7 +92,7 @@ itself is at the last commit on main.
 | Flat timing across the hierarchy | slack >= 0 | setup +0.047 ns, hold +0.049 ns (scan modes, fast) | `tests/flat_timing` in `edge_taps_2` | 3dcae10 |
 | Partition views' hold margin at the partition clock pins (own check) | at least the views' worst optimism over flat timing, each corner | margins 0.40 / 0.25 / 0.17 ns (slow / typical / fast) against worst optimism 0.353 / 0.210 / 0.136 ns | `tests/partition_hold` in `edge_taps_2` | 3dcae10 |
 | Scan shift through every chain | every chain | 20 chains of up to 2,476 flops shift | `tests/scan_shift` in `edge_taps_2` | 3dcae10 |
-| Drop and current density of each level's grid at 1.25 x peak (own check) | under 70% of the DC limit, each edge feeding its share | top 1.09%/1.09%, worst 36.8% (Metal1 rail), FAIL in `make signoff` on the check's own source model, PASS by hand after its correction (south edge 34.4% / 60.7%); partition 0.13%, 30.8% | `tests/power_grid` in `edge_taps_2` | 3dcae10 (check corrected after) |
+| Drop and current density of each level's grid at 1.25 x peak (own check) | under 70% of the DC limit, each edge feeding its share | top 1.09%/1.09%, worst 36.8% (Metal1 rail), south edge 34.4% / 60.7%; partition 0.13%, 30.8% | `tests/power_grid` in `edge_taps_3` (FAIL in `edge_taps_2` on the check's own source model) | build 3dcae10, checks 86a9e6e |
 
 ## Closed
 
@@ -102,7 +103,7 @@ itself is at the last commit on main.
   one change since, 9b1e474, names its failing test.
 - The self-checking top bench: eleven runs pass on the RTL and on the partition's and the top's
   synthesised and routed netlists (`make_signoff_6`, 9c34760; `edge_taps_2`, 3dcae10). Coverage runs in CI at both levels.
-- Own checks, each seen to fail on a damaged input (the top's power-grid check is open, below): four-state run of the whole top in Icarus,
+- Own checks, each seen to fail on a damaged input: four-state run of the whole top in Icarus,
   scan shift through every chain, flat timing across the hierarchy (a damaged setup and a damaged
   hold case), the grid's drop and current density, the floorplan and scan targets (also on the
   routed databases, through delay cells), and the partition view's hold margin
@@ -176,14 +177,23 @@ itself is at the last commit on main.
   `edge_taps_2`, 3dcae10) against
   the plan's 15,000 each; the specification's Size section gives the breakdown by unit.
 - `make signoff` at 3dcae10 failed one own check, the top's power grid, on the check's own error
-  (`edge_taps_2`); the corrected check passed by hand on that output but has not run inside a
-  `make signoff`. The next release run takes it.
+  (`edge_taps_2`). The corrected check passed inside a third `make signoff` over the same build
+  (`edge_taps_3`, 86a9e6e), not inside the single invocation that the release needs.
+- A stricter copy of the kit's antenna deck, which counts for each metal only diffusion joined by
+  that metal and those below, finds nine gates over the cumulative ratio of 200 in the top's GDS,
+  three of them over the 220 that sign-off's notes let stand: SRAM inputs `A_BIST_ADDR[5]` of
+  `g_sram[1].u_smooth` (266.0) and `A_BIST_ADDR[3]` of `u_global` (257.5), and `pix_in_r[1]` of
+  `u_channel3` (236.8), whose antenna diode the ECO passes' hold repair left on the net ahead of a
+  hold cell, as it did for 235 of the 560 partition inputs (`edge_taps_3`, on `edge_taps_2`'s
+  GDS, 3dcae10). Sign-off, the kit's deck and the flow's `check_antennas` pass them all. The
+  flow is unchanged, since a change needs a full rebuild.
 - Release 1.2 itself: its `make signoff` at 3dcae10 ran in two invocations in one clone
   (`edge_taps_1`, stopped after the top's first ECO pass when its session ended; `edge_taps_2`,
   which went on from there), not in one. At this machine's pace one invocation takes about nine
   hours (top routed at 3 h 29 min against 1 h 48 min in `make_signoff_6`), longer than a session;
   it fits on a machine like `make_signoff_6`'s. Until it runs, the build is tagged `v1.2-rc1`, not
-  `v1.2`.
+  `v1.2`. A later session's machine was as slow (partition synthesis 34 s), so the single
+  invocation was started and stopped at three minutes (`edge_taps_3`).
 - Release 1.1's failing cases for the new checks were shown on its rebuilt floorplan and on
   abstracts written with its command (`edge_taps_1`), not on its routed `v10_eco3`, which was not
   rebuilt; no ECO stage of release 1.1 touched the grid.
