@@ -65,8 +65,9 @@ top's merged GDS of ``edge_taps_2`` (``v10_eco3``, partitions included)::
      -rd report=top_strict.lyrdb -rd threads=2
 
 It took 1 h 37 min and reported nine gates over the cumulative limit of 200 (rule Ant.b; the
-Metal2 to TopMetal2 rows repeat the same gates). The pin of each was found from the routed
-database by position:
+Metal2 to TopMetal2 rows repeat the same gates). The same run on the partition's own GDS
+(``b3_eco3``, 12 min) reported one, the partition's gate below, at the same place in the cell. The
+pin of each was found from the routed database by position:
 
 .. list-table:: Gates over 200 in the stricter deck (``v10_eco3`` of ``edge_taps_2``, 3dcae10)
    :header-rows: 1
@@ -81,9 +82,10 @@ database by position:
      - 362.1, 2,304.2
      - ``A_BIST_ADDR[3]`` of ``u_engine/u_global/u_sram`` (Metal2 74.8, Metal3 169.0, Metal4 12.8)
    * - 236.8
-     - 387.8, 554.6
-     - inside ``u_channel3``, on the net of its pin ``pix_in_r[1]`` (Metal2 117.5, Metal3 118.6),
-       driven by the hold cell ``hold38684`` (``sg13g2_dlygate4sd3_1``) 21 um west of the pin
+     - 387.8, 554.6 in the partition's cell, so in all four
+     - input ``A`` of ``u_banks/place6628`` (``sg13g2_buf_2``) on the partition's net ``net6628``,
+       which ``place6629`` (``sg13g2_buf_4``) drives to the histogram SRAM's ``A_BIST_ADDR[3]``
+       and ``B_BIST_ADDR[3]`` (Metal2 117.5, Metal3 118.6)
    * - 217.8
      - 863.8, 2,872.5
      - ``A_ADDR[1]`` of ``u_engine/g_sram[0].u_raw/u_sram``
@@ -103,13 +105,14 @@ database by position:
      - 390.9, 2,504.4
      - input ``B`` of ``u_top_bist/_2585_`` (``sg13g2_nand2_1``, net ``bist_wdata[17]``)
 
-Sign-off's notes let a ratio up to 220 stand in this copy of the deck; three gates lie above it.
-Each is an SRAM or partition input whose wire reaches a diffusion of more than 0.16 um2 only
-through a higher metal, or not at all. In ``u_channel3`` the partition's antenna diode
-(``partition_antenna_911``) was placed beside the pin before global routing, and the ECO passes' hold
-repair then put ``hold38684`` between it and the pin, so the diode now sits on the hold cell's input net.
-The same holds for 235 of the top's 560 partition inputs (141 behind a hold cell, 94 behind a
-buffer added after global routing); the deck finds only this one over 200. The flow's ``check_antennas`` and sign-off pass all
-nine. They are listed as open in the README; the flow was not changed for them, since any change
-needs a full rebuild, which this machine cannot finish in a session. The partition's own GDS and
-release 1.1 were not run through this deck.
+Sign-off's notes let a ratio up to 220 stand in this copy of the deck; three gates lie above it,
+two SRAM inputs at the top and one buffer input in the partition. Each is a gate whose wire reaches
+a diffusion of more than 0.16 um2 only through a higher metal, or not at all. The flow's
+``check_antennas`` and sign-off pass all nine. They are listed as open in the README; the flow was
+not changed for them, since any change needs a full rebuild of both levels, which this machine
+cannot finish in a session. Release 1.1 was not run through this deck.
+
+While the partition gate was being traced, the top's partition inputs were counted: 235 of the 560
+no longer have the partition antenna diode on the net to the pin, since repairs after global routing
+put a hold cell (141) or a buffer (94) between the diode and the pin. The deck finds none of those
+nets over 200.

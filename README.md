@@ -181,12 +181,12 @@ itself is at the last commit on main.
   (`edge_taps_3`, 86a9e6e), not inside the single invocation that the release needs.
 - A stricter copy of the kit's antenna deck, which counts for each metal only diffusion joined by
   that metal and those below, finds nine gates over the cumulative ratio of 200 in the top's GDS,
-  three of them over the 220 that sign-off's notes let stand: SRAM inputs `A_BIST_ADDR[5]` of
-  `g_sram[1].u_smooth` (266.0) and `A_BIST_ADDR[3]` of `u_global` (257.5), and `pix_in_r[1]` of
-  `u_channel3` (236.8), whose antenna diode the ECO passes' hold repair left on the net ahead of a
-  hold cell, as it did for 235 of the 560 partition inputs (`edge_taps_3`, on `edge_taps_2`'s
-  GDS, 3dcae10). Sign-off, the kit's deck and the flow's `check_antennas` pass them all. The
-  flow is unchanged, since a change needs a full rebuild.
+  three of them over the 220 that sign-off's notes let stand: the top's SRAM inputs
+  `A_BIST_ADDR[5]` of `g_sram[1].u_smooth` (266.0) and `A_BIST_ADDR[3]` of `u_global` (257.5),
+  and the input of a buffer on the partition's histogram SRAM BIST address net (236.8, in each
+  partition; the partition's own GDS shows it alone) (`edge_taps_3`, on `edge_taps_2`'s GDS,
+  3dcae10). Sign-off, the kit's deck and the flow's `check_antennas` pass them all. The flow is
+  unchanged, since a change needs a full rebuild.
 - Release 1.2 itself: its `make signoff` at 3dcae10 ran in two invocations in one clone
   (`edge_taps_1`, stopped after the top's first ECO pass when its session ended; `edge_taps_2`,
   which went on from there), not in one. At this machine's pace one invocation takes about nine
