@@ -108,7 +108,11 @@ pin of each was found from the routed database by position:
 Sign-off's notes let a ratio up to 220 stand in this copy of the deck; three gates lie above it,
 two SRAM inputs at the top and one buffer input in the partition. Each is a gate whose wire reaches
 a diffusion of more than 0.16 um2 only through a higher metal, or not at all. The flow's
-``check_antennas`` and sign-off pass all nine. They are listed as open in the README; the flow was
+``check_antennas`` and sign-off pass all nine. For the partition's gate, ``check_antennas -net
+net6628 -verbose`` on ``b3_eco3`` gives a Metal2 ratio of 28.75 and a cumulative 138.36 at Metal3,
+where the deck measures 117.5 and 236.8; OpenROAD takes the SRAM pins' gate areas from the SRAM's
+LEF and the deck measures the gates drawn in the GDS, but which difference makes the gap was not
+traced. They are listed as open in the README; the flow was
 not changed for them, since any change needs a full rebuild of both levels, which this machine
 cannot finish in a session. Release 1.1 was not run through this deck.
 
