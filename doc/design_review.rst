@@ -7,7 +7,7 @@ cases through it. Rows DR-01 to DR-12 are the findings of the first review, and 
 R2-6 those of a second review. Rows FP-1 and FP-2 re-review the floorplan after the partition
 outline was set from its placed run. Rows DR-13 to DR-17 come from a review of the supply taps
 after release 1.1, whose drop figures are estimates from a resistor model of the edge buses
-and straps. Their floorplan and source checks have run (run ``edge_taps_1``), and the sign-off
+and straps. Their floorplan and source checks have run (runs ``edge_taps_1`` and ``edge_taps_3``), and the sign-off
 and hand-off runs that their last column names ran on the release 1.2 candidate (run
 ``edge_taps_2``: top drop 0.875% on VDD and 0.874% on VSS, outline goal met, abstract check
 passed in ``make handoff``). Each fix is part of the specification, and where the RTL
@@ -135,7 +135,8 @@ Testbench runs are runs of the top-level bench, selected with ``+test=NAME``.
        each cut on its TopMetal1 copy, and the other rail's strap runs through the cut to the
        edge (Power grid and IR drop in the specification).
      - ``tests/check_floorplan.tcl`` on the routed top and on the hand-off abstract, seen to fail
-       on release 1.1's floorplan and abstract (its routed top was not rebuilt)
+       on release 1.1's floorplan, on its rebuilt routed ``v10`` and on abstracts written from
+       both (run ``edge_taps_3``; its ``v10_eco3`` was not reached)
    * - DR-14
      - With both buses on TopMetal1 instead, the south VSS bus loses its TopMetal2 bars and its
        resistance rises about 2.45 times (1.79e-4 to 4.38e-4 ohm per um). An estimate gives

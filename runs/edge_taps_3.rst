@@ -52,6 +52,37 @@ The top's power-grid check is the one that failed in ``edge_taps_2`` on its own 
 it ran inside ``make signoff`` with sign-off's source squares and passed on the same output. This is
 a third invocation over that build, not the single one that release 1.2 needs.
 
+The floorplan check on release 1.1's routed top
+-----------------------------------------------
+
+Release 1.1 was rebuilt in a fresh clone at 9c34760 with ``make top-final NUM_CORES=10
+SIGNOFF_JOBS=5`` (started 13:54): the partition with its ECO passes and views, then the top to its
+routed ``v10`` at 17:23 (detailed routing 1 h 39 min). Its ECO passes were still running when this
+record was written, so ``v10_eco3`` was not reached; at 9c34760 no stage after the floorplan draws
+supply shapes or pins, and the ECO passes draw none. ``tests/check_floorplan.tcl`` as of 3dcae10 (unchanged since) on
+that routed ``v10``, with release 1.1's configuration, exits 1::
+
+   FAIL VDD tap (1399.48-1415.48, 56.40-109.40) touches neither the north nor the south die edge
+   FAIL VDD tap (1399.48-1415.48, 56.40-109.40): VSS on TopMetal2 at (13.48, 26.0, 2095.88, 50.0) lies between it and the edge
+   ... the same two for the other four inner-rail taps
+   FAIL no VDD and VSS tap within 50.4 um of the north point at 525.00
+   ... the same for the other four points
+   FLOORPLAN CHECK FAIL (15)
+
+An abstract written from the same database with release 1.1's command (``write_abstract_lef
+-bloat_occupied_layers``) fails the check in its LEF form, on every pin as well as on the taps::
+
+   abstract: 464 pin shapes, 7 obstructions
+   FAIL an obstruction on Metal4 covers pin clk_pix at (161.66, 4639.28, 161.86, 4640.0)
+   ... nine more named
+   FAIL 454 more pin shapes lie under an obstruction
+   FAIL VDD tap (1565.00-1585.00, 4616.00-4640.00): OBS on TopMetal2 at (0.0, 0.0, 2100.0, 4640.0) lies between it and the edge
+   ... and the taps as above
+   FLOORPLAN CHECK FAIL (31)
+
+The release 1.2 candidate's routed top and its hand-off abstract pass the same check
+(``edge_taps_2`` and the table above).
+
 Stricter antenna probe on the top's GDS
 ---------------------------------------
 

@@ -137,7 +137,8 @@ itself is at the last commit on main.
   edge, VDD and VSS side by side at each point, drawn by rule at floorplan and held to
   `flow/bignay_ltm/supply_taps.txt`; sign-off's sources at their edge faces, held to the same list
   by `tests/supply_sources.py` in `make ci` (fails on release 1.1's sources); the floorplan check
-  on the routed top and on the hand-off abstract (fails on release 1.1's floorplan and abstract);
+  on the routed top and on the hand-off abstract (fails on release 1.1's floorplan, its routed `v10`
+  and their abstracts, `edge_taps_1` and `edge_taps_3`);
   top SIGNOFF PASS with them, drop 0.875% / 0.874% of the 1% share (`edge_taps_2`).
 
 ## Open
@@ -194,9 +195,10 @@ itself is at the last commit on main.
   it fits on a machine like `make_signoff_6`'s. Until it runs, the build is tagged `v1.2-rc1`, not
   `v1.2`. A later session's machine was as slow (partition synthesis 34 s), so the single
   invocation was started and stopped at three minutes (`edge_taps_3`).
-- Release 1.1's failing cases for the new checks were shown on its rebuilt floorplan and on
-  abstracts written with its command (`edge_taps_1`), not on its routed `v10_eco3`, which was not
-  rebuilt; no ECO stage of release 1.1 touched the grid.
+- Release 1.1's failing cases for the new checks were shown on its rebuilt floorplan
+  (`edge_taps_1`) and on its rebuilt routed top `v10` with an abstract written from it by its
+  command (15 and 31 findings, `edge_taps_3`, 9c34760), not on its `v10_eco3`, whose ECO passes were
+  still running when the record was written; no ECO stage of release 1.1 draws supply shapes or pins.
 - The partition's abstract still puts its obstruction over its pins (`flow/common/views.tcl`);
   only the top's flow reads it.
 - Release 1.1 as built: its north VSS taps and south VDD taps lie behind the other rail's
