@@ -193,8 +193,8 @@ itself is at the last commit on main.
   which went on from there), not in one. At this machine's pace one invocation takes about nine
   hours (top routed at 3 h 29 min against 1 h 48 min in `make_signoff_6`), longer than a session;
   it fits on a machine like `make_signoff_6`'s. Until it runs, the build is tagged `v1.2-rc1`, not
-  `v1.2`. A later session's machine was as slow (partition synthesis 34 s), so the single
-  invocation was started and stopped at three minutes (`edge_taps_3`).
+  `v1.2`. The machine was as slow again for `edge_taps_3` (partition synthesis 34 s), so
+  the single invocation was started and stopped at three minutes.
 - Release 1.1's failing cases for the new checks were shown on its rebuilt floorplan
   (`edge_taps_1`) and on its rebuilt routed top `v10` with an abstract written from it by its
   command (15 and 31 findings, `edge_taps_3`, 9c34760), not on its `v10_eco3`, whose ECO passes were
