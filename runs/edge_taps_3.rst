@@ -145,7 +145,10 @@ where the deck measures 117.5 and 236.8; OpenROAD takes the SRAM pins' gate area
 LEF and the deck measures the gates drawn in the GDS, but which difference makes the gap was not
 traced. They are listed as open in the README; the flow was
 not changed for them, since any change needs a full rebuild of both levels, which this machine
-cannot finish in a session. Release 1.1 was not run through this deck.
+cannot finish in a session. Release 1.1 was not run through this deck; its partition, rebuilt at
+9c34760 for the floorplan check above, has a routed database byte for byte equal to the
+candidate's (``b3_eco3/6_final.odb``, same SHA-1), so the partition's gate is in release 1.1
+as well.
 
 While the partition gate was being traced, the top's partition inputs were counted: 235 of the 560
 no longer have the partition antenna diode on the net to the pin, since repairs after global routing
