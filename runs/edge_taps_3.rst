@@ -17,8 +17,8 @@ In the clone of ``edge_taps_1`` and ``edge_taps_2``, whose build was made at 3dc
 was checked out at 86a9e6e and ``make signoff NUM_CORES=10 SIGNOFF_JOBS=5 HOLD_JOBS=4`` invoked
 once (13:51 to 14:37, 46 min). Between the two commits, outside the documents and run records,
 only ``tests/power_grid`` (the corrected source model, 3a328a9, and the peak-power grid script),
-``tests/worst_paths.py`` and ``flow/common/picture.py`` changed; ``make signoff`` reads none of the
-flow files among them. Make found both sign-off marks (``ltm_channel.b3_eco3.done``,
+``tests/worst_paths.py`` and ``flow/common/picture.py`` changed; of these ``make signoff`` runs
+only ``tests/power_grid/power_grid.py``. Make found both sign-off marks (``ltm_channel.b3_eco3.done``,
 ``bignay_ltm.v10_eco3.done``) present and newer than their inputs, so it ran the own checks only,
 on ``edge_taps_2``'s databases and sign-off outputs. It ended with exit 0::
 
@@ -59,8 +59,8 @@ Release 1.1 was rebuilt in a fresh clone at 9c34760 with ``make top-final NUM_CO
 SIGNOFF_JOBS=5`` (started 13:54): the partition with its ECO passes and views, then the top to its
 routed ``v10`` at 17:23 (detailed routing 1 h 39 min). Its ECO passes were still running when this
 record was written, so ``v10_eco3`` was not reached; at 9c34760 no stage after the floorplan draws
-supply shapes or pins, and the ECO passes draw none. ``tests/check_floorplan.tcl`` as of 3dcae10 (unchanged since) on
-that routed ``v10``, with release 1.1's configuration, exits 1::
+supply shapes or pins, and the ECO passes draw none. ``tests/check_floorplan.tcl`` as of 3dcae10
+(unchanged since) on that routed ``v10``, with release 1.1's configuration, exits 1::
 
    FAIL VDD tap (1399.48-1415.48, 56.40-109.40) touches neither the north nor the south die edge
    FAIL VDD tap (1399.48-1415.48, 56.40-109.40): VSS on TopMetal2 at (13.48, 26.0, 2095.88, 50.0) lies between it and the edge
