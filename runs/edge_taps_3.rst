@@ -145,10 +145,11 @@ where the deck measures 117.5 and 236.8; OpenROAD takes the SRAM pins' gate area
 LEF and the deck measures the gates drawn in the GDS, but which difference makes the gap was not
 traced. They are listed as open in the README; the flow was
 not changed for them, since any change needs a full rebuild of both levels, which this machine
-cannot finish in a session. Release 1.1 was not run through this deck; its partition, rebuilt at
-9c34760 for the floorplan check above, has a routed database byte for byte equal to the
-candidate's (``b3_eco3/6_final.odb``, same SHA-1), so the partition's gate is in release 1.1
-as well.
+cannot finish in a session. The same deck on release 1.1's routed top ``v10``, rebuilt at
+9c34760 for the floorplan check above (before its ECO passes, 1 h 34 min with three threads),
+reports the same nine gates with the same ratios, so they are not new in the candidate; release
+1.1's ``v10_eco3`` was not run through it. The partition's routed database rebuilt at 9c34760 is
+byte for byte the candidate's (``b3_eco3/6_final.odb``, same SHA-1).
 
 While the partition gate was being traced, the top's partition inputs were counted: 235 of the 560
 no longer have the partition antenna diode on the net to the pin, since repairs after global routing

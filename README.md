@@ -186,7 +186,8 @@ itself is at the last commit on main.
   `A_BIST_ADDR[5]` of `g_sram[1].u_smooth` (266.0) and `A_BIST_ADDR[3]` of `u_global` (257.5),
   and the input of a buffer on the partition's histogram SRAM BIST address net (236.8, in each
   partition; the partition's own GDS shows it alone) (`edge_taps_3`, on `edge_taps_2`'s GDS,
-  3dcae10). Sign-off, the kit's deck and the flow's `check_antennas` pass them all. The flow is
+  3dcae10). Release 1.1's routed `v10`, rebuilt at 9c34760, shows the same nine with the same
+  ratios. Sign-off, the kit's deck and the flow's `check_antennas` pass them all. The flow is
   unchanged, since a change needs a full rebuild.
 - Release 1.2 itself: its `make signoff` at 3dcae10 ran in two invocations in one clone
   (`edge_taps_1`, stopped after the top's first ECO pass when its session ended; `edge_taps_2`,
