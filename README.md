@@ -138,7 +138,7 @@ itself is at the last commit on main.
   `flow/bignay_ltm/supply_taps.txt`; sign-off's sources at their edge faces, held to the same list
   by `tests/supply_sources.py` in `make ci` (fails on release 1.1's sources); the floorplan check
   on the routed top and on the hand-off abstract (fails on release 1.1's floorplan, its routed `v10`
-  and their abstracts, `edge_taps_1` and `edge_taps_3`);
+  and their abstracts, `edge_taps_1` and `edge_taps_3`, at 9c34760);
   top SIGNOFF PASS with them, drop 0.875% / 0.874% of the 1% share (`edge_taps_2`).
 
 ## Open
@@ -187,7 +187,7 @@ itself is at the last commit on main.
   and the input of a buffer on the partition's histogram SRAM BIST address net (236.8, in each
   partition; the partition's own GDS shows it alone) (`edge_taps_3`, on `edge_taps_2`'s GDS,
   3dcae10). Release 1.1's routed `v10`, rebuilt at 9c34760, shows the same nine with the same
-  ratios. Sign-off, the kit's deck and the flow's `check_antennas` pass them all. The flow is
+  ratios (`edge_taps_3`). Sign-off, the kit's deck and the flow's `check_antennas` pass them all. The flow is
   unchanged, since a change needs a full rebuild.
 - Release 1.2 itself: its `make signoff` at 3dcae10 ran in two invocations in one clone
   (`edge_taps_1`, stopped after the top's first ECO pass when its session ended; `edge_taps_2`,
@@ -213,7 +213,8 @@ itself is at the last commit on main.
   `edge_taps_2`, 3dcae10).
 - `lock` is not applicable in a clone without the lock folder beside it; `signoff lock` in the
   working tree passes on the same limits files.
-- CI passed on 416c18d (1,212 s), with the sources step. `.ci/run` with an empty HOME passed in
+- CI passed on 86a9e6e (1,301 s), with the sources step; later commits change only documents
+  and run records. `.ci/run` with an empty HOME passed in
   a clean clone at de643ee (24 minutes on this machine, beside another run).
 
 ## Tools
