@@ -343,7 +343,7 @@ From there to every cell and partition pin the static drop at sign-off's activit
 VDD and 0.874% on VSS (run ``edge_taps_2``), against the top's share of 1.0%, where release 1.1,
 fed inside the outline, read 0.731% and 0.721%. The drop inside a partition comes on top (0.105%
 against its share of 0.6%), and so does the chip's own drop up to the taps. The grid is
-resistive, so 1.6% at peak power is the 2% limit at 1.25 times that power. DROPLINE
+resistive, so 1.6% at peak power is the 2% limit at 1.25 times that power.
 
 Test access
 ===========
@@ -439,7 +439,7 @@ Timing exceptions
 =================
 
 The chip's constraints must carry the exceptions below on the block's pins, each in its
-modes. They are in the hand-off SDC of each mode.
+modes. They are in the hand-off SDC of each mode and corner.
 
 .. list-table:: Exceptions on the block's pins
    :header-rows: 1
@@ -499,10 +499,11 @@ partition are in its own SDC, whose pins each of the four instances takes under 
      - ``scan_shift``
      - the partitions' views time their ports against their ``clk_pix`` pin, where their
        muxes put ``clk_test``
-   * - ``set_clock_uncertainty -hold 0.15`` on ``u_channel*/clk_pix`` and ``clk_test``
-     - ``func``, ``scan_shift``, ``mbist``
+   * - ``set_clock_uncertainty -hold`` on ``u_channel*/clk_pix`` and ``clk_test``: 0.05 ns
+       plus 0.40, 0.25 and 0.17 ns at the slow, typical and fast corners
+     - all
      - the partitions' views have an ideal clock edge and no derates, which reads hold up to
-       0.094 ns better than the flat netlists at the fast corner
+       0.353, 0.210 and 0.136 ns better than the flat netlists at those corners
 
 Hand-off views
 ==============
@@ -532,9 +533,10 @@ databases. None of these files is committed.
      - netlist of the final database, with antenna diodes and without fill
    * - ``LEVEL.slow.spef``, ``LEVEL.typ.spef``, ``LEVEL.fast.spef``
      - parasitics of each corner
-   * - ``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``, ``LEVEL.scan_capture.sdc``,
-       ``LEVEL.mbist.sdc``
-     - constraints of each sign-off mode, as the timer reads them on the final database
+   * - ``LEVEL.MODE.CORNER.sdc``, MODE ``func``, ``scan_shift``, ``scan_capture`` or
+       ``mbist`` and CORNER ``slow``, ``typ`` or ``fast``
+     - constraints of each sign-off mode at each corner, as the timer reads them on the final
+       database
    * - ``bignay_ltm.workload.saif``
      - activity of every net in the peak workload's power window
 
@@ -554,8 +556,10 @@ The timing views leave out the 5% OCV derates, which ``write_timing_model`` sets
 the input driver, which it would count into every input arc. A chip that applies its own
 derates to the block's cells covers the first. The SDC files name the registers whose mean
 clock arrival the port budgets count from (``-reference_pin``), so they need none of the
-project's scripts. The partition's SDC carry the slow corner's source latency at its clock pin
-(1.0 ns, against 0.7 ns typical and 0.5 ns fast).
+project's scripts. Each corner has its own SDC, because two values differ by corner: the
+partition's source latency at its clock pin (1.0, 0.7 and 0.5 ns at slow, typical and fast) and
+the top's hold margin at the partition clock pins (see Timing exceptions). A chip that times
+several corners in one session must give each corner its own file's values.
 
 The activity is the bench's ``workload`` test on the routed netlists of both levels, with full
 scale noise on all four channels, every clock gate open and the engine building a tile row's

@@ -6,6 +6,10 @@ HANDOFF_MODES = func scan_shift scan_capture mbist
 CHANNEL_HANDOFF = $(HANDOFF)/ltm_channel
 TOP_HANDOFF = $(HANDOFF)/bignay_ltm
 
+# Constraints are written for each mode and corner, since the hold margin at the partition clock
+# pins and the partition's clock source latency differ by corner.
+role = $$(case $(1) in typ) echo typical;; *) echo $(1);; esac)
+
 # OpenROAD session on a level's final result: $(call handoff_run,LEVEL,RESULTS) RUN_SCRIPT=...
 handoff_run = $(call orfs,$(1),$(notdir $(2))) CHANNEL_VIEWS=$(abspath $(CHANNEL_FINAL)) \
 	HANDOFF_DIR=$(abspath $(HANDOFF)/$(1)) run
@@ -26,10 +30,11 @@ handoff-channel: $(CHANNEL_FINAL)/ltm_channel.lef
 	done
 	$(call handoff_run,ltm_channel,$(CHANNEL_FINAL)) RUN_SCRIPT=$(CURDIR)/flow/common/netlist_parasitics.tcl \
 	  RUN_LOG_NAME_STEM=handoff_netlist_parasitics
-	for mode in $(HANDOFF_MODES); do \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_run,ltm_channel,$(CHANNEL_FINAL)) RUN_SCRIPT=$(CURDIR)/flow/common/mode_constraints.tcl \
-	    RUN_LOG_NAME_STEM=handoff_sdc_$$mode CORNERS=slow HANDOFF_MODE=$$mode || exit 1; \
-	done
+	    RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$corner CORNERS=$$corner SIGNOFF_ROLE=$(call role,$$corner) \
+	    HANDOFF_MODE=$$mode || exit 1; \
+	done; done
 
 # Top
 # Each corner's timing view is written in a session of its own, or the fast view takes the slow
@@ -43,10 +48,10 @@ handoff-top: $(CHANNEL_FINAL)/ltm_channel.lef $(TOP_LAST)/6_final.odb
 	  $(call handoff_run,bignay_ltm,$(TOP_LAST)) RUN_SCRIPT=$(CURDIR)/flow/bignay_ltm/views.tcl \
 	    RUN_LOG_NAME_STEM=handoff_views_$$corner CORNERS=$$corner || exit 1; \
 	done
-	for mode in $(HANDOFF_MODES); do \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_run,bignay_ltm,$(TOP_LAST)) RUN_SCRIPT=$(CURDIR)/flow/common/mode_constraints.tcl \
-	    RUN_LOG_NAME_STEM=handoff_sdc_$$mode CORNERS=slow HANDOFF_MODE=$$mode || exit 1; \
-	done
+	    RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$corner CORNERS=$$corner HANDOFF_MODE=$$mode || exit 1; \
+	done; done
 	LEVEL=bignay_ltm LEF=$(TOP_HANDOFF)/bignay_ltm.lef openroad -exit -no_init -no_splash tests/check_floorplan.tcl
 
 # Peak workload

@@ -1,4 +1,4 @@
-# One mode's constraints as the timer reads them on the final database, written out whole
+# One mode's constraints at one corner as the timer reads them on the final database, written out whole
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -9,4 +9,4 @@ read_spef $::env(HANDOFF_DIR)/$::env(DESIGN_NAME).$::env(CORNERS).spef
 set ::clock_tree_built 1
 set mode_name $::env(HANDOFF_MODE)
 source constraints/$::env(DESIGN_NAME).$mode_name.sdc
-write_sdc -no_timestamp $::env(HANDOFF_DIR)/$::env(DESIGN_NAME).$mode_name.sdc
+write_sdc -no_timestamp $::env(HANDOFF_DIR)/$::env(DESIGN_NAME).$mode_name.$::env(CORNERS).sdc
