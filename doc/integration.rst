@@ -226,6 +226,10 @@ gives its own.
      - 0
      - 1
 
+``test_mode`` changes only while ``clk_pix``, ``clk_reg`` and ``clk_test`` are low. The clock
+muxes are plain multiplexers, so a change while ``clk_test`` is high gives the pipeline an extra
+edge.
+
 Resets
 ======
 
@@ -262,8 +266,9 @@ shift and capture.
        values, and a read sampled at the first ``clk_reg`` edge returns 0 for the counts and
        1 for ``STATUS[5]``.
    * - ``rst_test_n``
-     - The TAP and the BIST sequencer reset. A March run in progress finishes in the engines
-       but is no longer reported as done. Functional logic is unaffected.
+     - The TAP and the BIST sequencer reset. A March run in progress finishes in the
+       partitions' engines and stops in the top's, and the sequencer does not report it.
+       Functional logic is unaffected.
      - The TAP is in Test-Logic-Reset with ``IDCODE`` selected. ``status_bist_done`` reads 0
        until the next run ends.
 

@@ -319,7 +319,7 @@ sampled at rising edge *t* is driven after edge *t* + 15, in all channels, at un
 with curves (``FIGURE latency_cycles`` is 16). ``valid``, ``sof`` and ``eol`` are delayed
 unchanged. In a cycle with ``valid`` low the colours keep the values of the last valid pixel,
 and they are 0 after reset until the first pixel leaves. With ``CTRL.gates_open`` set, or in
-test mode, they follow the idle inputs instead.
+test mode, they are the idle inputs instead, delayed by the 16 stages at unity gain.
 
 While a partition is in reset, and at the first two ``clk_pix`` edges after ``rst_pix_n``
 rises, input pixels are dropped. Pixels in flight when the reset is asserted are lost as

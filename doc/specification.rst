@@ -127,7 +127,8 @@ The data registers of stages 2 to 14 are clocked only when the stage before hold
 pixel, so while ``valid`` is low ``pix_out_r``, ``pix_out_g`` and ``pix_out_b`` keep the
 result of the last valid pixel. After reset they are 0 until the first pixel arrives. This
 holds with the clock gates closed. With ``CTRL.gates_open`` set, or in test mode, every stage
-is clocked and the colours follow the idle inputs. The
+is clocked and the colours in an idle cycle are the idle inputs, delayed by the 16 stages at
+unity gain. The
 partition is held in reset until its synchroniser releases, two ``clk_pix`` edges after
 ``rst_pix_n`` rises. Pixels sampled at those two edges, and pixels in flight when the reset is
 asserted, are dropped and give no output (``pix_out_valid`` stays low for them).
@@ -617,7 +618,8 @@ domains as it is.
    * - ``rst_test_n``
      - The TAP and the BIST sequencer reset (the sequencer is reset by either ``rst_test_n``
        or ``rst_pix_n``). Functional domains are unaffected. A March run in progress
-       finishes in the engines, but the sequencer no longer reports it as done.
+       finishes in the partitions' engines and stops in the top's, and the sequencer does
+       not report it.
 
 No port accepts a transfer while the logic behind it is in reset. ``reg_ack`` stays low
 during ``rst_reg_n``. Link ``valid`` and ``ready`` registers reset to 0 at both ends, and the
@@ -662,7 +664,8 @@ Modes
      - 1
      - BIST engines and the SRAMs' BIST ports on ``clk_pix``, the TAP on ``clk_test``
 
-The mode pins are static within a mode, with one exception. During a scan test ``scan_en``
+``test_mode`` changes only while ``clk_pix``, ``clk_reg`` and ``clk_test`` are low, since the
+clock muxes are plain multiplexers. The mode pins are static within a mode, with one exception. During a scan test ``scan_en``
 falls for capture (``test_mode = 1``, ``scan_en = 0``), and in capture ``clk_test`` clocks
 both ends of every crossing between ``clk_reg`` and ``clk_pix``, where functional mode has a
 false hold path. The flow leaves ``scan_en`` unconstrained, so that it repairs shift and
