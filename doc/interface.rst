@@ -434,7 +434,8 @@ Unused bits read 0. Other addresses read 0 and ignore writes, and writes to read
 registers are ignored. All accesses are acknowledged.
 
 ``STATUS[4]`` is high while a frame end is still in the engine's tile path (flush items
-not yet built) or a frame-end job is queued or running. ``STATUS[5]`` is high while the
+not yet built) or a frame-end job is queued or running, with no gap when the job is
+queued. ``STATUS[5]`` is high while the
 register side is busy (an item marked for transfer, a commit pending or held, a transfer in
 its handshake, or a reload asked for), or the pixel side is busy (reloading, an item in
 flight, or geometry or ``CTRL`` waiting to be forwarded to the partitions).
@@ -442,8 +443,9 @@ flight, or geometry or ``CTRL`` waiting to be forwarded to the partitions).
 The three counts are 8 bits a channel and wrap from 255 to 0. ``OVERRUN_COUNT`` counts dropped
 rewrites. ``CUT_COUNT`` counts scene cuts, including the forced ones of the first completed
 frame after reset, BIST or an aborted frame, and including those of jobs whose rewrite was
-dropped. ``FRAME_COUNT`` counts frame-end jobs whose rewrite was completed, so a job whose
-rewrite was dropped counts in ``OVERRUN_COUNT`` and not here. The counts are pixel-domain
+dropped. ``FRAME_COUNT`` counts frame-end jobs whose ``REWRITE_END`` the partition took inside
+the window that the job's own frame end opened. Every other job counts in ``OVERRUN_COUNT``
+and not here (see Overrun in the specification). The counts are pixel-domain
 state: ``rst_pix_n`` clears them, and ``rst_reg_n`` alone does not. The status synchronisers
 in ``clk_reg`` are reset by ``rst_reg_n``, however, so a read whose request is sampled at the
 first ``clk_reg`` edge after the register reset ends returns 0 for the counts and for

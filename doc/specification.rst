@@ -408,7 +408,9 @@ Frame-end job
 -------------
 
 A job for channel *n* is queued when the last node of the frame's last tile has been
-written to the raw-curve SRAM. Jobs are served one at a time, in the order they were queued.
+written to the raw-curve SRAM. The engine stays busy across that hand-over, so ``status_busy``
+is high without a gap from the frame end in the tile path to the end of the job. Jobs are served
+one at a time, in the order they were queued.
 A job first reads both global histograms of the channel and decides the scene cut, then
 hands the 32 tiles in rewrite order to the node units. Each node unit takes one tile through
 the filter, the write-back of the smoothed curve, the projection, the gain conversion and the
@@ -454,16 +456,32 @@ least the frame-end time (see `Frame-end cycle budget`_). The RTL does not check
 Overrun
 -------
 
-The engine never waits on a closed window. If the channel's window is closed when the
-rewrite would start, closes while the job waits in the queue, or closes (``evt_window``
-falls) before ``REWRITE_END`` has gone out, the job stops sending and rewrite items already
-queued for the link are thrown away. The job still runs the filter for all 32 tiles, so the
-smoothed curves and the scene-cut state follow the frames. ``status_overrun`` pulses once for
-the channel and its overrun count increments, and the job does not count as a completed frame
-(see ``FRAME_COUNT`` in the interface specification). The channel's next frame-end job
-rewrites the whole channel as usual, from its own filter step. A frame that starts after a
-dropped rewrite runs at unity gain if ``REWRITE_BEGIN`` had been taken, and with the old
-curves otherwise. Readout of the other channels is not held up.
+The engine never waits on a closed window. A job belongs to the window that its own frame end
+opened, and to no later one. The engine recognises a counted frame end by ``evt_frame_end`` and
+``evt_row_end`` arriving together, because the last row of a counted frame ends with the
+frame-end pixel. Its copy of ``evt_window`` is low in that cycle, so the job's window is the one
+it sees from the next cycle until the first fall. If that window never opened (the next ``sof``
+came within five cycles of the frame end), or closes at any time before the partition takes
+``REWRITE_END``, the job is an overrun, even if a later frame's window is open when it runs. The
+job stops sending at once, and rewrite items already queued for the link are thrown away. The
+job is queued before its channel's next counted frame end, since a counted frame has four tile
+rows and the least idle time lies between their ends.
+
+A job counts as completed only if the partition took its ``REWRITE_END`` inside that window. An
+item reaches the partition's input register two cycles after it leaves the engine, and the
+engine sees the window of that cycle two cycles later, so an item that leaves just before the
+engine sees the window close is dropped by the partition. It cannot land in a later window,
+because the window stays closed for at least five cycles after the ``sof`` that closes it. The
+job therefore ends five cycles after ``REWRITE_END`` has left, and counts as completed if the
+window has stayed open up to that point and ``evt_curves_valid`` shows the flag set.
+
+An overrun job still runs the filter for all 32 tiles, so the smoothed curves and the scene-cut
+state follow the frames. ``status_overrun`` pulses once for the channel and its overrun count
+increments, and the job does not count as a completed frame (see ``FRAME_COUNT`` in the
+interface specification). The channel's next frame-end job rewrites the whole channel as usual,
+from its own filter step. A frame that starts after a dropped rewrite runs at unity gain if
+``REWRITE_BEGIN`` had been taken, and with the old curves otherwise. Readout of the other
+channels is not held up.
 
 Abort, reset and BIST
 ---------------------
@@ -482,6 +500,13 @@ After ``rst_pix_n`` the contents of the engine's SRAMs are undefined. The first 
 channel reads an undefined previous histogram, but that frame is a scene cut in any case, and
 the frame sums in registers start afresh at row 0. While ``mbist_mode`` is high every channel is marked as
 having no previous frame, so the next completed frame of each channel is a scene cut.
+
+Raising ``mbist_mode`` cuts the partition's readout, whose ``hist_last`` then never comes. From
+the rise until the channel's receiver has been empty after the fall, the engine drops every
+item of the channel, keeps no finished tile waiting for its nodes, and numbers the next row from
+item 0. The partition sends nothing in that time, because it sweeps its histogram after the fall
+and counts only from the next ``sof``. Raising ``mbist_mode`` also closes every window, so a job
+that has not completed its rewrite by then is an overrun.
 
 Frame-end cycle budget
 ----------------------
@@ -507,7 +532,7 @@ the single node unit rather than the link sets the pace.
      - 15,804
      - 25%
    * - top testbench, ``workload`` run (``FIGURE frame_end_cycles``)
-     - 19,275
+     - 19,283
      - 30%
 
 The top figure includes the arrival of the bench frame's last tile rows. The limit holds with a

@@ -39,16 +39,11 @@ module ltm_curve_engine #(
   input  logic [3:0] curve_ready,
   output logic [3:0][10:0] curve_addr,
   output logic [3:0][31:0] curve_data,
-  // The engine keys on hist_last and hist_eof, so it needs neither row nor frame events.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0] evt_row_end,
   input  logic [3:0] evt_frame_end,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0] evt_abort,
   input  logic [3:0] evt_window,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0] evt_curves_valid,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // Status
   output logic [3:0] overrun_pulse,
@@ -67,21 +62,35 @@ module ltm_curve_engine #(
 );
 
   // Event port registers
+  logic [3:0] row_end;
+  logic [3:0] frame_end;
   logic [3:0] abort;
   logic [3:0] window;
+  logic [3:0] curves_valid;
   logic bist_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      row_end <= 4'd0;
+      frame_end <= 4'd0;
       abort <= 4'd0;
       window <= 4'd0;
+      curves_valid <= 4'd0;
       bist_active <= 1'b0;
     end else begin
+      row_end <= evt_row_end;
+      frame_end <= evt_frame_end;
       abort <= evt_abort;
       window <= evt_window;
+      curves_valid <= evt_curves_valid;
       bist_active <= mbist_mode;
     end
   end
+
+  // The last row of a counted frame ends with the frame-end pixel, so both events come together.
+  logic [3:0] counted_end;
+
+  assign counted_end = row_end & frame_end;
 
   // Histogram link receivers
   logic [3:0] rx_present;
@@ -193,6 +202,8 @@ module ltm_curve_engine #(
     .job_first(job_first),
     .job_slot(job_slot),
     .window(window),
+    .counted_end(counted_end),
+    .curves_valid(curves_valid),
     .raw_busy(raw_busy),
     .global_busy(hist_write),
     .fetch(fetch),

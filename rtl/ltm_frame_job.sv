@@ -5,7 +5,9 @@
 // tiles to the node units in rewrite order and sends the channel's rewrite: REWRITE_BEGIN, the two
 // halves of every bank word and REWRITE_END. If the channel's window closes before REWRITE_END is
 // out, we drop the rest of the rewrite at once but still filter every tile, so the smoothed curves
-// stay whole for the next frame.
+// stay whole for the next frame. A job may only write into the window that its own frame end
+// opened, so every job carries a lost flag that any cycle with that channel's window closed sets for
+// good, and it counts as completed only once the partition shows that it took REWRITE_END.
 module ltm_frame_job #(
   parameter int NODE_UNITS = 2
 ) (
@@ -21,6 +23,8 @@ module ltm_frame_job #(
   input  logic job_slot,
 
   input  logic [3:0] window,
+  input  logic [3:0] counted_end,
+  input  logic [3:0] curves_valid,
 
   input  logic [1:0] raw_busy,
   input  logic global_busy,
@@ -77,27 +81,48 @@ module ltm_frame_job #(
     ITEM_END
   } item_t;
 
-  // Job queue in arrival order. Each channel has at most one job waiting as long as a job takes
-  // less than a frame. A push into a full queue is refused, so it never overwrites another job.
-  logic [3:0][3:0] queue;
+  // Own window of each channel's latest counted frame end. Our copy of the window is low in the
+  // cycle in which that frame end arrives, so the window it opened is the one seen from the next
+  // cycle until its first fall. A job is pushed well before its channel's next counted frame end.
+  logic [3:0] own_window;
+  logic push_lost;
+
+  assign push_lost = !(own_window[job_channel] && window[job_channel]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_window <= 4'd0;
+    end else begin
+      own_window <= counted_end | (own_window & window);
+    end
+  end
+
+  // Job queue in arrival order, entries {channel, first, slot, lost}. Each channel has at most one
+  // job waiting as long as a job takes less than a frame. A push into a full queue is refused, so it
+  // never overwrites another job.
+  logic [3:0][4:0] queue;
+  logic [3:0][4:0] queue_aged;
   logic [2:0] queue_count;
   logic queue_pop;
   logic queue_push;
 
   assign queue_push = job_push && (queue_count != 3'd4 || queue_pop);
 
+  for (genvar i = 0; i < 4; i++) begin : g_age
+    assign queue_aged[i] = {queue[i][4:1], queue[i][0] || !window[queue[i][4:3]]};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue <= '0;
       queue_count <= 3'd0;
     end else begin
-      if (queue_pop) begin
-        for (int i = 0; i < 3; i++) begin
-          queue[i] <= queue[i+1];
-        end
+      for (int i = 0; i < 3; i++) begin
+        queue[i] <= queue_pop ? queue_aged[i+1] : queue_aged[i];
       end
+      queue[3] <= queue_aged[3];
       if (queue_push) begin
-        queue[2'(queue_count - {2'd0, queue_pop})] <= {job_channel, job_first, job_slot};
+        queue[2'(queue_count - {2'd0, queue_pop})] <= {job_channel, job_first, job_slot, push_lost};
       end
       queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
     end
@@ -110,36 +135,22 @@ module ltm_frame_job #(
   logic slot;
   logic cut;
   logic dropped;
-  logic [3:0] pending;
-  logic [3:0] window_prev;
-  logic [3:0] window_fell;
+  logic lost;
+  logic completed;
   emit_state_t emit_state;
 
   assign queue_pop = (job_state == J_IDLE) && (queue_count != 3'd0);
   assign rewrite_channel = channel;
-  assign rewrite_open = window[channel] && !window_fell[channel];
+  assign rewrite_open = window[channel] && !lost;
+  assign completed = !lost && curves_valid[channel];
 
-  // A window that closes while the channel's job waits or runs marks the rewrite lost.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending <= 4'd0;
-      window_prev <= 4'd0;
-      window_fell <= 4'd0;
+      lost <= 1'b1;
+    end else if (queue_pop) begin
+      lost <= queue_aged[0][0];
     end else begin
-      window_prev <= window;
-      for (int n = 0; n < 4; n++) begin
-        if (job_state == J_FINISH && channel == 2'(n)) begin
-          pending[n] <= 1'b0;
-          window_fell[n] <= 1'b0;
-        end else begin
-          if (queue_push && job_channel == 2'(n)) begin
-            pending[n] <= 1'b1;
-          end
-          if (pending[n] && window_prev[n] && !window[n]) begin
-            window_fell[n] <= 1'b1;
-          end
-        end
-      end
+      lost <= lost || !window[channel];
     end
   end
 
@@ -233,11 +244,11 @@ module ltm_frame_job #(
     end else begin
       scene_cut_pulse <= 4'd0;
       frame_done_pulse <= 4'd0;
-      busy <= (job_state != J_IDLE) || (queue_count != 3'd0);
+      busy <= (job_state != J_IDLE) || (queue_count != 3'd0) || job_push;
       case (job_state)
         J_IDLE: begin
           if (queue_pop) begin
-            {channel, first, slot} <= queue[0];
+            {channel, first, slot} <= queue[0][4:1];
             job_state <= J_DISTANCE;
           end
         end
@@ -257,7 +268,7 @@ module ltm_frame_job #(
           end
         end
         J_FINISH: begin
-          frame_done_pulse[channel] <= !dropped;
+          frame_done_pulse[channel] <= !dropped && completed;
           job_state <= J_IDLE;
         end
         default: job_state <= J_IDLE;
@@ -430,6 +441,7 @@ module ltm_frame_job #(
   logic [5:0] release_tile;
   logic [UNIT_W-1:0] release_unit;
   logic [2:0] outstanding;
+  logic [1:0] settle;
   logic produce;
   item_t produce_kind;
   logic release_now;
@@ -493,6 +505,7 @@ module ltm_frame_job #(
       release_tile <= 6'd0;
       release_unit <= '0;
       outstanding <= 3'd0;
+      settle <= 2'd0;
       dropped <= 1'b0;
       overrun_pulse <= 4'd0;
       unit_release <= '0;
@@ -543,6 +556,10 @@ module ltm_frame_job #(
         load_unit <= release_unit;
         release_tile <= release_tile + 6'd1;
         release_unit <= (release_unit == LAST_UNIT) ? '0 : release_unit + 1'b1;
+      end
+
+      if (job_state == J_FINISH && !dropped && !completed) begin
+        overrun_pulse[channel] <= 1'b1;
       end
 
       if (drop_now) begin
@@ -602,11 +619,18 @@ module ltm_frame_job #(
           E_END: begin
             if (produce) begin
               emit_state <= E_WAIT;
+              settle <= 2'd0;
             end
           end
+          // The partition acts on REWRITE_END two cycles after it has left, and its window and
+          // curves-valid flag reach our port registers two and three cycles later. The job therefore
+          // ends five cycles after REWRITE_END has left, when both show whether it was taken.
           E_WAIT: begin
             if (outstanding == 3'd0) begin
-              emit_state <= E_DONE;
+              settle <= settle + 2'd1;
+              if (settle == 2'd2) begin
+                emit_state <= E_DONE;
+              end
             end
           end
           E_RELEASE: begin

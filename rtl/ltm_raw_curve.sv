@@ -45,6 +45,7 @@ module ltm_raw_curve (
   logic [3:0][4:0] flush_bin;
   logic [3:0][7:0] item_index;
   logic [3:0] discard;
+  logic [3:0] draining;
   logic [3:0] prev_valid;
   logic [3:0] slot;
   logic [3:0] first_pending;
@@ -103,6 +104,7 @@ module ltm_raw_curve (
         flushing[n] <= 1'b0;
         flush_bin[n] <= 5'd0;
         discard[n] <= 1'b0;
+        draining[n] <= 1'b0;
         prev_valid[n] <= 1'b0;
         slot[n] <= 1'b0;
         first_pending[n] <= 1'b0;
@@ -145,6 +147,14 @@ module ltm_raw_curve (
         // BIST leaves the smoothed curves and the previous histograms undefined, as reset does.
         if (bist_active) begin
           prev_valid[n] <= 1'b0;
+        end
+
+        // BIST cuts the partition's readout, whose hist_last never comes. We drop the items still
+        // on the link until the receiver has been empty after BIST, and number the next row from 0.
+        if (bist_active || draining[n]) begin
+          item_index[n] <= 8'd0;
+          draining[n] <= bist_active || rx_holding[n];
+          discard[n] <= bist_active || rx_holding[n];
         end
       end
     end
@@ -347,6 +357,8 @@ module ltm_raw_curve (
         pending_total[n] <= 21'd0;
         pending_row[n] <= 2'd0;
         pending_col[n] <= 3'd0;
+      end else if (bist_active) begin
+        pending_valid[n] <= 1'b0;
       end else if (s3_valid && (s3_channel == 2'(n)) && (s3_bin == 5'd31)) begin
         pending_valid[n] <= s3_keep;
         pending_excess[n] <= excess[n][20:5];
