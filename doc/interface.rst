@@ -705,10 +705,15 @@ write, [31:0] holds whatever the sequencer returned for it, which is not specifi
 ``BIST_START`` and ``MEM_ACCESS`` act only in ``mbist`` mode. An Update-DR of either is ignored
 outside ``mbist`` mode, and also while the previous command is still in flight, that is until
 the sequencer on ``clk_pix`` has acknowledged it and the acknowledge has fallen again. A
-memory access waits in the sequencer until a running BIST has ended. A run takes about
-2,570 ``clk_pix`` cycles, after which ``BIST_STATUS[17]`` reads 1. An accepted ``BIST_START``
-sets the captured status to running at once, so a capture right after it does not show the
-previous run as done.
+memory access waits until the March engine of its SRAM (the partition's or the top's) has ended
+its run. A run takes about 2,570 ``clk_pix`` cycles, after which ``BIST_STATUS[17]`` reads 1. An
+accepted ``BIST_START`` sets the captured status to running at once, so a capture right after it
+does not show the previous run as done.
+
+The engines do not stop when ``mbist_mode`` falls during a run, and such a run is cut.
+``BIST_STATUS[18]`` stays 1 until the engines have ended it, and ``BIST_STATUS[17]``,
+``status_bist_done`` and ``STATUS[6]`` stay 0 after it, also when a ``BIST_START`` was taken
+while it was still in the engines. The fail bits of a cut run are not specified.
 
 The sequencer runs on ``clk_pix`` and is reset by ``rst_test_n`` or by ``rst_pix_n``. A command
 whose request is still up across a pixel reset is taken again after the release.
@@ -737,7 +742,7 @@ Status outputs
      - a frame end is in the engine's tile path, or a frame-end job is queued or running
    * - ``status_bist_done``
      - 1
-     - the last BIST run has ended
+     - the last BIST run has ended, with ``mbist_mode`` high throughout
    * - ``status_bist_fail``
      - 1
      - the last run failed in at least one SRAM
@@ -839,16 +844,20 @@ Where requests meet
        starts again, and the next completed frame of each channel is a scene cut.
    * - ``rst_pix_n`` during a TAP command
      - The sequencer is reset. The TAP keeps its request up, and the sequencer takes the
-       command again after the release. A ``MEM_ACCESS`` read is the exception once its
-       acknowledge has risen: the reset clears the read data, which the TAP takes up to three
-       ``clk_test`` cycles later, so the access can be marked done with some or all data bits
-       0. A read that overlapped a pixel reset must be repeated.
+       command again after the release. Once the acknowledge has risen, the TAP can take it
+       across the reset, and the command taken again is then made without a second
+       acknowledge. The next command is made normally either way. For a ``MEM_ACCESS`` read
+       whose acknowledge has risen, the reset clears the read data, which the TAP takes up to
+       three ``clk_test`` cycles later, so the access can be marked done with some or all data
+       bits 0. A read that overlapped a pixel reset must be repeated.
    * - ``MEM_ACCESS`` during a BIST run
-     - Waits until the run has ended, then is made. If ``mbist_mode`` falls while it waits, the
-       partition acknowledges it without accessing the SRAM, and the TAP takes commands again once
-       ``mbist_mode`` is back.
+     - Waits until the run has ended in the engine of its SRAM, then is made. If ``mbist_mode``
+       falls while it waits, it is acknowledged without accessing the SRAM, and the TAP takes
+       commands again once ``mbist_mode`` is back. The engines run on after the fall, so an
+       access made after ``mbist_mode`` is back still waits for the end of that run.
    * - ``BIST_START`` during a run
-     - No effect on the engines. The run in progress ends and reports.
+     - No effect on the engines. The run in progress ends and reports, except that a run cut by
+       the fall of ``mbist_mode`` is not reported done.
    * - Direct access with ``bist_sel = 3``, or outside ``mbist`` mode
      - Acknowledged with ``bist_rdata = 0``. No SRAM is accessed.
    * - TAP access outside ``mbist`` mode, or while a command is in flight

@@ -544,7 +544,9 @@ register. The staged value is copied into its shadow only if the synchronised ``
 has stayed inactive for 4 ``clk_pix`` cycles after the capture, and is discarded otherwise.
 The reason is that ``rst_reg_n`` clears the source data at once, while its synchronised copy
 reaches the pixel side two or three cycles later. The pixel side ignores the handshake while
-its copy of ``rst_reg_n`` is asserted.
+its copy of ``rst_reg_n`` is asserted. A request that falls before the copy has taken an
+acknowledge from before a pixel reset, so its staged value is discarded as well and no
+acknowledge is given, and the reload after the reset sends the item again.
 
 The shadows are ``CTRL``, ``CLIP_LIMIT``, ``SLOPE_MAX``, ``ALPHA``, ``CUT_THRESHOLD`` and the
 geometry group. Once a complete group is in the shadows, the engine forwards it to all four
@@ -709,10 +711,14 @@ The TAP on ``clk_test`` starts the BIST, reads its result for each SRAM, and in 
 reads and writes any word of any of the 17 SRAMs. Its commands cross to ``clk_pix`` by a
 four-phase handshake, one at a time. The sequencer reaches a partition over its ``bist_*``
 ports, which are plain ``clk_pix`` ports registered at the boundary, with a four-phase
-handshake of their own. A memory access waits until a BIST run has ended. After BIST the
-SRAM contents are undefined to the functional logic, so the curves-valid flags are held
-clear while ``mbist_mode`` is high, the next completed frame of every channel is a scene cut,
-and the histogram sweep runs when ``mbist_mode`` falls.
+handshake of their own. The sequencer passes a memory access on at once, and it waits in the
+partition or in ``ltm_top_bist`` until the March engine on its SRAM has ended its run. The
+engines run on when ``mbist_mode`` falls during a run. The sequencer keeps such a run marked
+running until the top engine ends it, and then does not report it done, because the SRAMs left
+their BIST ports in mid-run. After BIST the SRAM contents are undefined to the functional
+logic, so the curves-valid flags are held clear while ``mbist_mode`` is high, the next
+completed frame of every channel is a scene cut, and the histogram sweep runs when
+``mbist_mode`` falls.
 
 Clocks and clock gating
 =======================

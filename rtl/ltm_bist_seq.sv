@@ -2,9 +2,10 @@
 //
 // A command from the TAP is captured once its request has passed the synchroniser. A start pulses
 // every March engine at once, and we then wait for every done flag to fall and rise again. A memory
-// access goes to a partition over its bist_req/bist_ack handshake or to the top's own SRAMs, waits
-// for any BIST run to finish first, and holds its read data while the command is acknowledged.
-// The run state and the fail flags of all 17 SRAMs go back to the TAP as repeated snapshots.
+// access goes to a partition over its bist_req/bist_ack handshake or to the top's own SRAMs, where
+// it waits for that level's March engine, and its read data is held while the command is
+// acknowledged. The run state and the fail flags of all 17 SRAMs go back to the TAP as repeated
+// snapshots.
 module ltm_bist_seq (
   input  logic clk,
   input  logic rst_n,
@@ -72,8 +73,11 @@ module ltm_bist_seq (
   logic [1:0] partition_sel;
   logic partition_idle;
 
+  logic request_dropped;
+
   logic running;
   logic clearing;
+  logic cut;
   logic [4:0] engine_done;
   logic [16:0] fail;
 
@@ -144,7 +148,6 @@ module ltm_bist_seq (
       top_select <= '0;
     end else begin
       bist_start <= 1'b0;
-      top_access <= 1'b0;
       case (state)
         SEQ_IDLE: begin
           if (cmd_req_sync) begin
@@ -158,8 +161,6 @@ module ltm_bist_seq (
           end else if (captured_start) begin
             bist_start <= 1'b1;
             state <= SEQ_ACK;
-          end else if (running) begin
-            state <= SEQ_DECODE;
           end else if (captured_index >= 5'd12) begin
             top_access <= 1'b1;
             top_select <= captured_index[2:0] - 3'd4;
@@ -185,39 +186,76 @@ module ltm_bist_seq (
         SEQ_TOP: begin
           if (top_access_done) begin
             cmd_rdata <= top_rdata;
+            top_access <= 1'b0;
+            state <= SEQ_ACK;
+          end else if (!mbist_mode) begin
+            cmd_rdata <= '0;
+            top_access <= 1'b0;
             state <= SEQ_ACK;
           end
         end
         default: begin
-          cmd_ack <= cmd_req_sync;
-          if (cmd_ack && !cmd_req_sync) begin
+          // The TAP drops its request only on an acknowledge, so a request seen low since the
+          // capture has taken one from before a pixel reset. The repeated command then gets no
+          // acknowledge, or the next request would take it.
+          if (!cmd_req_sync || request_dropped) begin
+            cmd_ack <= 1'b0;
             state <= SEQ_IDLE;
+          end else begin
+            cmd_ack <= 1'b1;
           end
         end
       endcase
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_dropped <= 1'b0;
+    end else if (state == SEQ_IDLE) begin
+      request_dropped <= 1'b0;
+    end else if (!cmd_req_sync) begin
+      request_dropped <= 1'b1;
+    end
+  end
+
   // Run tracking
+  //
+  // The engines run on when mbist_mode falls, so a cut run stays running until they end and is
+  // then not reported done. It ends with the top engine, because a partition whose copy of
+  // mbist_mode fell first may have ignored the start and would never report done. A start taken
+  // while a cut run is still in the engines has no effect on them and leaves the run cut.
   assign engine_done = {top_done, part_done};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       clearing <= 1'b0;
+      cut <= 1'b0;
       bist_done <= 1'b0;
     end else if (bist_start) begin
       running <= 1'b1;
       clearing <= 1'b1;
+      cut <= running && cut;
       bist_done <= 1'b0;
-    end else if (!mbist_mode) begin
-      running <= 1'b0;
-      clearing <= 1'b0;
-    end else if (clearing) begin
-      clearing <= |engine_done;
-    end else if (running && (&engine_done)) begin
-      running <= 1'b0;
-      bist_done <= 1'b1;
+    end else if (running) begin
+      if (clearing) begin
+        clearing <= |engine_done;
+      end
+
+      if (!mbist_mode) begin
+        cut <= 1'b1;
+      end
+
+      if (cut || !mbist_mode) begin
+        if (top_done) begin
+          running <= 1'b0;
+          clearing <= 1'b0;
+        end
+      end else if (!clearing && (&engine_done)) begin
+        running <= 1'b0;
+        bist_done <= 1'b1;
+      end
     end
   end
 

@@ -120,7 +120,7 @@ module ltm_cfg_pix
 
   // Transfer handshake
   assign staged_geometry = staged_index >= ITEM_FRAME;
-  assign check_passed = (xfer_state == XFER_CHECK) && register_alive && (check_count == 2'd3);
+  assign check_passed = (xfer_state == XFER_CHECK) && register_alive && xfer_req_sync && (check_count == 2'd3);
 
   // A complete group that waits only for the engine must not be overwritten, so a new geometry item
   // waits for it. A group that waits for items of a reload is superseded instead, since the reload
@@ -142,8 +142,12 @@ module ltm_cfg_pix
           end
         end
         XFER_CHECK: begin
+          // The register side drops a request only on an acknowledge, so a request that falls here
+          // took one from before a pixel reset, and its item is not applied.
           if (!register_alive) begin
             xfer_state <= XFER_DISCARD;
+          end else if (!xfer_req_sync) begin
+            xfer_state <= XFER_IDLE;
           end else if (apply) begin
             xfer_state <= XFER_ACK;
             xfer_ack <= 1'b1;

@@ -3,6 +3,7 @@
 // One March engine tests the five SRAMs in lockstep through their BIST ports, and a direct access
 // drives a single read or write on the selected SRAM. Both go through one set of registers in front
 // of the BIST ports, and the read data comes back from the engine's registers at the SRAM outputs.
+// The sequencer holds access high until access_done, and an access waits while the engine runs.
 // The global histogram SRAM is 32 bits wide, so only the low half of its word is written and compared.
 module ltm_top_bist (
   input  logic clk,
@@ -52,6 +53,7 @@ module ltm_top_bist (
   logic half;
   logic [1:0] wait_count;
   logic waiting;
+  logic issue;
   logic [63:0] selected_word;
 
   ltm_march #(
@@ -73,6 +75,8 @@ module ltm_top_bist (
     .read_all_one(read_all_one)
   );
 
+  assign issue = access && !march_busy && !waiting && !access_done;
+
   // BIST port registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,7 +95,7 @@ module ltm_top_bist (
       port_data <= {32{march_data}};
       port_bm_low <= 1'b1;
       port_bm_high <= 1'b1;
-    end else if (access) begin
+    end else if (issue) begin
       sram_men <= 5'b00001 << access_select;
       sram_wen <= {5{access_we}} & (5'b00001 << access_select);
       sram_ren <= {5{!access_we}} & (5'b00001 << access_select);
@@ -135,7 +139,7 @@ module ltm_top_bist (
       access_rdata <= '0;
     end else begin
       access_done <= 1'b0;
-      if (access) begin
+      if (issue) begin
         select <= access_select;
         half <= access_half && (access_select != 3'd4);
         waiting <= 1'b1;
