@@ -2,13 +2,20 @@
 
 # Mode pins
 # The flow leaves them free, so that functional, shift, capture and BIST paths are all timed and
-# repaired in one netlist.
+# repaired in one netlist. mbist_mode changes with clk_pix running, between func and mbist, and
+# reaches only the clk_pix synchroniser. It is held only in the scan modes, and in func and mbist it
+# is an asynchronous input (below). The synchronised copies get no case analysis, since they change
+# in func and mbist and every path from them must be timed there.
 if {$mode ne "flow"} {
-  set mode_values [dict get {func {0 0 0} scan_shift {1 1 0} mbist {0 0 1}} $mode]
-  foreach port {test_mode scan_en mbist_mode} value $mode_values {
+  set mode_values [dict get {func {0 0} scan_shift {1 1} mbist {0 0}} $mode]
+  foreach port {test_mode scan_en} value $mode_values {
     # static while the mode lasts
     set_case_analysis $value [get_ports $port]
   }
+}
+if {$mode eq "scan_shift"} {
+  # held low through a scan test
+  set_case_analysis 0 [get_ports mbist_mode]
 }
 
 # Clock muxes outside test mode
@@ -75,7 +82,7 @@ set register_inputs [get_ports -filter "direction == input" reg_*]
 set register_outputs [get_ports -filter "direction == output" reg_*]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set mode_inputs [get_ports {test_mode scan_en mbist_mode}]
+set mode_inputs [get_ports {test_mode scan_en}]
 
 # Pixel and status ports, clk_pix
 # The port registers of the pixel paths sit inside the partitions, so these budgets hold only if the
@@ -238,6 +245,17 @@ if {$mode eq "scan_shift"} {
   set_input_delay {*}$test_outside -min 0.0 $held_inputs
   set_output_delay {*}$test_outside -max 20.0 $held_outputs
   set_output_delay {*}$test_outside -min 0.0 $held_outputs
+}
+
+# BIST mode pin
+# Driven by the chip's test controller at any time, and synchronised into clk_pix, so it only needs to
+# reach the synchroniser's first stage within one pixel period.
+if {$mode ne "scan_shift"} {
+  set_input_delay -clock clk_pix 0.0 [get_ports mbist_mode]
+  # asynchronous input, bounded to one pixel period
+  set_max_delay 7.212 -ignore_clock_latency -from [get_ports mbist_mode]
+  # asynchronous input, no hold relation to any clock
+  set_false_path -hold -from [get_ports mbist_mode]
 }
 
 # Resets

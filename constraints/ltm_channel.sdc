@@ -2,12 +2,18 @@
 
 # Mode pins
 # The flow leaves them free, so that shift, capture and BIST paths are all timed and repaired.
+# mbist_mode comes from the top's synchroniser and changes between func and mbist with clk_pix
+# running, so it is a registered clk_pix port there and is held only in the scan modes.
 if {$mode ne "flow"} {
-  set mode_values [dict get {func {0 0 0} scan_shift {1 1 0} mbist {0 0 1}} $mode]
-  foreach port {test_mode scan_en mbist_mode} value $mode_values {
+  set mode_values [dict get {func {0 0} scan_shift {1 1} mbist {0 0}} $mode]
+  foreach port {test_mode scan_en} value $mode_values {
     # static while the mode lasts
     set_case_analysis $value [get_ports $port]
   }
+}
+if {$mode eq "scan_shift"} {
+  # held low through a scan test
+  set_case_analysis 0 [get_ports mbist_mode]
 }
 
 # clk_pix
@@ -48,15 +54,15 @@ source /opt/signoff/sdc.tcl
 
 set pixel_inputs [get_ports pix_in_*]
 set pixel_outputs [get_ports pix_out_*]
-set link_inputs [get_ports -filter "direction == input" {hist_* curve_* bist_*}]
+set link_inputs [get_ports -filter "direction == input" {hist_* curve_* bist_* mbist_mode}]
 set link_outputs [get_ports -filter "direction == output" {hist_* curve_* evt_* bist_*}]
-set test_inputs [get_ports {scan_in[*] test_mode scan_en mbist_mode}]
+set test_inputs [get_ports {scan_in[*] test_mode scan_en}]
 set test_outputs [get_ports {scan_out[*]}]
 
 # Port budgets, clk_pix
 # The top's budgets less its own wire: 0.3 ns for the input buffer and the corridor crossing to the
-# west edge (pix_in 2.9 + 0.3), 0.3 ns from the east edge to the pad (pix_out 3.2 + 0.3). Links, events
-# and BIST ports are registered at both ends, and the top's wire gets 3.0 ns of the 6.99 ns between
+# west edge (pix_in 2.9 + 0.3), 0.3 ns from the east edge to the pad (pix_out 3.2 + 0.3). Links, events,
+# BIST ports and mbist_mode are registered at both ends, and the top's wire gets 3.0 ns of the 6.99 ns between
 # them, leaving 2.0 ns at each end (7.212 - 0.22 - 2.0 = 5.0).
 if {$mode ne "scan_shift"} {
   set outside [at_mean_arrival clk_pix]

@@ -154,8 +154,8 @@ Port budgets
 ============
 
 The budgets are the time outside the block, and each minimum is 0. Every input is driven by an
-``sg13g2_buf_4`` and every output sees 10 fF in the block's sign-off. The mode pins are held by
-case analysis in every mode.
+``sg13g2_buf_4`` and every output sees 10 fF in the block's sign-off. ``test_mode`` and
+``scan_en`` are held by case analysis in every mode, and ``mbist_mode`` in the scan modes only.
 
 .. list-table:: Port budgets by mode
    :header-rows: 1
@@ -196,6 +196,10 @@ case analysis in every mode.
      - asynchronous, 7.212 ns to their flops
      - asynchronous, 7.212 ns to their flops
      - asynchronous, 7.212 ns to their flops
+   * - ``mbist_mode``
+     - asynchronous, 7.212 ns to its synchroniser
+     - held at 0
+     - held at 0
 
 "Held" marks ports that the tester keeps still while the chains shift. The scan and TAP budgets
 are half the ``clk_test`` period for inputs and a quarter for ``tdo``. The specification's
@@ -225,6 +229,16 @@ gives its own.
      - 0
      - 0
      - 1
+
+``test_mode`` and ``scan_en`` are static within a test. ``mbist_mode`` moves the block between
+``func`` and ``mbist`` and may change at any time with ``clk_pix`` running, asynchronously to
+it. The block synchronises it into ``clk_pix`` and from there into ``clk_test`` for the TAP, so
+the chip needs no synchroniser of its own. The pin gets no input delay, only the bound in
+`Timing exceptions`_. It must stay at each level for at least 8 ``clk_pix`` cycles, and
+``clk_pix`` must run for a change to take effect. The TAP sees the mode about 3 ``clk_pix``
+cycles and 2 ``clk_test`` cycles after the pin, and ignores an Update-DR of ``BIST_START`` or
+``MEM_ACCESS`` before that, so the tester should wait at least 3 ``clk_test`` cycles after
+raising the pin. In the scan modes the pin is held at 0.
 
 Resets
 ======
@@ -431,9 +445,10 @@ BIST runs in ``mbist`` mode with ``clk_pix`` and ``clk_test`` running. ``BIST_ST
 March C- run on all 17 SRAMs at once, which takes about 2,570 ``clk_pix`` cycles (18.5 us). The
 result can be read through ``BIST_STATUS``, on ``status_bist_done`` and ``status_bist_fail``,
 or in ``STATUS[6]`` and ``STATUS[7]`` of the register port. While ``mbist_mode`` is high the
-pixel streams pass at unity gain and nothing is counted. When it falls, the partitions sweep
-their histograms (256 cycles), the curves are invalid, and the next completed frame of each
-channel is a scene cut.
+pixel streams pass at unity gain and nothing is counted. Pixels already in the partitions when
+it rises leave with the gain that they were tagged with, as the interface specification
+states. When it falls, the partitions sweep their histograms (256 cycles), the curves are
+invalid, and the next completed frame of each channel is a scene cut.
 
 Timing exceptions
 =================
@@ -448,9 +463,17 @@ modes. They are in the hand-off SDC of each mode.
    * - Constraint
      - Modes
      - Reason
-   * - ``set_case_analysis`` on ``test_mode``, ``scan_en`` and ``mbist_mode``
+   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
      - all
      - static within a mode
+   * - ``set_case_analysis 0`` on ``mbist_mode``
+     - ``scan_shift``, ``scan_capture``
+     - held low through a scan test
+   * - ``set_max_delay 7.212 -ignore_clock_latency`` and ``set_false_path -hold`` from
+       ``mbist_mode``
+     - ``func``, ``mbist``
+     - changed with ``clk_pix`` running and synchronised inside, so it only needs to reach
+       the synchroniser's first stage within one pixel period
    * - ``set_max_delay 7.212 -ignore_clock_latency`` and ``set_false_path -hold`` from
        ``rst_pix_n``, ``rst_reg_n`` and ``rst_test_n``
      - all

@@ -49,12 +49,18 @@ port registers. The minimum of each budget is 0.
      - asynchronous
      - north
      - active low, ``rst_test_n`` is TRST
-   * - ``test_mode``, ``scan_en``, ``mbist_mode``
+   * - ``test_mode``, ``scan_en``
      - in
      - 1
      - static
      - north
      - held for the whole mode
+   * - ``mbist_mode``
+     - in
+     - 1
+     - asynchronous
+     - north
+     - synchronised inside, at least 8 ``clk_pix`` cycles at each level
    * - ``scan_in``
      - in
      - 20
@@ -153,9 +159,10 @@ which is launched on the falling edge.
 Partition ports
 ===============
 
-Each ``ltm_channel`` port except clocks, resets and mode pins is registered right behind
-the pin. The pixel pins sit at mid-height of the west and east edges, and the other pins
-on the west edge near the south end (near the north end in the mirrored instances 2 and 3).
+Each ``ltm_channel`` port except clocks, resets, ``test_mode`` and ``scan_en`` is registered
+right behind the pin. The pixel pins sit at mid-height of the west and east edges, and the
+other pins on the west edge near the south end (near the north end in the mirrored instances
+2 and 3).
 The budgets are derived in the specification, and all of them use the top's clock latency
 budget as source latency.
 
@@ -178,11 +185,16 @@ budget as source latency.
      - 1
      - asynchronous
      - synchronised inside
-   * - ``test_mode``, ``scan_en``, ``mbist_mode``
+   * - ``test_mode``, ``scan_en``
      - in
      - 1
      - static
      - 2.0 ns on ``clk_test``
+   * - ``mbist_mode``
+     - in
+     - 1
+     - ``clk_pix``
+     - 5.0 ns input, level from the top's synchroniser
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
@@ -328,9 +340,10 @@ well, and ``pix_out_valid`` stays low for all of them.
 The stream must keep the least idle time of the specification: at least 1,088 idle cycles
 per channel between two tile row ends, which a line with *B* cycles of horizontal blanking
 provides at *B* - 2 cycles a line. A frame that starts while a partition is not running (up
-to 1,000 ``clk_pix`` cycles after ``rst_pix_n`` rises, or during the 256-cycle sweep after
-``mbist_mode`` falls) passes at unity gain and is not counted. A frame that starts during the
-sweep after an early ``sof`` is not counted either, but passes with the curves in use.
+to 1,000 ``clk_pix`` cycles after ``rst_pix_n`` rises, or until the 256-cycle sweep after
+``mbist_mode`` falls has ended, about 260 ``clk_pix`` cycles after the fall) passes at unity
+gain and is not counted. A frame that starts during the sweep after an early ``sof`` is not
+counted either, but passes with the curves in use.
 
 Register port
 =============
@@ -834,9 +847,14 @@ Where requests meet
    * - BIST access against functional access
      - In ``mbist`` mode the SRAMs' BIST ports take over. The partitions are not running: they
        pass the stream at unity gain, do not count, and the engine sends no rewrite. Rows
-       waiting for readout and items in the partition's link buffer are discarded. After
-       ``mbist_mode`` falls the curves are invalid, the histograms are swept before counting
-       starts again, and the next completed frame of each channel is a scene cut.
+       waiting for readout and items in the partition's link buffer are discarded. When
+       ``mbist_mode`` rises, valid pixels sampled at the input pins before the fourth
+       ``clk_pix`` edge that samples it high leave with their frame's curves if the frame uses
+       them, and pixels sampled from that edge on leave at unity gain, all with the 16-clock
+       latency. The synchroniser may take the change one edge later, so the order is free
+       within that one pixel. After ``mbist_mode`` falls the curves are invalid, the
+       histograms are swept before counting starts again, and the next completed frame of
+       each channel is a scene cut.
    * - ``rst_pix_n`` during a TAP command
      - The sequencer is reset. The TAP keeps its request up, and the sequencer takes the
        command again after the release. A ``MEM_ACCESS`` read is the exception once its

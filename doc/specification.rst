@@ -74,7 +74,7 @@ Stages
 The latency is exactly 16 clocks pin to pin in all channels, at unity gain as with curves.
 An input sampled at rising edge *t* is driven at the output after edge *t* + 15. The top adds
 no register on the pixel path. Each partition port is registered at the boundary (except
-clocks, resets and mode pins), so the top adds only wire.
+clocks, resets, ``test_mode`` and ``scan_en``), so the top adds only wire.
 
 .. list-table:: Pixel stages
    :header-rows: 1
@@ -131,6 +131,16 @@ is clocked and the colours follow the idle inputs. The
 partition is held in reset until its synchroniser releases, two ``clk_pix`` edges after
 ``rst_pix_n`` rises. Pixels sampled at those two edges, and pixels in flight when the reset is
 asserted, are dropped and give no output (``pix_out_valid`` stays low for them).
+
+BIST mode stops the partition at a ``clk_pix`` edge, the stop edge (see `BIST mode crossing`_),
+but it drops no pixel. Each pixel keeps the gain that it was tagged with at stage 2. The pixels
+in stages 2 to 16 just after the stop edge leave with their frame's curves if the frame uses
+them, and the pixel in stage 1 and every later one leave at unity gain. The curve banks stay on
+their functional port until the last pixel tagged for curves has been read, at the third edge
+after the stop edge. Their ``BIST_EN`` rises at that edge, so the BIST port serves from the
+fourth. Every pixel keeps the 16-clock latency. For example, if pixel (10, 1) is in stage 2
+just after the stop edge, pixels up to (10, 1) leave with curves and pixels from (11, 1) on
+leave at unity.
 
 Luma
 ----
@@ -221,8 +231,9 @@ made bright grey ramps step down by one code even where the curve itself rises.
 
 Unity gain is ``gain = 2^20``, for which the output equals the input. It is used for a pixel
 that is out of frame, for all pixels of a frame whose ``sof`` found the curves-valid flag
-clear or ``CTRL.bypass`` set, and while the partition is not yet running after a reset or
-BIST. Counting and the engine carry on as usual in bypass.
+clear or ``CTRL.bypass`` set, for pixels that reach stage 2 while the partition is stopped for
+BIST, and while the partition is not yet running after a reset or BIST. Counting and the
+engine carry on as usual in bypass.
 
 Histogram
 =========
@@ -283,16 +294,22 @@ Clearing sweep
 --------------
 
 The histogram SRAM powers up, and leaves scan and BIST, with arbitrary contents. After each
-release of ``rst_pix_n``, and when ``mbist_mode`` falls, the partition writes zero to all 256
+release of ``rst_pix_n``, and at the end of each BIST stop, the partition writes zero to all 256
 words through port B (256 idle cycles) with counting disabled. It takes no ``sof`` until the
 sweep has ended and, after a reset, until it has received ``GEOM_DONE`` over the curve link.
 The engine sends ``CTRL`` ahead of the geometry group on each link, so ``CTRL`` has arrived by
 then. ``GEOM_DONE`` is remembered through BIST, so after BIST only the sweep is waited for.
 Frames that start before that pass at unity gain and are not counted.
 
-Raising ``mbist_mode`` stops the partition at once. The rows waiting for readout, the
-readout in progress and the items in the link buffer are discarded, and the sweep is
-scheduled for the fall of ``mbist_mode``.
+The partition's registered copy of ``mbist_mode`` stops it at the stop edge (see `BIST mode
+crossing`_). At that edge the rows waiting for readout, the readout in progress and the items in
+the link buffer are discarded, and the sweep is scheduled. Counts still in flight in stages 3
+to 6 are dropped, so that no row end reaches the readout queue after the stop, and so are a
+frame end or an abort still in the tag stages, because BIST discards the frame's rows and makes
+the next frame a scene cut in any case. The last histogram item is loaded into the link's port
+register at the stop edge, and the last row end or abort into the event ports at the edge after
+it. The stop ends at the same edge at which the SRAMs' ``BIST_EN`` falls, so the sweep's first
+write, one edge later, reaches the functional port.
 
 Frame cut short
 ---------------
@@ -324,11 +341,17 @@ that arrives outside it is dropped. The bank is written at the end of the follow
 and the ``sof`` pixel reads the bank two edges after the last such write (at the edge that
 takes it into stage 5), so a write cannot meet a read.
 
+A BIST stop closes the window at the edge after the stop edge, so a bank write whose item was
+in the input register before that is still made on the functional port. The banks keep that
+port, for pixel reads and such writes, for three edges after the stop edge (see `Stages`_), and
+their data registers then take the BIST port's data on every cycle until the stop ends.
+
 The curves-valid flag (``evt_curves_valid``) is cleared by the curve-link command
 ``REWRITE_BEGIN`` and set by ``REWRITE_END``, both taken only inside the window. A frame whose
 ``sof`` finds the flag clear runs entirely at unity gain, so a rewrite cut short by an early
-``sof`` cannot mix old and new curves. Reset clears the flag, and it is held clear while
-``mbist_mode`` is high.
+``sof`` cannot mix old and new curves. Reset clears the flag, and it is held clear from the edge
+after the stop edge until the BIST stop ends. The window reopens only at the frame end of a frame
+that starts after the sweep, so a ``REWRITE_END`` of a job cut by BIST can never set it.
 
 Links
 =====
@@ -581,9 +604,82 @@ first ``clk_reg`` edge after the register reset ends returns the synchronisers' 
 (the counts and ``STATUS`` bits 0, ``STATUS[5]`` 1). From the second edge on, reads return
 the pixel-domain values.
 
+BIST mode crossing
+------------------
+
+The chip's test controller drives ``mbist_mode`` asynchronously to ``clk_pix``, and changes it
+with ``clk_pix`` running. The pin reaches only one two-flop synchroniser at the top
+(``u_mbist_pix``), and its output, the top's copy, is the only source of the mode for the rest of
+the block. The copy drives the engine, the BIST sequencer and the four partitions'
+``mbist_mode`` ports. Each partition registers its port once, like its other ports, and then
+stops its functional logic one edge later. The TAP takes the mode from the top's copy through a
+second two-flop synchroniser on ``clk_test`` (``u_mbist_test``).
+
+Counted from the ``clk_pix`` edge at which the top's copy changes (edge 0), every register sees
+the change at a fixed edge:
+
+.. list-table:: Edges at which the copies of ``mbist_mode`` change
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - Copy and what it drives
+     - Rise
+     - Fall
+     - Register
+   * - top's copy: engine SRAMs' ``BIST_EN``, BIST sequencer
+     - 0
+     - 0
+     - ``u_mbist_pix.q``
+   * - engine's registered copy, for its functional state
+     - 1
+     - 1
+     - in ``ltm_curve_engine``
+   * - partition's port register
+     - 1
+     - 1
+     - ``mode_port``
+   * - partition stop: position, histogram, curve receiver (the stop edge)
+     - 2
+     - 2
+     - ``bist_stop``
+   * - partition SRAMs' ``BIST_EN`` and the partition's March engine and direct access
+     - 5
+     - 2
+     - ``bist_enable``
+
+The partition's ``BIST_EN`` rises three edges after its stop, so that pixels tagged for curves
+still read the banks (see `Stages`_), and falls with the stop, so that the sweep's first write
+reaches the functional port. At the stop edge the last histogram item is loaded into the link's
+port register, and the last row end or abort follows one edge later (see `Clearing sweep`_), so
+the engine receives them at edges 3 and 4, two and three edges after its own copy rose. The
+first sweep write lands at edge 3 after the fall.
+
+We register the partition's port once rather than synchronise it again. It is driven by a
+``clk_pix`` register at the top, so it is an ordinary ``clk_pix`` input with the link ports'
+5.0 ns budget, which the partition's own sign-off times as such. A second synchroniser, timed
+only as an asynchronous input, would leave each partition free to take the change one edge
+later than the others and than the engine, and the relation in the table would no longer hold.
+
+The TAP sees the mode at the second ``clk_test`` edge after edge 0, at least 40 ns later, and
+takes a ``BIST_START`` or ``MEM_ACCESS`` no earlier than the edge after that. The request then
+crosses back to ``clk_pix`` through a two-flop synchroniser and the sequencer, so it reaches a
+partition more than 10 edges after edge 0, after the partition's ``BIST_EN`` has risen. After
+the fall the TAP may still take a command for up to two ``clk_test`` cycles, and the sequencer,
+which already sees the mode low, acknowledges it without an access.
+
+The mode must stay at each level for at least 8 ``clk_pix`` cycles, so that each change reaches
+every copy and the engine's copy is still high when the partitions' last items arrive. BIST
+itself keeps it high for much longer. ``rst_pix_n`` clears every ``clk_pix`` copy, so the SRAMs
+are on their functional ports during the reset, and the copies follow the pin again from the
+release. ``rst_test_n`` clears the TAP's copy alone.
+
 Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most 7.212 ns with
 ``set_false_path -hold``. A multicycle or false path within one clock needs a proof or a
-testbench assertion.
+testbench assertion. The ``mbist_mode`` pin is bounded the same way in ``func`` and ``mbist``,
+and is held at 0 by case analysis only in the scan modes. Held in ``func`` or ``mbist``, the
+pin's path into the synchroniser would go untimed and the crossing check would not see it. The
+synchronised copies get no case analysis in any mode, because they change in ``func`` and
+``mbist`` and every path from them is timed there as a ``clk_pix`` path.
 
 Resets
 ======
@@ -662,8 +758,9 @@ Modes
      - 1
      - BIST engines and the SRAMs' BIST ports on ``clk_pix``, the TAP on ``clk_test``
 
-The mode pins are static within a mode, with one exception. During a scan test ``scan_en``
-falls for capture (``test_mode = 1``, ``scan_en = 0``), and in capture ``clk_test`` clocks
+``mbist_mode`` changes with ``clk_pix`` running, which moves the block between ``func`` and
+``mbist``, and is synchronised inside (see `BIST mode crossing`_). The other mode pins are
+static within a mode, with one exception. During a scan test ``scan_en`` falls for capture (``test_mode = 1``, ``scan_en = 0``), and in capture ``clk_test`` clocks
 both ends of every crossing between ``clk_reg`` and ``clk_pix``, where functional mode has a
 false hold path. The flow leaves ``scan_en`` unconstrained, so that it repairs shift and
 capture paths together on ``clk_test``. Sign-off times capture in a mode of its own,
@@ -695,7 +792,8 @@ Memory BIST
 
 The BIST is one controller design: a sequencer at the top and a March C- engine
 (``ltm_march``) in each partition and at the top, each on its own SRAMs' BIST ports at
-``clk_pix`` with ``BIST_EN = mbist_mode``. The algorithm is {up w0} {up r0 w1} {up r1 w0}
+``clk_pix``, with ``BIST_EN`` from the synchronised copies of ``mbist_mode`` (the top's copy at
+the top, ``bist_enable`` in the partitions). The algorithm is {up w0} {up r0 w1} {up r1 w0}
 {down r0 w1} {down r1 w0} {down r0} over addresses 0 to 255 with solid all-zero and all-one
 words, one access a cycle. A run therefore takes 10 x 256 = 2,560 accesses, about 2,570
 ``clk_pix`` cycles or 18.5 us. A fail is sticky per SRAM until the next start. The two-port
@@ -711,8 +809,8 @@ four-phase handshake, one at a time. The sequencer reaches a partition over its 
 ports, which are plain ``clk_pix`` ports registered at the boundary, with a four-phase
 handshake of their own. A memory access waits until a BIST run has ended. After BIST the
 SRAM contents are undefined to the functional logic, so the curves-valid flags are held
-clear while ``mbist_mode`` is high, the next completed frame of every channel is a scene cut,
-and the histogram sweep runs when ``mbist_mode`` falls.
+clear while the partitions are stopped for BIST, the next completed frame of every channel is a
+scene cut, and the histogram sweep runs when the stop ends.
 
 Clocks and clock gating
 =======================
@@ -845,7 +943,7 @@ both ends, and of the 7.212 - 0.22 = 6.99 ns between those registers, the top's 
      - 3.5 ns output
      - 0
      - 3.2 + 0.3
-   * - ``hist_*``, ``curve_*``, ``bist_*`` inputs
+   * - ``hist_*``, ``curve_*``, ``bist_*`` inputs, ``mbist_mode``
      - 5.0 ns input
      - 0
      - 3.0 wire + 2.0 at the engine end
@@ -853,7 +951,7 @@ both ends, and of the 7.212 - 0.22 = 6.99 ns between those registers, the top's 
      - 5.0 ns output
      - 0
      - 3.0 wire + 2.0 at the engine end
-   * - ``scan_in``, ``scan_out``, mode pins (``clk_test``)
+   * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en`` (``clk_test``)
      - 2.0 ns
      - 0
      - buffered wire from the north edge

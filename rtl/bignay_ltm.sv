@@ -142,6 +142,27 @@ module bignay_ltm #(
   // The BIST sequencer restarts with either domain, since the March engines share the pixel reset
   assign rst_bist_n = rst_pix_sync_n && rst_test_pix_n;
 
+  // BIST mode in each clock domain
+  // The pin is synchronised once into clk_pix, and that copy drives the engine, the sequencer and the
+  // partitions' ports. The TAP's copy comes from the clk_pix copy, not from the pin, so that the TAP
+  // never accepts a command before the partitions have seen the mode.
+  logic mbist_pix;
+  logic mbist_test;
+
+  ltm_sync u_mbist_pix (
+    .clk(clk_pix_top),
+    .rst_n(rst_pix_sync_n),
+    .d(mbist_mode),
+    .q(mbist_pix)
+  );
+
+  ltm_sync u_mbist_test (
+    .clk(clk_test),
+    .rst_n(rst_test_sync_n),
+    .d(mbist_pix),
+    .q(mbist_test)
+  );
+
   // Links and events, channel n in [n]
   logic [3:0] hist_valid;
   logic [3:0] hist_ready;
@@ -250,7 +271,7 @@ module bignay_ltm #(
     .rst_pix_n(rst_pix_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_pix),
     .scan_in(scan_in[3:0]),
     .scan_out(scan_out[3:0]),
     .pix_in_valid(pix_in0_valid),
@@ -299,7 +320,7 @@ module bignay_ltm #(
     .rst_pix_n(rst_pix_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_pix),
     .scan_in(scan_in[7:4]),
     .scan_out(scan_out[7:4]),
     .pix_in_valid(pix_in1_valid),
@@ -348,7 +369,7 @@ module bignay_ltm #(
     .rst_pix_n(rst_pix_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_pix),
     .scan_in(scan_in[11:8]),
     .scan_out(scan_out[11:8]),
     .pix_in_valid(pix_in2_valid),
@@ -397,7 +418,7 @@ module bignay_ltm #(
     .rst_pix_n(rst_pix_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_pix),
     .scan_in(scan_in[15:12]),
     .scan_out(scan_out[15:12]),
     .pix_in_valid(pix_in3_valid),
@@ -450,7 +471,7 @@ module bignay_ltm #(
     .clk(clk_pix_top),
     .rst_n(rst_pix_sync_n),
     .gate_test(test_mode || cfg_ctrl[1]),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_pix),
     .cfg_clip(cfg_clip),
     .cfg_slope(cfg_slope),
     .cfg_alpha(cfg_alpha),
@@ -581,7 +602,7 @@ module bignay_ltm #(
   ltm_tap u_tap (
     .clk(clk_test),
     .rst_n(rst_test_sync_n),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_test),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
@@ -602,7 +623,7 @@ module bignay_ltm #(
   ltm_bist_seq u_bist_seq (
     .clk(clk_pix_top),
     .rst_n(rst_bist_n),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_pix),
     .cmd_req(cmd_req),
     .cmd_start(cmd_start),
     .cmd_we(cmd_we),

@@ -81,6 +81,30 @@ module ltm_channel (
   // Chains are stitched by the flow
   assign scan_out = 4'd0;
 
+  // BIST mode
+  // The port comes from the top's synchroniser and is registered here like the other ports. The
+  // functional logic stops on bist_stop. BIST_EN of the SRAMs rises three cycles after it, so that
+  // the last pixels tagged for curves still read the banks on the functional port, and falls with
+  // it, so that the first sweep write after BIST already reaches the functional port.
+  logic mode_port;
+  logic bist_stop;
+  logic [1:0] stop_delay;
+  logic bist_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_port <= 1'b0;
+      bist_stop <= 1'b0;
+      stop_delay <= 2'd0;
+      bist_enable <= 1'b0;
+    end else begin
+      mode_port <= mbist_mode;
+      bist_stop <= mode_port;
+      stop_delay <= {stop_delay[0], bist_stop};
+      bist_enable <= stop_delay[1] && mode_port;
+    end
+  end
+
   logic gates_open;
   logic gate_test;
 
@@ -162,7 +186,7 @@ module ltm_channel (
   ltm_position u_position (
     .clk(clk),
     .rst_n(rst_n),
-    .mbist_mode(mbist_mode),
+    .bist_stop(bist_stop),
     .in_valid(valid1),
     .in_sof(sof1),
     .in_eol(eol1),
@@ -206,7 +230,8 @@ module ltm_channel (
     .clk(clk),
     .rst_n(rst_n),
     .gate_test(gate_test),
-    .mbist_mode(mbist_mode),
+    .bist_stop(bist_stop),
+    .bist_enable(bist_enable),
     .tag_count(hist_count),
     .tag_col(hist_col),
     .tag_row(hist_tile_row),
@@ -239,7 +264,7 @@ module ltm_channel (
   ltm_curve_rx u_curve_rx (
     .clk(clk),
     .rst_n(rst_n),
-    .mbist_mode(mbist_mode),
+    .bist_stop(bist_stop),
     .curve_valid(curve_valid),
     .curve_ready(curve_ready),
     .curve_addr(curve_addr),
@@ -276,7 +301,7 @@ module ltm_channel (
     .clk(clk),
     .rst_n(rst_n),
     .gate_test(gate_test),
-    .mbist_mode(mbist_mode),
+    .bist_enable(bist_enable),
     .read(bank_read),
     .read_addr_even(bank_addr_even),
     .read_addr_odd(bank_addr_odd),
@@ -299,7 +324,7 @@ module ltm_channel (
   ltm_channel_bist u_bist (
     .clk(clk),
     .rst_n(rst_n),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(bist_enable),
     .bist_start(bist_start),
     .bist_done(bist_done),
     .bist_fail(bist_fail),

@@ -3,7 +3,7 @@ module ltm_curve_banks (
   input  logic clk,
   input  logic rst_n,
   input  logic gate_test,
-  input  logic mbist_mode,
+  input  logic bist_enable,
 
   input  logic read,
   input  logic [7:0] read_addr_even,
@@ -50,7 +50,7 @@ module ltm_curve_banks (
     .din(write_word),
     .bm(write_mask),
     .dout(even_dout),
-    .bist_en(mbist_mode),
+    .bist_en(bist_enable),
     .bist_men(bist_men[0]),
     .bist_wen(bist_wen[0]),
     .bist_ren(bist_ren[0]),
@@ -68,7 +68,7 @@ module ltm_curve_banks (
     .din(write_word),
     .bm(write_mask),
     .dout(odd_dout),
-    .bist_en(mbist_mode),
+    .bist_en(bist_enable),
     .bist_men(bist_men[1]),
     .bist_wen(bist_wen[1]),
     .bist_ren(bist_ren[1]),
@@ -92,7 +92,7 @@ module ltm_curve_banks (
 
   ltm_clock_gate u_data_gate (
     .clk(clk),
-    .enable(read_done || mbist_mode),
+    .enable(read_done || bist_enable),
     .test_enable(gate_test),
     .clk_gated(data_clk)
   );

@@ -7,7 +7,7 @@
 module ltm_curve_rx (
   input  logic clk,
   input  logic rst_n,
-  input  logic mbist_mode,
+  input  logic bist_stop,
 
   input  logic curve_valid,
   output logic curve_ready,
@@ -132,7 +132,7 @@ module ltm_curve_rx (
         gates_open <= link_data[1];
       end
 
-      if (mbist_mode) begin
+      if (bist_stop) begin
         curves_valid <= 1'b0;
       end else if (command_item && window_open && index == CFG_REWRITE_BEGIN) begin
         curves_valid <= 1'b0;

@@ -9,7 +9,8 @@ module ltm_histogram (
   input  logic clk,
   input  logic rst_n,
   input  logic gate_test,
-  input  logic mbist_mode,
+  input  logic bist_stop,
+  input  logic bist_enable,
 
   input  logic tag_count,
   input  logic [2:0] tag_col,
@@ -39,6 +40,8 @@ module ltm_histogram (
   localparam int FIFO_DEPTH = 4;
 
   // Pixel tags, stages 3 to 7
+  // A BIST stop drops the counts still in flight, so that no row end reaches the queue after it.
+  // The sweep after BIST clears the SRAM in any case.
   logic counted3;
   logic counted4;
   logic counted5;
@@ -78,12 +81,12 @@ module ltm_histogram (
       frame_last4 <= 1'b0;
       addr4 <= 8'd0;
     end else begin
-      counted3 <= tag_count;
+      counted3 <= tag_count && !bist_stop;
       col3 <= tag_col;
       row3 <= tag_row;
       row_end3 <= tag_row_end;
       frame_last3 <= tag_frame_last;
-      counted4 <= counted3;
+      counted4 <= counted3 && !bist_stop;
       addr4 <= {col3, bin};
       row4 <= row3;
       row_end4 <= row_end3;
@@ -122,8 +125,8 @@ module ltm_histogram (
                         && ({1'b0, fifo_count} + {3'd0, readout_read5} + {3'd0, readout_read6} < 4'(FIFO_DEPTH));
   assign readout_clear = readout_active && idle && (clear_pointer != read_pointer);
   assign readout_end = readout_active && clear_pointer[8] && !readout_read5 && !readout_read6;
-  assign readout_start = !readout_active && queue0_valid && !mbist_mode;
-  assign sweep_write = sweep_pending && !mbist_mode && !readout_active && !queue0_valid && idle;
+  assign readout_start = !readout_active && queue0_valid && !bist_stop;
+  assign sweep_write = sweep_pending && !bist_stop && !readout_active && !queue0_valid && idle;
 
   // Port A: pixel reads, readout reads
   logic a_men;
@@ -166,8 +169,8 @@ module ltm_histogram (
       forward_older6 <= 1'b0;
       port_a_read5 <= 1'b0;
     end else begin
-      counted5 <= counted4;
-      counted6 <= counted5;
+      counted5 <= counted4 && !bist_stop;
+      counted6 <= counted5 && !bist_stop;
       counted7 <= counted6;
       addr5 <= a_addr;
       addr6 <= addr5;
@@ -192,7 +195,7 @@ module ltm_histogram (
 
   ltm_clock_gate u_data_gate (
     .clk(clk),
-    .enable(port_a_read5 || mbist_mode),
+    .enable(port_a_read5 || bist_enable),
     .test_enable(gate_test),
     .clk_gated(data_clk)
   );
@@ -276,7 +279,7 @@ module ltm_histogram (
 
   ltm_sram_2p_256x32 u_sram (
     .clk(clk),
-    .bist_en(mbist_mode),
+    .bist_en(bist_enable),
     .a_men(a_men),
     .a_wen(1'b0),
     .a_ren(a_men),
@@ -319,7 +322,7 @@ module ltm_histogram (
       queue1_valid <= 1'b0;
       queue1_row <= 2'd0;
       queue1_eof <= 1'b0;
-    end else if (mbist_mode) begin
+    end else if (bist_stop) begin
       queue0_valid <= 1'b0;
       queue1_valid <= 1'b0;
     end else if (readout_start) begin
@@ -352,7 +355,7 @@ module ltm_histogram (
       clear_pointer <= 9'd0;
       readout_read5 <= 1'b0;
       readout_read6 <= 1'b0;
-    end else if (mbist_mode) begin
+    end else if (bist_stop) begin
       readout_active <= 1'b0;
       readout_read5 <= 1'b0;
       readout_read6 <= 1'b0;
@@ -395,7 +398,7 @@ module ltm_histogram (
       fifo_head <= 2'd0;
       fifo_tail <= 2'd0;
       fifo_count <= 3'd0;
-    end else if (mbist_mode) begin
+    end else if (bist_stop) begin
       fifo_head <= 2'd0;
       fifo_tail <= 2'd0;
       fifo_count <= 3'd0;
@@ -414,7 +417,7 @@ module ltm_histogram (
   // Link sender, which sends only on its registered copy of ready
   logic ready_permit;
 
-  assign fifo_pop = ready_permit && (fifo_count != 3'd0) && !mbist_mode;
+  assign fifo_pop = ready_permit && (fifo_count != 3'd0) && !bist_stop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -442,7 +445,7 @@ module ltm_histogram (
       sweep_done <= 1'b0;
     end else begin
       sweep_done <= 1'b0;
-      if (mbist_mode || abort) begin
+      if (bist_stop || abort) begin
         sweep_pending <= 1'b1;
         sweep_addr <= 8'd0;
       end else if (sweep_write) begin

@@ -8,7 +8,7 @@
 module ltm_position (
   input  logic clk,
   input  logic rst_n,
-  input  logic mbist_mode,
+  input  logic bist_stop,
 
   input  logic in_valid,
   input  logic in_sof,
@@ -85,7 +85,7 @@ module ltm_position (
   logic early_sof;
   logic pixel_in_frame;
 
-  assign running = geometry_received && startup_done && !mbist_mode;
+  assign running = geometry_received && startup_done && !bist_stop;
   assign take_sof = in_valid && in_sof && running;
   assign early_sof = take_sof && in_frame;
   assign pixel_in_frame = in_valid && running && (take_sof || in_frame);
@@ -323,13 +323,13 @@ module ltm_position (
       frame_counting <= 1'b0;
       frame_curves <= 1'b0;
     end else begin
-      if (mbist_mode) begin
+      if (bist_stop) begin
         startup_done <= 1'b0;
       end else if (sweep_done) begin
         startup_done <= 1'b1;
       end
 
-      if (mbist_mode || early_sof) begin
+      if (bist_stop || early_sof) begin
         count_allowed <= 1'b0;
       end else if (sweep_done) begin
         count_allowed <= 1'b1;
@@ -389,8 +389,15 @@ module ltm_position (
         weight_y <= use_v_accumulator[16] ? 8'd255 : use_v_accumulator[15:8];
       end
 
-      end_tag <= {end_tag[TAG_STAGES-2:0], frame_end};
-      abort_tag <= {abort_tag[TAG_STAGES-2:0], early_sof};
+      // A BIST stop drops a frame end or abort still in flight, since BIST discards the frame's rows
+      // and makes the next frame a scene cut in any case.
+      if (bist_stop) begin
+        end_tag <= '0;
+        abort_tag <= '0;
+      end else begin
+        end_tag <= {end_tag[TAG_STAGES-2:0], frame_end};
+        abort_tag <= {abort_tag[TAG_STAGES-2:0], early_sof};
+      end
     end
   end
 

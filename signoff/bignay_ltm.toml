@@ -151,6 +151,19 @@ from = ["rst_test_n"]
 to = ["u_reset_test.stage*", "u_reset_test_pix.stage*"]
 reason = "asserted asynchronously and released through two synchronisers, on clk_test for the TAP and on clk_pix for the BIST sequencer and the top's March engine"
 
+# BIST mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_mode"]
+to = ["u_mbist_pix.stage1"]
+reason = "the chip's test controller changes the pin with clk_pix running; a two-flop ltm_sync takes it into clk_pix, and that copy drives the engine, the sequencer and the partitions' registered mbist_mode ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_pix.q"]
+to = ["u_mbist_test.stage1"]
+reason = "the clk_pix copy of mbist_mode taken into clk_test for the TAP through a two-flop ltm_sync, so that the TAP sees the mode after the clk_pix logic"
+
 # Configuration transfer, clk_reg and clk_pix
 [[crossing]]
 scheme = "synchroniser"

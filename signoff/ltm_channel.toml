@@ -138,6 +138,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # Crossings
+# mbist_mode has no entry: it is a registered clk_pix port with the link ports' budget, driven by the
+# top's synchroniser (specification, BIST mode crossing).
 
 [[crossing]]
 scheme = "other"
