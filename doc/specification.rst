@@ -1545,6 +1545,19 @@ with ``+test=NAME``.
        ``MEM_ACCESS`` after ``rst_test_n`` in mid-run, with ``mbist_mode`` left while it waits
    * - ``registers``
      - Register map, reset values and commit rules
+   * - ``rewrite_edge``
+     - One channel's next ``sof`` swept over 37 cycles around the end of its rewrite. Each
+       position must give either a completed rewrite or an overrun, and the next frame the
+       curves of that outcome
+   * - ``late_job``
+     - A channel that ends last, with its window closed before its job is queued and a new
+       window opened by an uncounted frame before the job starts
+   * - ``bist_readout``
+     - ``mbist_mode`` raised at four points of a tile-row readout, each followed by a counted
+       scene cut that uses its own histograms
+   * - ``busy_flag``
+     - ``status_busy`` and ``STATUS[4]`` high without a gap from each frame end to the end of its
+       jobs, for one channel, four together and four ending 400 cycles apart
 
 The bench's line and branch coverage must stay at 90% or more at both levels. CI measures it
 on every change from the RTL freeze on.

@@ -2000,6 +2000,8 @@ module bignay_ltm_tb;
     check_counts("after the register run");
   endtask
 
+  `include "bench_window.svh"
+
   // Main
 
   initial begin
@@ -2027,6 +2029,10 @@ module bignay_ltm_tb;
       "scene_cut": run_scene_cut();
       "mbist": run_mbist();
       "registers": run_registers();
+      "rewrite_edge": run_window();
+      "late_job": run_window();
+      "bist_readout": run_window();
+      "busy_flag": run_window();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_streams_idle();

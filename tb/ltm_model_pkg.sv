@@ -298,6 +298,8 @@ package ltm_model_pkg;
     curve_set bank_next;
     bit job_done;
     bit short_blanking;
+    bit window_missed;
+    bit rewrite_at_close;
     bit sweeping;
     int idle_since_sweep;
 
@@ -332,6 +334,8 @@ package ltm_model_pkg;
       bank_next = null;
       job_done = 0;
       short_blanking = 0;
+      window_missed = 0;
+      rewrite_at_close = 0;
       sweeping = 0;
       idle_since_sweep = 0;
       in_frame = 0;
@@ -364,6 +368,7 @@ package ltm_model_pkg;
       geometry_t geometry_before = geometry;
       curve_set curves_before;
       bit valid_before;
+      bit either_outcome = 0;
 
       if (early) begin
         engine.has_previous = 0;
@@ -388,7 +393,16 @@ package ltm_model_pkg;
           engine.frames--;
           bank_known = 0;
           curves_valid = 1;
+        end else if (window_missed) begin
+          // The window closed before REWRITE_BEGIN, so the job is an overrun and the banks keep
+          // the curves in use
+          engine.frames--;
+          window_missed = 0;
         end else begin
+          // A rewrite that ends as the window closes may complete or be dropped after
+          // REWRITE_BEGIN, and the bench settles which from the status outputs
+          either_outcome = rewrite_at_close;
+          rewrite_at_close = 0;
           bank = bank_next;
           bank_known = 1;
           curves_valid = 1;
@@ -424,6 +438,13 @@ package ltm_model_pkg;
         variant_curves[0] = valid_before ? curves_before : null;
         variant_curves[1] = null;
         short_blanking = 0;
+      end else if (either_outcome) begin
+        if (variants != 1)
+          fault = $sformatf("%s: a rewrite at the window's close and a geometry change in one frame", name);
+        variants = 2;
+        variant_geometry[1] = variant_geometry[0];
+        variant_curves[0] = bank;
+        variant_curves[1] = null;
       end else begin
         if (!bank_known)
           fault = $sformatf("%s: a frame after an overrun uses curves that were never rewritten", name);
@@ -437,6 +458,16 @@ package ltm_model_pkg;
       x = 0;
       y = 0;
       frame++;
+    endfunction
+
+    // Outcome of a rewrite that ended as the window closed. Variant 0 of the frame after it is
+    // the completed rewrite and variant 1 the dropped one.
+    function void settle_rewrite(bit completed);
+      if (completed)
+        return;
+      engine.frames--;
+      curves_valid = 0;
+      bank = null;
     endfunction
 
     function void end_frame();

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tests/run_bench.sh [TEST ...]   (no argument runs every test of design.json)
+# usage: [NODE_UNITS=N] tests/run_bench.sh [TEST ...]   (no argument runs every test of design.json)
 set -u
 cd "$(dirname "$0")/.."
 work=${BENCH_DIR:-build/tb}
@@ -19,9 +19,16 @@ models="
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+incdirs=$(python3 -c 'import json; print(" ".join("-I" + d for d in json.load(open("design.json"))["bench"]["inc"]))')
+
+# NODE_UNITS=N builds the top with another engine size; the bench itself sets no parameter
+if [ -n "${NODE_UNITS:-}" ]; then
+  sed "s/parameter int NODE_UNITS = [0-9]*/parameter int NODE_UNITS = $NODE_UNITS/" rtl/bignay_ltm.sv >$work/bignay_ltm.sv
+  rtl=$(echo "$rtl" | sed "s#rtl/bignay_ltm.sv#$work/bignay_ltm.sv#")
+fi
 
 verilator --binary --timing -j ${BENCH_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
-  --top-module bignay_ltm_tb -Mdir $work/obj $models $rtl $bench >$work/build.log 2>&1 ||
+  --top-module bignay_ltm_tb -Mdir $work/obj $incdirs $models $rtl $bench >$work/build.log 2>&1 ||
   { grep -E "%Error" $work/build.log | head -20; echo "FAIL build (see $work/build.log)"; exit 1; }
 
 if [ $# -gt 0 ]; then
