@@ -75,7 +75,9 @@
       "tb/ltm_model_pkg.sv",
       "tb/bignay_ltm_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -89,7 +91,11 @@
       "+test=geometry",
       "+test=scene_cut",
       "+test=mbist",
-      "+test=registers"
+      "+test=registers",
+      "+test=access_reset",
+      "+test=access_after_run",
+      "+test=bist_in_flight",
+      "+test=bist_phases"
     ],
     "timescale": "1ns/1ps"
   },

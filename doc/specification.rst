@@ -1545,6 +1545,20 @@ with ``+test=NAME``.
        ``MEM_ACCESS`` after ``rst_test_n`` in mid-run, with ``mbist_mode`` left while it waits
    * - ``registers``
      - Register map, reset values and commit rules
+   * - ``access_reset``
+     - ``rst_pix_n`` asserted 5 to 30 ``clk_pix`` cycles after the Update-DR of a ``MEM_ACCESS``
+       write, on curve banks and top SRAMs, followed by a read of the word or by a second write
+       and a read
+   * - ``access_after_run``
+     - ``mbist_mode`` left and entered again while a ``MEM_ACCESS`` waits for a BIST run, then a
+       write and two reads of another word, on two top SRAMs and a curve bank
+   * - ``bist_in_flight``
+     - ``mbist_mode`` raised while pixels with curves are in the pipeline, at 16 consecutive
+       positions, with every pixel in flight leaving with its frame's curves or at unity
+   * - ``bist_phases``
+     - ``mbist_mode`` raised and lowered in traffic on the rising edge of ``clk_pix``, 10 ps
+       either side of it, and a quarter and half a period after it, each fall followed by a
+       scene cut and a frame with its curves
 
 The bench's line and branch coverage must stay at 90% or more at both levels. CI measures it
 on every change from the RTL freeze on.

@@ -2000,6 +2000,8 @@ module bignay_ltm_tb;
     check_counts("after the register run");
   endtask
 
+`include "bench_bist.svh"
+
   // Main
 
   initial begin
@@ -2027,6 +2029,10 @@ module bignay_ltm_tb;
       "scene_cut": run_scene_cut();
       "mbist": run_mbist();
       "registers": run_registers();
+      "access_reset": run_access_reset();
+      "access_after_run": run_access_after_run();
+      "bist_in_flight": run_bist_in_flight();
+      "bist_phases": run_bist_phases();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_streams_idle();

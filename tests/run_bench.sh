@@ -18,10 +18,11 @@ models="
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+incdirs=$(python3 -c 'import json; print(" ".join("-I" + d for d in json.load(open("design.json"))["bench"]["inc"]))')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 verilator --binary --timing -j ${BENCH_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
-  --top-module bignay_ltm_tb -Mdir $work/obj $models $rtl $bench >$work/build.log 2>&1 ||
+  --top-module bignay_ltm_tb -Mdir $work/obj $incdirs $models $rtl $bench >$work/build.log 2>&1 ||
   { grep -E "%Error" $work/build.log | head -20; echo "FAIL build (see $work/build.log)"; exit 1; }
 
 if [ $# -gt 0 ]; then
