@@ -95,7 +95,11 @@
       "+test=rewrite_edge",
       "+test=late_job",
       "+test=bist_readout",
-      "+test=busy_flag"
+      "+test=busy_flag",
+      "+test=access_reset",
+      "+test=access_after_run",
+      "+test=bist_in_flight",
+      "+test=bist_phases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -444,6 +444,10 @@
       "late_job": run_late_job();
       "bist_readout": run_bist_readout();
       "busy_flag": run_busy_flag();
+      "access_reset": run_access_reset();
+      "access_after_run": run_access_after_run();
+      "bist_in_flight": run_bist_in_flight();
+      "bist_phases": run_bist_phases();
       default: fail($sformatf("unknown test %s", test));
     endcase
     window_done = 1;

@@ -2001,6 +2001,7 @@ module bignay_ltm_tb;
   endtask
 
   `include "bench_window.svh"
+  `include "bench_bist.svh"
 
   // Main
 
@@ -2033,6 +2034,10 @@ module bignay_ltm_tb;
       "late_job": run_window();
       "bist_readout": run_window();
       "busy_flag": run_window();
+      "access_reset": run_window();
+      "access_after_run": run_window();
+      "bist_in_flight": run_window();
+      "bist_phases": run_window();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_streams_idle();
