@@ -864,7 +864,9 @@ Where requests meet
        each channel is a scene cut.
    * - ``rst_pix_n`` during a TAP command
      - The sequencer is reset. The TAP keeps its request up, and the sequencer takes the
-       command again after the release. Once the acknowledge has risen, the TAP can take it
+       command again after the release, once the partitions' BIST ports have followed the
+       synchronised ``mbist_mode`` again (the sequencer waits until its copy has been high
+       for seven ``clk_pix`` cycles before it acts on any command). Once the acknowledge has risen, the TAP can take it
        across the reset, and the command taken again is then made without a second
        acknowledge. The next command is made normally either way. For a ``MEM_ACCESS`` read
        whose acknowledge has risen, the reset clears the read data, which the TAP takes up to

@@ -350,7 +350,9 @@ their data registers then take the BIST port's data on every cycle until the sto
 The curves-valid flag (``evt_curves_valid``) is cleared by the curve-link command
 ``REWRITE_BEGIN`` and set by ``REWRITE_END``, both taken only inside the window. A frame whose
 ``sof`` finds the flag clear runs entirely at unity gain, so a rewrite cut short by an early
-``sof`` cannot mix old and new curves. Reset clears the flag, and it is held clear from the edge
+``sof`` cannot mix old and new curves. The ``sof`` takes the flag as the command in the input
+register in the same cycle leaves it, so a ``REWRITE_END`` taken in the window's last open cycle
+already counts for the frame that this ``sof`` starts, as it does for the engine. Reset clears the flag, and it is held clear from the edge
 after the stop edge until the BIST stop ends. The window reopens only at the frame end of a frame
 that starts after the sweep, so a ``REWRITE_END`` of a job cut by BIST can never set it.
 

@@ -74,6 +74,8 @@ module ltm_bist_seq (
   logic partition_idle;
 
   logic request_dropped;
+  logic [2:0] mode_age;
+  logic mode_settled;
 
   logic running;
   logic clearing;
@@ -135,6 +137,22 @@ module ltm_bist_seq (
 
   assign partition_idle = !part_ack[partition];
 
+  // Mode settle
+  // A partition's BIST port follows this copy of mbist_mode five edges later, and after a pixel
+  // reset the command still pending from the TAP is taken again within a few edges, so commands
+  // wait until the mode has been high for seven cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_age <= '0;
+    end else if (!mbist_mode) begin
+      mode_age <= '0;
+    end else if (!mode_settled) begin
+      mode_age <= mode_age + 3'd1;
+    end
+  end
+
+  assign mode_settled = &mode_age;
+
   // Command sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -158,6 +176,8 @@ module ltm_bist_seq (
           if (!mbist_mode || (captured_index > 5'd16)) begin
             cmd_rdata <= '0;
             state <= SEQ_ACK;
+          end else if (!mode_settled) begin
+            state <= SEQ_DECODE;
           end else if (captured_start) begin
             bist_start <= 1'b1;
             state <= SEQ_ACK;

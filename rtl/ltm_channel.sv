@@ -175,6 +175,7 @@ module ltm_channel (
   logic geometry_received;
   logic ctrl_bypass;
   logic curves_valid;
+  logic curves_valid_next;
   logic sweep_done;
   logic hist_count;
   logic [2:0] hist_col;
@@ -199,7 +200,7 @@ module ltm_channel (
     .geometry_load(geometry_load),
     .geometry_received(geometry_received),
     .ctrl_bypass(ctrl_bypass),
-    .curves_valid(curves_valid),
+    .curves_valid(curves_valid_next),
     .sweep_done(sweep_done),
     .hist_count(hist_count),
     .hist_col(hist_col),
@@ -281,6 +282,7 @@ module ltm_channel (
     .ctrl_bypass(ctrl_bypass),
     .gates_open(gates_open),
     .curves_valid(curves_valid),
+    .curves_valid_next(curves_valid_next),
     .evt_curves_valid(evt_curves_valid),
     .write_even(write_even),
     .write_odd(write_odd),

@@ -27,6 +27,7 @@ module ltm_curve_rx (
   output logic ctrl_bypass,
   output logic gates_open,
   output logic curves_valid,
+  output logic curves_valid_next,
   output logic evt_curves_valid,
 
   output logic write_even,
@@ -119,6 +120,21 @@ module ltm_curve_rx (
     end
   end
 
+  // Curves-valid flag
+  // A sof in the window's last open cycle takes the flag as the command in that cycle leaves it,
+  // so a REWRITE_END taken then already counts for the frame that the sof starts.
+  always_comb begin
+    if (bist_stop) begin
+      curves_valid_next = 1'b0;
+    end else if (command_item && window_open && index == CFG_REWRITE_BEGIN) begin
+      curves_valid_next = 1'b0;
+    end else if (command_item && window_open && index == CFG_REWRITE_END) begin
+      curves_valid_next = 1'b1;
+    end else begin
+      curves_valid_next = curves_valid;
+    end
+  end
+
   // Control and curve state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,14 +148,7 @@ module ltm_curve_rx (
         gates_open <= link_data[1];
       end
 
-      if (bist_stop) begin
-        curves_valid <= 1'b0;
-      end else if (command_item && window_open && index == CFG_REWRITE_BEGIN) begin
-        curves_valid <= 1'b0;
-      end else if (command_item && window_open && index == CFG_REWRITE_END) begin
-        curves_valid <= 1'b1;
-      end
-
+      curves_valid <= curves_valid_next;
       evt_curves_valid <= curves_valid;
     end
   end
