@@ -728,7 +728,8 @@ does not show the previous run as done.
 The engines do not stop when ``mbist_mode`` falls during a run, and such a run is cut.
 ``BIST_STATUS[18]`` stays 1 until the engines have ended it, and ``BIST_STATUS[17]``,
 ``status_bist_done`` and ``STATUS[6]`` stay 0 after it, also when a ``BIST_START`` was taken
-while it was still in the engines. The fail bits of a cut run are not specified.
+while it was still in the engines. A cut run reports no result, and its fail bits are not
+specified until the next start.
 
 The sequencer runs on ``clk_pix`` and is reset by ``rst_test_n`` or by ``rst_pix_n``. A command
 whose request is still up across a pixel reset is taken again after the release.
@@ -853,7 +854,9 @@ Where requests meet
        empty.
    * - BIST access against functional access
      - In ``mbist`` mode the SRAMs' BIST ports take over. The partitions are not running: they
-       pass the stream at unity gain, do not count, and the engine sends no rewrite. Rows
+       pass the stream at unity gain, do not count, and the engine sends no rewrite. Raising
+       ``mbist_mode`` closes the write windows, so a frame-end job that is queued or running
+       then ends as an overrun. Rows
        waiting for readout and items in the partition's link buffer are discarded. When
        ``mbist_mode`` rises, valid pixels sampled at the input pins before the fourth
        ``clk_pix`` edge that samples it high leave with their frame's curves if the frame uses
@@ -865,9 +868,9 @@ Where requests meet
    * - ``rst_pix_n`` during a TAP command
      - The sequencer is reset. The TAP keeps its request up, and the sequencer takes the
        command again after the release, once the partitions' BIST ports have followed the
-       synchronised ``mbist_mode`` again (the sequencer waits until its copy has been high
-       for seven ``clk_pix`` cycles before it acts on any command). Once the acknowledge has risen, the TAP can take it
-       across the reset, and the command taken again is then made without a second
+       synchronised ``mbist_mode`` again (the sequencer acts on a command only after its copy
+       has been high for seven ``clk_pix`` cycles). Once the acknowledge has risen, the TAP
+       can take it across the reset, and the command taken again is then made without a second
        acknowledge. The next command is made normally either way. For a ``MEM_ACCESS`` read
        whose acknowledge has risen, the reset clears the read data, which the TAP takes up to
        three ``clk_test`` cycles later, so the access can be marked done with some or all data

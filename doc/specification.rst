@@ -304,7 +304,8 @@ Frames that start before that pass at unity gain and are not counted.
 
 The partition's registered copy of ``mbist_mode`` stops it at the stop edge (see `BIST mode
 crossing`_). At that edge the rows waiting for readout, the readout in progress and the items in
-the link buffer are discarded, and the sweep is scheduled. Counts still in flight in stages 3
+the link buffer are discarded, and the sweep is scheduled. The stop also ends the frame in
+progress, so the first ``sof`` after the sweep starts a counted frame. Counts still in flight in stages 3
 to 6 are dropped, so that no row end reaches the readout queue after the stop, and so are a
 frame end or an abort still in the tag stages, because BIST discards the frame's rows and makes
 the next frame a scene cut in any case. The last histogram item is loaded into the link's port
@@ -513,7 +514,9 @@ Abort, reset and BIST
 ---------------------
 
 On ``evt_abort`` from channel *n*, the engine marks the channel as having no previous frame,
-so its next completed frame is a scene cut. A readout of that channel already under way
+so its next completed frame is a scene cut. The mark applies to the next frame whose last tile
+row the engine takes after the abort. A frame whose last row it had already taken, and its
+queued job, decide by distance. A readout of that channel already under way
 (at least one item taken, or items waiting in the receiver) is dropped up to and including
 its ``hist_last`` item. Dropped items build no raw curve and queue no job. Rows of the cut
 frame that start arriving after the abort are built as usual, which changes only raw curves
@@ -844,7 +847,8 @@ handshake of their own. The sequencer passes a memory access on at once, and it 
 partition or in ``ltm_top_bist`` until the March engine on its SRAM has ended its run. The
 engines run on when ``mbist_mode`` falls during a run. The sequencer keeps such a run marked
 running until the top engine ends it, and then does not report it done, because the SRAMs left
-their BIST ports in mid-run. After BIST the SRAM contents are undefined to the functional
+their BIST ports in mid-run. A cut run reports no result: done and the fail flags are not
+specified until the next start. After BIST the SRAM contents are undefined to the functional
 logic, so the curves-valid flags are held clear while the partitions are stopped for BIST, the
 next completed frame of every channel is a scene cut, and the histogram sweep runs when the
 stop ends.
