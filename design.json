@@ -92,14 +92,7 @@
       "+test=scene_cut",
       "+test=mbist",
       "+test=registers",
-      "+test=rewrite_edge",
-      "+test=late_job",
-      "+test=bist_readout",
-      "+test=busy_flag",
-      "+test=access_reset",
-      "+test=access_after_run",
-      "+test=bist_in_flight",
-      "+test=bist_phases"
+      "+test=repairs"
     ],
     "timescale": "1ns/1ps"
   },

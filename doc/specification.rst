@@ -1680,33 +1680,23 @@ with ``+test=NAME``.
        ``MEM_ACCESS`` after ``rst_test_n`` in mid-run, with ``mbist_mode`` left while it waits
    * - ``registers``
      - Register map, reset values and commit rules
-   * - ``rewrite_edge``
-     - One channel's next ``sof`` swept over 37 cycles around the end of its rewrite. Each
-       position must give either a completed rewrite or an overrun, and the next frame the
-       curves of that outcome
-   * - ``late_job``
-     - A channel that ends last, with its window closed before its job is queued and a new
-       window opened by an uncounted frame before the job starts
-   * - ``bist_readout``
-     - ``mbist_mode`` raised at four points of a tile-row readout, each followed by a counted
-       scene cut that uses its own histograms
-   * - ``busy_flag``
-     - ``status_busy`` and ``STATUS[4]`` high without a gap from each frame end to the end of its
-       jobs, for one channel, four together and four ending 400 cycles apart
-   * - ``access_reset``
-     - ``rst_pix_n`` asserted 5 to 30 ``clk_pix`` cycles after the Update-DR of a ``MEM_ACCESS``
-       write, on curve banks and top SRAMs, followed by a read of the word or by a second write
-       and a read
-   * - ``access_after_run``
-     - ``mbist_mode`` left and entered again while a ``MEM_ACCESS`` waits for a BIST run, then a
-       write and two reads of another word, on two top SRAMs and a curve bank
-   * - ``bist_in_flight``
-     - ``mbist_mode`` raised while pixels with curves are in the pipeline, at 16 consecutive
-       positions, with every pixel in flight leaving with its frame's curves or at unity
-   * - ``bist_phases``
-     - ``mbist_mode`` raised and lowered in traffic on the rising edge of ``clk_pix``, 10 ps
-       either side of it, and a quarter and half a period after it, each fall followed by a
-       scene cut and a frame with its curves
+   * - ``repairs``
+     - Eight cases in one simulation, each from a full restart of the block and the bench, each
+       also selectable alone by its name:
+
+       - ``rewrite_edge``: one channel's next ``sof`` swept over 37 cycles around the end of its
+         rewrite, each position giving a completed rewrite or an overrun and the next frame the
+         curves of that outcome
+       - ``late_job``: a channel that ends last, its window closed before its job is queued
+       - ``bist_readout``: ``mbist_mode`` raised at five points of a tile-row readout
+       - ``busy_flag``: ``status_busy`` and ``STATUS[4]`` high without a gap from each frame end
+         to the end of its jobs
+       - ``access_reset``: ``rst_pix_n`` 5 to 30 cycles after a ``MEM_ACCESS`` write
+       - ``access_after_run``: ``mbist_mode`` left and entered while a ``MEM_ACCESS`` waits for a
+         BIST run
+       - ``bist_in_flight``: ``mbist_mode`` raised with pixels with curves in the pipeline, at 16
+         positions
+       - ``bist_phases``: ``mbist_mode`` changed at five phases of ``clk_pix`` in traffic
 
 The bench's line and branch coverage must stay at 90% or more at both levels. CI measures it
 on every change from the RTL freeze on.

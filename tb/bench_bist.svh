@@ -15,6 +15,15 @@
   int flight_curves_pixels = 0;
   int flight_unity_pixels = 0;
 
+  function automatic void clear_flight_state();
+    flight_curves_pixels = 0;
+    flight_unity_pixels = 0;
+    foreach (flight[ch]) begin
+      flight[ch].delete();
+      flight_unity[ch] = 0;
+    end
+  endfunction
+
   // The entry at this index leaves at the (index + 1)th falling edge from now
   function automatic void take_in_flight(int ch, int index);
     flight_entry_t item;

@@ -67,6 +67,26 @@
     busy_before = status_busy;
   end
 
+  function automatic void clear_window_state();
+    edge_count = 0;
+    busy_rises = 0;
+    busy_falls = 0;
+    busy_rise_edge = 0;
+    busy_fall_edge = 0;
+    busy_gap_edge = 0;
+    valid_before = '0;
+    busy_before = 0;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      event_line[ch] = 0;
+      frame_ends[ch] = 0;
+      frame_end_edge[ch] = 0;
+      sof_edge[ch] = 0;
+      valid_rise_edge[ch] = 0;
+      valid_fall_edge[ch] = 0;
+      overrun_events[ch] = 0;
+    end
+  endfunction
+
   task automatic wait_frame_ends(int ch, int count);
     while (frame_ends[ch] < count)
       @(posedge clk_pix);
@@ -105,6 +125,7 @@
     int first_completed = -1;
     int unused;
 
+    ends = frame_ends[CH];
     commit_geometry(geometry);
     write_engine_config(settings);
 
@@ -116,7 +137,7 @@
       plan_queue[CH].push_back(frame);
     end
     for (int f = 0; f < 3; f++) begin
-      wait_frame_ends(CH, f + 1);
+      wait_frame_ends(CH, ends + f + 1);
       wait_edge(frame_end_edge[CH] + MEASURE_BLANKING - 100);
       if (valid_rise_edge[CH] <= frame_end_edge[CH] || valid_fall_edge[CH] >= valid_rise_edge[CH])
         fail($sformatf("channel %0d: curves-valid did not rise within %0d cycles of the frame end", CH,
@@ -437,18 +458,107 @@
     wait (window_done);
   endtask
 
+  // Restart holds every reset for at least this long
+  localparam realtime RESTART_HOLD = 2us;
+
+  // The clock phases of time 0 come back at each multiple of this period. clk_reg and clk_test
+  // repeat every 40 ns, and an odd clk_pix period can make the common one too long to wait for, so
+  // the restart then keeps the clk_pix phase alone.
+  function automatic realtime phase_period();
+    longint pix_ps = 2 * longint'(pix_period * 500.0);
+    longint a = pix_ps;
+    longint b = 40000;
+    longint common;
+    while (b != 0) begin
+      longint rest = a % b;
+      a = b;
+      b = rest;
+    end
+    common = pix_ps / a * 40000;
+    return (common > 1000000000 ? pix_ps : common) / 1000.0;
+  endfunction
+
+  // The block and the bench start again as in a run of their own: every reset asserted and every
+  // input as at time 0, then the bench state cleared and the start-up repeated at a time where the
+  // clocks have their time-0 phases. The checks pause meanwhile.
+  task automatic restart_block();
+    realtime period = phase_period();
+    realtime start;
+
+    // Away from the edge that the tdo check follows
+    @(negedge clk_test);
+    scan_phase = 1;
+    rst_pix_n = 0;
+    rst_reg_n = 0;
+    rst_test_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    mbist_mode = 0;
+    scan_in = '0;
+    tms = 1;
+    tdi = 0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    foreach (in_valid[ch]) begin
+      in_valid[ch] = 0;
+      in_sof[ch] = 0;
+      in_eol[ch] = 0;
+      in_r[ch] = '0;
+      in_g[ch] = '0;
+      in_b[ch] = '0;
+    end
+
+    // Cleared 1 ns after the phase point, where no clock has an edge
+    start = $ceil(($realtime + RESTART_HOLD) / period) * period;
+    #(start + 1.0 - $realtime);
+    clear_bench_state();
+    clear_window_state();
+    clear_flight_state();
+    new_models();
+    scan_phase = 0;
+    start_up();
+  endtask
+
+  string repair_cases [8] = '{"rewrite_edge", "late_job", "bist_readout", "busy_flag", "access_reset",
+                              "access_after_run", "bist_in_flight", "bist_phases"};
+
   initial begin
+    string cases [$];
+    realtime case_start;
+
     @(window_start);
-    case (test)
-      "rewrite_edge": run_rewrite_edge();
-      "late_job": run_late_job();
-      "bist_readout": run_bist_readout();
-      "busy_flag": run_busy_flag();
-      "access_reset": run_access_reset();
-      "access_after_run": run_access_after_run();
-      "bist_in_flight": run_bist_in_flight();
-      "bist_phases": run_bist_phases();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    if (test == "repairs")
+      foreach (repair_cases[i])
+        cases.push_back(repair_cases[i]);
+    else
+      cases.push_back(test);
+
+    foreach (cases[i]) begin
+      if (i > 0)
+        restart_block();
+      case_name = cases[i];
+      case_errors = 0;
+      case_start = $realtime;
+      $display("case %s starts at %0.3f ns", case_name, case_start);
+      case (case_name)
+        "rewrite_edge": run_rewrite_edge();
+        "late_job": run_late_job();
+        "bist_readout": run_bist_readout();
+        "busy_flag": run_busy_flag();
+        "access_reset": run_access_reset();
+        "access_after_run": run_access_after_run();
+        "bist_in_flight": run_bist_in_flight();
+        "bist_phases": run_bist_phases();
+        default: fail($sformatf("unknown test %s", case_name));
+      endcase
+
+      wait_streams_idle();
+      wait_pix(LATENCY + 4);
+      report_mismatches();
+      $display("case %s: %0d errors, %0.1f us", case_name, case_errors, ($realtime - case_start) / 1000.0);
+    end
+    case_name = "";
     window_done = 1;
   end

@@ -166,7 +166,9 @@ module bignay_ltm_tb;
 
   // Run bookkeeping
   string test = "workload";
+  string case_name = "";
   int errors = 0;
+  int case_errors = 0;
   int mismatches [CHANNELS];
   longint first_mismatch [CHANNELS];
   longint last_mismatch [CHANNELS];
@@ -174,20 +176,33 @@ module bignay_ltm_tb;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 30)
-      $display("ERROR %0.3f ns: %s", $realtime, message);
+    case_errors++;
+    if (case_errors <= 30)
+      $display("ERROR %s%0.3f ns: %s", case_name == "" ? "" : {case_name, " at "}, $realtime, message);
+  endfunction
+
+  function automatic void report_mismatches();
+    foreach (mismatches[ch]) begin
+      if (mismatches[ch] != 0)
+        $display("channel %0d: %0d mismatching cycles from cycle %0d to %0d", ch, mismatches[ch],
+                 first_mismatch[ch], last_mismatch[ch]);
+      mismatches[ch] = 0;
+    end
   endfunction
 
   // Models
   channel_model model [CHANNELS];
 
-  initial begin
+  function automatic void new_models();
     for (int ch = 0; ch < CHANNELS; ch++) begin
       model[ch] = new(ch);
       model[ch].geometry = make_geometry(1920, 1080);
       model[ch].settings = '{clip: 6075, slope: 1024, alpha: 64, cut: 32'h20000};
     end
-  end
+  endfunction
+
+  initial
+    new_models();
 
   // Pixel streams
 
@@ -359,26 +374,6 @@ module bignay_ltm_tb;
   // First sof seen at each output, for the latency figure
   longint sof_in_cycle [CHANNELS];
   longint sof_out_cycle [CHANNELS];
-
-  initial begin
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      for (int i = 0; i < LATENCY; i++) begin
-        expected_t idle;
-        idle.check = 0;
-        expected_queue[ch].push_back(idle);
-      end
-      in_valid[ch] = 0;
-      in_sof[ch] = 0;
-      in_eol[ch] = 0;
-      in_r[ch] = '0;
-      in_g[ch] = '0;
-      in_b[ch] = '0;
-      ramp_frame[ch] = -1;
-      since_reset[ch] = 1;
-      sof_in_cycle[ch] = -1;
-      sof_out_cycle[ch] = -1;
-    end
-  end
 
   function automatic void note_mismatch(int ch);
     if (mismatches[ch] == 0)
@@ -933,6 +928,68 @@ module bignay_ltm_tb;
                        ch, global_expected[ch][0], words[ch][0][0], words[ch][1][0]));
     end
   endtask
+
+  // Stream, checker and counter state as at time 0
+  function automatic void clear_bench_state();
+    pix_cycle = 0;
+    gates_closed = 1;
+    ctrl_written = '0;
+    idle_zero = 0;
+    window_open = 0;
+    window_cycles = 0;
+    window_valid = 0;
+    window_busy = 0;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      mismatches[ch] = 0;
+      first_mismatch[ch] = 0;
+      last_mismatch[ch] = 0;
+      plan_queue[ch].delete();
+      sending[ch] = 0;
+      in_blank_line[ch] = 0;
+      column[ch] = 0;
+      line[ch] = 0;
+      wait_cycles[ch] = 0;
+      frames_sent[ch] = 0;
+      last_pixel_cycle[ch] = 0;
+      stray_pixels[ch] = 0;
+      since_reset[ch] = 1;
+      hold_r[ch] = 0;
+      hold_g[ch] = 0;
+      hold_b[ch] = 0;
+      expected_queue[ch].delete();
+      for (int i = 0; i < LATENCY; i++) begin
+        expected_t idle;
+        idle.check = 0;
+        expected_queue[ch].push_back(idle);
+      end
+      output_frame[ch] = 0;
+      output_mask[ch] = 0;
+      in_valid[ch] = 0;
+      in_sof[ch] = 0;
+      in_eol[ch] = 0;
+      in_r[ch] = '0;
+      in_g[ch] = '0;
+      in_b[ch] = '0;
+      ramp_frame[ch] = -1;
+      ramp_seen[ch] = 0;
+      cut_pulses[ch] = 0;
+      overrun_pulses[ch] = 0;
+      output_valid_count[ch] = 0;
+      input_valid_count[ch] = 0;
+      sof_in_cycle[ch] = -1;
+      sof_out_cycle[ch] = -1;
+      foreach (global_expected[ch][bin])
+        global_expected[ch][bin] = 0;
+    end
+    scene_cut_before = '0;
+    overrun_before = '0;
+    ack_before = 0;
+    request_seen = '0;
+    register_reset_acted = 0;
+  endfunction
+
+  initial
+    clear_bench_state();
 
   // Resets
 
@@ -2011,7 +2068,8 @@ module bignay_ltm_tb;
     fork
       begin
         #(limit);
-        $display("ERROR watchdog: test %s still running at %0.0f ns", test, $realtime);
+        $display("ERROR watchdog: test %s%s still running at %0.0f ns", test,
+                 case_name != "" && case_name != test ? {" case ", case_name} : "", $realtime);
         $display("BENCH FAIL");
         $finish;
       end
@@ -2030,6 +2088,7 @@ module bignay_ltm_tb;
       "scene_cut": run_scene_cut();
       "mbist": run_mbist();
       "registers": run_registers();
+      "repairs": run_window();
       "rewrite_edge": run_window();
       "late_job": run_window();
       "bist_readout": run_window();
@@ -2043,10 +2102,7 @@ module bignay_ltm_tb;
     wait_streams_idle();
     wait_pix(LATENCY + 4);
 
-    foreach (mismatches[ch])
-      if (mismatches[ch] != 0)
-        $display("channel %0d: %0d mismatching cycles from cycle %0d to %0d", ch, mismatches[ch],
-                 first_mismatch[ch], last_mismatch[ch]);
+    report_mismatches();
     $display("test %s: %0d frames a channel, %0d errors, %0.1f us", test, frames_sent[0], errors, $realtime / 1000.0);
     if (errors == 0)
       $display("BENCH PASS");
