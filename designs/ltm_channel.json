@@ -58,7 +58,9 @@
       "tb/ltm_model_pkg.sv",
       "tb/bignay_ltm_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_channel0",
@@ -73,7 +75,8 @@
       "+test=geometry",
       "+test=scene_cut",
       "+test=mbist",
-      "+test=registers"
+      "+test=registers",
+      "+test=repairs"
     ],
     "timescale": "1ns/1ps"
   },
