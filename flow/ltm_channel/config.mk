@@ -20,6 +20,12 @@ include $(FLOW_COMMON)/kit.mk
 # interpolator's paths, so repair aims above the kit-wide margin.
 export SETUP_SLACK_MARGIN = 0.2
 
+# Setup repair moves after the tree and at global route
+# Buffering strung single-fanout rebuffer cells in series on the interpolator's multiply paths
+# (chains of up to 29 cells, 2.8 ns at the slow corner), so these repairs only size, swap pins and
+# clone. Sign-off read -0.489 ns with buffering on (repairs_1).
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone
+
 # Floorplan
 # 1,900 x 760 um (2.5:1), long side along the pixel flow; the core keeps 10 um for pins and their
 # escape. Synthesis gives 348,300 um2 of cells beside the SRAMs' 282,628 um2. Scan, the clock tree
