@@ -93,6 +93,10 @@ edge_taps_3 (probe)    bignay_ltm  antennas     -         -         -           
 edge_taps_3 (1.1 v10)  bignay_ltm  5_2 route    -         -         -              0        2     9c34760; floorplan check FAIL (15)
 edge_taps_4 (1.1 eco3) bignay_ltm  ECO          +0.107    0         +0.051         0        -     9c34760; floorplan FAIL (15), LEF (31)
 edge_taps_4            both        own checks   -         -         -              -        -     all pass beside each other, 23 min
+repairs_1 (02b5dfe)    ltm_channel sign-off     -0.489    -1.859    +0.056         0        0     rebuffer chains; only slack fails
+repairs_1 (02b5dfe)    bignay_ltm  5_1 grt      -0.72     -         -0.30          0        -     flow SDC; stopped in routing
+repairs_1 (chains)     ltm_channel ECO          -0.089    -         +0.045         0        -     session; chains removed, not kept
+repairs_1 (fddc881)    ltm_channel sign-off     -0.076    -0.076    +0.057         0        0     no repair buffering; slack, record
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by

@@ -22,8 +22,8 @@ export SETUP_SLACK_MARGIN = 0.2
 
 # Setup repair moves after the tree and at global route
 # Buffering strung single-fanout rebuffer cells in series on the interpolator's multiply paths
-# (chains of up to 29 cells, 2.8 ns at the slow corner), so these repairs only size, swap pins and
-# clone. Sign-off read -0.489 ns with buffering on (repairs_1).
+# (chains of up to 29 cells, 2.88 ns on one path at the slow corner), so these repairs only size,
+# swap pins and clone. Sign-off read -0.489 ns with buffering on (repairs_1).
 export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone
 
 # Floorplan

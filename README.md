@@ -63,6 +63,23 @@ flow about twice as slowly as the one of `make_signoff_6`, so one invocation tak
 longer than a session (stage times in `edge_taps_1` and `edge_taps_2`, 3dcae10). The second and third ECO passes gave `make_signoff_6`'s figures to the
 picosecond, and the top's timing equals release 1.1's.
 
+**Main after the candidate is not signed off.** Its RTL carries functional repairs at both
+levels (ed1fced, 2c4f43e, ac0844c, 02b5dfe): each frame-end job tied to the window that its own
+frame end opened and counted completed only once the partition took its `REWRITE_END`, the
+engine's state cleared when `mbist_mode` cuts a readout, `status_busy` without a gap at the queue
+hand-over, the BIST sequencer's acknowledge after a pixel reset, top SRAM accesses that wait for
+the top's March engine, `mbist_mode` synchronised once at the top with a fixed cycle relation to
+every copy, and pixels in flight at the BIST stop leaving with their frame's curves. The bench's
+`repairs` run checks each of them and fails on the RTL before them (`repairs_1`, eb02f2e). The
+hand-off SDC is now written for each mode and corner (545dedd), and the partition's setup repair
+no longer buffers after the tree and at global route (fddc881). The first clean `make signoff`
+of the repaired RTL (02b5dfe) failed the partition's setup by 0.489 ns on chains of repair
+buffers and was stopped in the top's routing. With fddc881's repair moves, the partition rebuilt
+from that placement passes every sign-off check but two: setup on one endpoint, -0.076 ns at
+the slow corner, and the record of figures, which predates the repairs (`signoff/pending`;
+`repairs_1`). The top of the repaired RTL has not been built to its
+end, so the figures below remain those of the candidate.
+
 Each figure below names its run record in `runs/` and the commit whose files made it; the README
 itself is at the last commit on main.
 
@@ -99,10 +116,14 @@ itself is at the last commit on main.
 - Specification, interface specification and review table (DR-01 to DR-17, the six cases of the
   second review, the re-review of the larger outline, and MU-1 to MU-4 for the top mutants that
   no port in specified use shows).
-- RTL of both levels, one module per file, with `NODE_UNITS = 1`, frozen at commit 0183a99; the
-  one change since, 9b1e474, names its failing test.
+- RTL of both levels, one module per file, with `NODE_UNITS = 1`, frozen at commit 0183a99 for
+  releases 1.0 to 1.2 (one change, 9b1e474), and repaired since at both levels (ed1fced, 2c4f43e,
+  ac0844c, 02b5dfe), each repair with the bench case that failed before it (`repairs_1`).
 - The self-checking top bench: eleven runs pass on the RTL and on the partition's and the top's
   synthesised and routed netlists (`make_signoff_6`, 9c34760; `edge_taps_2`, 3dcae10). Coverage runs in CI at both levels.
+  The twelfth run, `repairs`, passes on the repaired RTL at `NODE_UNITS` 1 and 4 and fails in
+  each of its eight cases on the RTL before the repairs (`repairs_1`, 44dbce8); it has not run on
+  a netlist of the repaired RTL.
 - Own checks, each seen to fail on a damaged input: four-state run of the whole top in Icarus,
   scan shift through every chain, flat timing across the hierarchy (a damaged setup and a damaged
   hold case), the grid's drop and current density, the floorplan and scan targets (also on the
@@ -149,7 +170,33 @@ itself is at the last commit on main.
 
 ## Open
 
-`signoff/pending` holds no row: no check of the sign-off is open at either level.
+`signoff/pending` holds two rows. One is the partition's setup miss of -0.076 ns on one endpoint in the
+interpolator (`u_pipe/u_interp/x_low9[84]` to `top10[23]`), where the capture clock comes 0.237 ns
+ahead of the launch clock across the interpolator's gated stage trees (`repairs_1`, fddc881's
+flow). Useful skew on that stage tree after the tree is built, or a tree that balances those
+gated stages, is the next step; neither was tried. The other is the partition's `record`,
+which compares with `runs/signoff.csv` from `make_signoff_6`, before the repairs, and is renewed
+by the next clean `make signoff` with `--record`.
+
+- The repaired RTL on main has no signed-off layout. Both levels need one clean `make signoff`,
+  then `--release`, `make handoff` and `make peak-power`, which is also what release 1.2 still
+  needs (`repairs_1`). Until then the figures above are the candidate's, from the RTL before the
+  repairs.
+- Weaknesses of the repaired RTL and its bench, found by reasoning and not shown failing by a
+  run: the sequencer's handshake with a partition's BIST block after `rst_test_n` alone is safe
+  only because an access ends within 5 `clk_pix` cycles and the TAP takes over 50 to send the
+  next command; a pixel reset in the first `clk_test` cycles of a status snapshot can give one
+  `BIST_STATUS` capture that mixes old and cleared bits (the next one is right); a reset of
+  `rst_test_n` alone in mid-run, a toggle of `mbist_mode` and a new start together are not
+  tracked; the specification says a row dropped from a full readout queue sends no
+  `evt_row_end`, while `ltm_histogram` still pulses it; `mbist_mode` must stay at each level for
+  at least 8 `clk_pix` cycles (integration notes); the SRAMs' Liberty gives `A_BIST_EN` no
+  timing check, so no timer checks the edge at which an SRAM changes port; `CUT_COUNT` also
+  counts the scene cut of a job that ends as an overrun (as the interface specification says).
+  The bench does not race the configuration transfer's dropped request nor a `BIST_START` into a
+  cut run, so those branches may stay uncovered; `bist_readout` raises `mbist_mode` only in
+  blanking; the restarts inside `repairs` do not clear the SRAMs; sign-off runs the bench only
+  with `NODE_UNITS = 1`.
 
 - The top's ECO passes do not converge exactly: each reroute moves hold slack by tens of ps about
   the 0.05 ns margin, so the third pass still changes 8 cells, 2 of them hold buffers
@@ -221,11 +268,10 @@ itself is at the last commit on main.
   `edge_taps_2`, 3dcae10).
 - `lock` is not applicable in a clone without the lock folder beside it; `signoff lock` in the
   working tree passes on the same limits files.
-- CI passed on 86a9e6e (1,301 s), with the sources step. Since then the Makefile split the own
-  checks into targets of their own and added `make release` (90f4cc3); `make ci` passed after that change in a fresh clone at a0abb02 (exit 0,
-  25 minutes beside a probe run), and the other later commits change only documents and run
-  records. `.ci/run` with an empty HOME passed in
-  a clean clone at de643ee (24 minutes on this machine, beside another run).
+- CI: `make ci` passed in a fresh clone at fddc881 (exit 0, 1,240 s beside a layout run and a
+  sign-off), with the bench's twelve runs, coverage and the top's mutants on the repaired RTL.
+  The later commits change documents, run records, the pending row and a comment. `.ci/run` with an empty HOME passed in
+  a clean clone at de643ee (24 minutes on a slower machine, beside another run).
 
 ## Tools
 
@@ -242,7 +288,7 @@ NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make top-final` | the top to GDS on the partition's views, then its three ECO passes, the second and third on sign-off's extraction of the pass before |
 | `make -j4 -k signoff SIGNOFF_FLAGS=--record` | every level from a clean checkout, `signoff run` at both levels and the project's own checks; the partition's sign-off and its own checks run beside the top's flow, and each own check starts once its inputs exist |
 | `make release` | `signoff run --release` at both levels, each in a folder of its own under `build/signoff`; each level can start once its final database exists |
-| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF per corner, SDC per mode at both levels, and the peak workload's activity; the floorplan check on the top's LEF |
+| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF per corner, SDC per mode and corner at both levels, and the peak workload's activity; the floorplan check on the top's LEF |
 | `tests/run_bench.sh [TEST ...]` | the top-level bench in Verilator |
 
 Builds go to `build/`, which is not committed.
