@@ -122,8 +122,9 @@ itself is at the last commit on main.
 - The self-checking top bench: eleven runs pass on the RTL and on the partition's and the top's
   synthesised and routed netlists (`make_signoff_6`, 9c34760; `edge_taps_2`, 3dcae10). Coverage runs in CI at both levels.
   The twelfth run, `repairs`, passes on the repaired RTL at `NODE_UNITS` 1 and 4 and fails in
-  each of its eight cases on the RTL before the repairs (`repairs_1`, 44dbce8); it has not run on
-  a netlist of the repaired RTL.
+  each of its eight cases on the RTL before the repairs (`repairs_1`, 44dbce8). Sign-off's gate-level
+  runs pass on the repaired partition's routed netlist (24 of 24, `repairs_1`); no top netlist of
+  the repaired RTL has been simulated.
 - Own checks, each seen to fail on a damaged input: four-state run of the whole top in Icarus,
   scan shift through every chain, flat timing across the hierarchy (a damaged setup and a damaged
   hold case), the grid's drop and current density, the floorplan and scan targets (also on the
@@ -254,7 +255,9 @@ by the next clean `make signoff` with `--record`.
   it fits on a machine like `make_signoff_6`'s. Until it runs, the build is tagged `v1.2-rc1`, not
   `v1.2`. The machine was as slow again for `edge_taps_3` (partition synthesis 34 s, 86a9e6e) and
   for `edge_taps_4` (29.9 s, 64d673f), so the single invocation was started and stopped after a few minutes
-  each time.
+  each time. In `repairs_1` the machine was fast (22.7 s), and the run served the repaired RTL,
+  which release 1.2 will now carry: its single invocation waits for the partition's last setup
+  endpoint.
 - The partition's abstract still puts its obstruction over its pins (`flow/common/views.tcl`);
   only the top's flow reads it.
 - Release 1.1 as built: its north VSS taps and south VDD taps lie behind the other rail's
