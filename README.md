@@ -74,10 +74,10 @@ every copy, and pixels in flight at the BIST stop leaving with their frame's cur
 hand-off SDC is now written for each mode and corner (545dedd), and the partition's setup repair
 no longer buffers after the tree and at global route (fddc881). The first clean `make signoff`
 of the repaired RTL (02b5dfe) failed the partition's setup by 0.489 ns on chains of repair
-buffers and was stopped in the top's routing. With fddc881's repair moves, the partition rebuilt
+buffers and was stopped in the top's routing (`repairs_1`). With fddc881's repair moves, the partition rebuilt
 from that placement passes every sign-off check but two: setup on one endpoint, -0.076 ns at
 the slow corner, and the record of figures, which predates the repairs (`signoff/pending`;
-`repairs_1`). The top of the repaired RTL has not been built to its
+`repairs_1`, fddc881's flow). The top of the repaired RTL has not been built to its
 end, so the figures below remain those of the candidate.
 
 Each figure below names its run record in `runs/` and the commit whose files made it; the README
@@ -123,7 +123,7 @@ itself is at the last commit on main.
   synthesised and routed netlists (`make_signoff_6`, 9c34760; `edge_taps_2`, 3dcae10). Coverage runs in CI at both levels.
   The twelfth run, `repairs`, passes on the repaired RTL at `NODE_UNITS` 1 and 4 and fails in
   each of its eight cases on the RTL before the repairs (`repairs_1`, 44dbce8). Sign-off's gate-level
-  runs pass on the repaired partition's routed netlist (24 of 24, `repairs_1`); no top netlist of
+  runs pass on the repaired partition's routed netlist (24 of 24, `repairs_1`, fddc881's flow); no top netlist of
   the repaired RTL has been simulated.
 - Own checks, each seen to fail on a damaged input: four-state run of the whole top in Icarus,
   scan shift through every chain, flat timing across the hierarchy (a damaged setup and a damaged
@@ -255,7 +255,7 @@ by the next clean `make signoff` with `--record`.
   it fits on a machine like `make_signoff_6`'s. Until it runs, the build is tagged `v1.2-rc1`, not
   `v1.2`. The machine was as slow again for `edge_taps_3` (partition synthesis 34 s, 86a9e6e) and
   for `edge_taps_4` (29.9 s, 64d673f), so the single invocation was started and stopped after a few minutes
-  each time. In `repairs_1` the machine was fast (22.7 s), and the run served the repaired RTL,
+  each time. In `repairs_1` the machine was fast (22.7 s, 02b5dfe), and the run served the repaired RTL,
   which release 1.2 will now carry: its single invocation waits for the partition's last setup
   endpoint.
 - The partition's abstract still puts its obstruction over its pins (`flow/common/views.tcl`);
@@ -273,7 +273,8 @@ by the next clean `make signoff` with `--record`.
   working tree passes on the same limits files.
 - CI: `make ci` passed in a fresh clone at fddc881 (exit 0, 1,240 s beside a layout run and a
   sign-off), with the bench's twelve runs, coverage and the top's mutants on the repaired RTL.
-  The later commits change documents, run records, the pending row and a comment. `.ci/run` with an empty HOME passed in
+  That run has no record in `runs/`. The later commits change documents, run records, the
+  pending rows and a comment. `.ci/run` with an empty HOME passed in
   a clean clone at de643ee (24 minutes on a slower machine, beside another run).
 
 ## Tools
