@@ -199,6 +199,40 @@ read_spef $::env(ECO_SOURCE)/6_final.spef
 repair_timing -setup -setup_margin 0.2 -skip_pin_swap -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_size_down
 
+# Useful skew for what sizing left under the margin
+# The interpolator's stages have gated trees of their own, and a stage's capture clock can come up to
+# 0.24 ns ahead of the stage before it (repairs_1). An endpoint still under the margin gets a buffer on
+# its register's clock pin, one to three deep, where the paths that leave the register and its hold
+# have room for the later edge. The fan-in's hold is repaired below.
+set skew_margin 0.25
+set setup_room 0.6
+set hold_room 0.25
+# Paths go stale once the netlist changes, so the endpoints are named first.
+set skew_ends [lmap path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                            -slack_max $skew_margin] {get_full_name [get_property $path endpoint]}]
+foreach end $skew_ends {
+  set d_pin [get_pins $end]
+  set cell [get_cells -of_objects $d_pin]
+  set clk_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+  set q_pins [get_pins -quiet -of_objects $cell -filter "direction == output"]
+  if {[llength $clk_pin] != 1 || $q_pins eq ""} continue
+  set name [get_full_name $d_pin]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set slack [get_property $d_pin slack_max]
+    if {$slack >= $skew_margin} break
+    set after [tcl::mathfunc::min {*}[lmap q $q_pins {get_property $q slack_max}]]
+    set hold [get_property $d_pin slack_min]
+    if {$after < $setup_room || $hold < $hold_room} {
+      utl::warn FLW 976 "$name: setup [format %.3f $slack], no room for skew (after [format %.3f $after], hold [format %.3f $hold])"
+      break
+    }
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $clk_pin -buffer_name eco_skew -net_name eco_skewnet
+    set skew_net [[sta::sta_to_db_pin $clk_pin] getNet]
+    $skew_net setSigType CLOCK
+    utl::info FLW 977 "$name: setup [format %.3f $slack], clock pin one buffer later ([$skew_net getName])"
+  }
+}
+
 # Hold repair
 # The clock buffers copied above move capture edges late, and flat timing across both levels reads
 # hold inside a partition about 6 ps worse than the partition alone (scan shift, fast corner). The
