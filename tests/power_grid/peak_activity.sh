@@ -30,6 +30,7 @@ models="
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+incdirs=$(python3 -c 'import json; print(" ".join("-I" + d for d in json.load(open("design.json"))["bench"].get("inc", [])))')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # Build
@@ -48,7 +49,7 @@ CONFIG
 verilator --cc --exe --build --timing --trace-saif --trace-underscore -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --timescale 1ns/1ps --top-module bignay_ltm_tb --prefix Vbench -o bench -Mdir "$out/obj" \
   "$out/window.vlt" tests/power_grid/peak_window.cpp \
-  $models $top_netlist $channel_netlist $bench >"$out/build.log" 2>&1 ||
+  $incdirs $models $top_netlist $channel_netlist $bench >"$out/build.log" 2>&1 ||
   { grep -E "%Error" "$out/build.log" | head -20; echo "FAIL peak_activity: build (see $out/build.log)"; exit 1; }
 
 # Workload test
