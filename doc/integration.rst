@@ -6,11 +6,13 @@ Bignay-LTM integration notes
 the curve engine, the register file, the TAP and the BIST sequencer. Its signals are routed on
 Metal1 to TopMetal1 inside the outline, and TopMetal2 carries only its power straps, edge buses
 and supply taps, so the chip cannot route over the block on any layer. The positions and figures
-here are those of the release 1.2 candidate (tag ``v1.2-rc1``), the databases that ``make
-signoff`` rebuilt and signed off at commit 3dcae10: the top's variant ``v10_eco3`` and the partition's variant ``b3_eco3`` (runs
-``edge_taps_1`` and ``edge_taps_2``, with the peak workload's figures from ``peak_power_4``).
-It differs from release 1.1 (commit 9c34760) only in the edge strips: every supply tap is on
-the die edge (see Supply). ``make handoff`` builds the views of the databases of a release. The
+here are those of the build that ``make signoff`` rebuilt and signed off at commit 1301e0c, the
+top's variant ``v10_eco3`` and the partition's variant ``b3_eco3`` (run ``make_signoff_7``; not
+yet released, since one own check fails there), with the tap currents of the release 1.2
+candidate (``peak_power_4``).
+It differs from release 1.1 (commit 9c34760) in the edge strips, where every supply tap is on
+the die edge (see Supply), and in the RTL's repairs of the frame-end job, the BIST sequencer and
+the ``mbist_mode`` synchroniser, whose behaviour the interface specification gives. ``make handoff`` builds the views of the databases of a release. The
 ports, registers and protocols are specified in the interface specification, and this document
 gives what the chip needs around them.
 
@@ -107,7 +109,7 @@ output drives, as the top does at the edges of its partitions.
 Clocks
 ======
 
-.. list-table:: Clocks, with the mean arrival at the top's registers in ``func`` (sign-off's figures, run ``edge_taps_2``)
+.. list-table:: Clocks, with the mean arrival at the top's registers in ``func`` (sign-off's figures, run ``make_signoff_7``)
    :header-rows: 1
 
    * - Port
@@ -119,19 +121,19 @@ Clocks
    * - ``clk_pix``
      - 7.212 ns
      - pixel ports, status, links, engine, BIST engines
-     - 4.14 ns
-     - 2.66 ns
-     - 1.84 ns
+     - 4.19 ns
+     - 2.72 ns
+     - 1.89 ns
    * - ``clk_reg``
      - 20 ns
      - register port
-     - 2.69 ns
-     - 1.77 ns
-     - 1.24 ns
+     - 2.30 ns
+     - 1.50 ns
+     - 1.05 ns
    * - ``clk_test``
      - 40 ns
      - TAP, and every register in test mode
-     - 4.41 ns
+     - 4.40 ns
      - 2.81 ns
      - 1.96 ns
 
@@ -356,9 +358,9 @@ The abstract shows the taps as pins and the grid's own TopMetal2 shapes as obstr
      - 74.7
 
 Sign-off takes the middle of each tap's edge face, 1 um inside the die, as an ideal source.
-From there to every cell and partition pin the static drop at sign-off's activity is 0.875% on
-VDD and 0.874% on VSS (run ``edge_taps_2``), against the top's share of 1.0%, where release 1.1,
-fed inside the outline, read 0.731% and 0.721%. The drop inside a partition comes on top (0.105%
+From there to every cell and partition pin the static drop at sign-off's activity is 0.866% on
+VDD and 0.885% on VSS (run ``make_signoff_7``), against the top's share of 1.0%, where release 1.1,
+fed inside the outline, read 0.731% and 0.721%. The drop inside a partition comes on top (0.121%
 against its share of 0.6%), and so does the chip's own drop up to the taps. The grid is
 resistive, so 1.6% at peak power is the 2% limit at 1.25 times that power.
 
@@ -371,9 +373,9 @@ Scan
 Full scan uses mux-D scan flops in 20 chains. Shift needs ``test_mode`` and ``scan_en`` at 1,
 ``mbist_mode`` at 0, ``clk_test`` at 25 MHz at most and the three resets high. Capture drops
 ``scan_en`` to 0 and pulses ``clk_test`` at the same rate, since no at-speed capture is provided.
-A full load takes as many ``clk_test`` cycles as the longest chain, 2,476, or 99 us at 25 MHz.
+A full load takes as many ``clk_test`` cycles as the longest chain, 2,482, or 99 us at 25 MHz.
 
-.. list-table:: Scan chains (``tests/scan_shift`` in ``edge_taps_2``)
+.. list-table:: Scan chains (``tests/scan_shift`` in ``make_signoff_7``)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -381,22 +383,22 @@ A full load takes as many ``clk_test`` cycles as the longest chain, 2,476, or 99
      - Flops a chain
    * - 0 to 3
      - ``u_channel0``
-     - 693
+     - 694 or 695
    * - 4 to 7
      - ``u_channel1``
-     - 693
+     - 694 or 695
    * - 8 to 11
      - ``u_channel2``
-     - 693
+     - 694 or 695
    * - 12 to 15
      - ``u_channel3``
-     - 693
+     - 694 or 695
    * - 16, 17, 18
      - the top's own logic
-     - 2,475
+     - 2,481
    * - 19
      - the top's own logic
-     - 2,476
+     - 2,482
 
 Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The partition's chains are stitched in its
 own layout, so all four instances have the same chains.
@@ -589,8 +591,8 @@ several corners in one session must give each corner its own file's values.
 
 The activity is the bench's ``workload`` test on the routed netlists of both levels, with full
 scale noise on all four channels, every clock gate open and the engine building a tile row's
-curves. Its power window runs from 664,412.712 ns to 1,024,435.752 ns of the run, in which
-sign-off reads 432.0 mW at the typical corner (run ``edge_taps_2``). The SAIF covers that
+curves. Its power window runs from 664,470.408 ns to 1,024,493.448 ns of the run, in which
+sign-off reads 433.2 mW at the typical corner (run ``make_signoff_7``). The SAIF covers that
 window alone (its ``DURATION`` is 360,023,040 ps), with the block under
 ``TOP/bignay_ltm_tb/dut/u_netlist``. Slashes in the flat netlist's names are escaped (``u_pipe\/net7510``),
 which OpenSTA's SAIF reader does not accept.
@@ -629,11 +631,11 @@ Open
 ====
 
 * The partitions' timing views have an ideal clock edge and no derates, and read hold at the
-  partition inputs up to 0.353 ns (slow), 0.210 ns (typical) and 0.136 ns (fast) better than
-  flat timing (``tests/partition_hold`` in run ``edge_taps_2``). The top's
+  partition inputs up to 0.342 ns (slow), 0.206 ns (typical) and 0.133 ns (fast) better than
+  flat timing (``tests/partition_hold`` in run ``make_signoff_7``). The top's
   constraints carry 0.40, 0.25 and 0.17 ns at the partition clock pins for that. An integrator
   who times the block with its views keeps those constraints, or times it flat.
 * The tap currents, drop maps and power rest on the SRAMs' typical-only Liberty and are
-  estimates (run ``peak_power_4``).
+  estimates (run ``peak_power_4``, on the candidate).
 * The top's abstract and timing views are not judged by sign-off, because no level above the
   block reads them.

@@ -97,12 +97,18 @@ repairs_1 (02b5dfe)    ltm_channel sign-off     -0.489    -1.859    +0.056      
 repairs_1 (02b5dfe)    bignay_ltm  5_1 grt      -0.72     -         -0.30          0        -     flow SDC; stopped in routing
 repairs_1 (chains)     ltm_channel ECO          -0.089    -         +0.045         0        -     session; chains removed, not kept
 repairs_1 (fddc881)    ltm_channel sign-off     -0.076    -0.076    +0.057         0        0     no repair buffering; slack, record
+make_signoff_7 (trial) ltm_channel sign-off     +0.114    0         +0.057         0        -     --only timing, repairs_1 + 336a6a1 pass
+make_signoff_7         ltm_channel sign-off     +0.139    0         +0.057         0        0     SIGNOFF PASS (29; 30 release), 1301e0c
+make_signoff_7 (v10)   bignay_ltm  5_1 grt      -0.73     -         -0.18          0        -     flow SDC
+make_signoff_7 (eco3)  bignay_ltm  ECO          +0.139    0         +0.055         0        -     7 cells, on sign-off's extraction
+make_signoff_7         bignay_ltm  sign-off     +0.139    0         +0.059         0        0     SIGNOFF PASS (30), IR 0.885%
+make_signoff_7         both        flat         -0.654    -135.081  +0.055         -        -     FAIL in scan modes, slow; own check
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by
 ``klayout -zz -r flow/common/picture.py -rd gds=GDS -rd out=runs/ltm_channel.png``.
 
-``bignay_ltm.png`` is the rebuilt top of ``edge_taps_2`` (variant ``v10_eco3``, commit 3dcae10),
+``bignay_ltm.png`` is the rebuilt top of ``make_signoff_7`` (variant ``v10_eco3``, commit 1301e0c),
 drawn from its GDS by the same script.
 
 ``edge_tap_north.png`` and ``edge_tap_south.png`` are close-ups of the taps at 525 and 700 um in the
