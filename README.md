@@ -148,7 +148,7 @@ itself is at the last commit on main.
   its final `v10_eco3` and their abstracts, `edge_taps_1`, `edge_taps_3` and `edge_taps_4`, at
   9c34760, with 15 findings on `v10_eco3` and 31 on its abstract).
 - CI: `make ci` through `.ci/run` with an empty HOME passed in a fresh clone at 1301e0c (exit 0,
-  1,289 s, beside `make signoff` at lower priority; `make_signoff_7`).
+  1,289 s, beside `make signoff` at lower priority; recorded in `make_signoff_7`).
 
 ## Open
 
@@ -174,14 +174,14 @@ itself is at the last commit on main.
   with `NODE_UNITS = 1`.
 - The useful skew in the partition's ECO is judged in the ECO session, which reads the flow's
   nominal extraction, about 0.14 ns kinder than sign-off's slow corner on the interpolator's
-  paths; its 0.25 ns margin rests on that one comparison (`repairs_1`, `make_signoff_7`).
+  paths; its 0.25 ns margin rests on that one comparison (`repairs_1` with fddc881's flow, `make_signoff_7` at 1301e0c).
 - The top's ECO passes do not converge exactly: each reroute moves hold slack by tens of ps about
-  the 0.05 ns margin, so the third pass still changes cells (7 in `make_signoff_7`,
-  8 in `make_signoff_6`). A fourth pass was not run. The nets that a pass changes are timed on
+  the 0.05 ns margin, so the third pass still changes cells (7 in `make_signoff_7` at 1301e0c,
+  8 in `make_signoff_6` at 9c34760). A fourth pass was not run. The nets that a pass changes are timed on
   placement estimates with the slow corner's wire values in every scene, which is the likely
   cause; it was not shown by a run. The first pass's session reads the top's `scan_out[15]`
   path at -0.72 ns after its repair, on those estimates, where the second pass reads +0.041 ns
-  on sign-off's extraction of the routed result (`make_signoff_7`).
+  on sign-off's extraction of the routed result (`make_signoff_7`, 1301e0c).
 - The flow does not place the SRAM capture registers and DIN drivers at the pins. The ECO passes
   aim at 90% of each SRAM pin's limits; the top's worst load is 58.0 of 64 fF (90.6%, `u_engine/g_sram[0].u_raw/u_sram/A_DOUT[26]`) and worst slew 0.523 of 0.595 ns (88%) (`make_signoff_7`, 1301e0c).
 - The flow's sessions time every corner with the fast corner's margin at the partition clock
