@@ -124,7 +124,7 @@ itself is at the last commit on main.
   passes every own check (`make_signoff_5` at 48c8bef for release 1.0, `make_signoff_6` at
   9c34760 for release 1.1), and `signoff run --release` passes at both levels on its databases.
   `make_signoff_7` at 1301e0c signs off both levels but fails flat timing (Open).
-  `runs/signoff.csv` comes from `make_signoff_7`.
+  `runs/signoff.csv` comes from `make_signoff_7` (1301e0c).
 - The partition views' hold margin: the top's constraints give the partition clock pins a hold
   margin for each corner (0.40, 0.25 and 0.17 ns at slow, typical and fast), derived in the
   specification (Timing budgets, Partition timing views) from the views' optimism over flat
@@ -186,10 +186,10 @@ itself is at the last commit on main.
   aim at 90% of each SRAM pin's limits; the top's worst load is 58.0 of 64 fF (90.6%, `u_engine/g_sram[0].u_raw/u_sram/A_DOUT[26]`) and worst slew 0.523 of 0.595 ns (88%) (`make_signoff_7`, 1301e0c).
 - The flow's sessions time every corner with the fast corner's margin at the partition clock
   pins, since one set of constraints serves all corners of a mode there; sign-off judges each
-  corner with its own. That leaves +0.406 ns (slow) and +0.181 ns (typical) at the partition inputs after the margin, and +0.065 ns at fast (`tests/partition_hold` in `make_signoff_7`), but the repair
+  corner with its own. That leaves +0.406 ns (slow) and +0.181 ns (typical) at the partition inputs after the margin, and +0.065 ns at fast (`tests/partition_hold` in `make_signoff_7`, 1301e0c), but the repair
   does not aim at those corners' margins.
-- Three top mutants survive, and two in control (27 of 30 and 18 of 20 caught, `make_signoff_7`); each is one of the review rows MU-1 to MU-4, which no port in specified use shows. The bench's runs take longer than the 40 s aimed for: sign-off's own note read
-  56 s at the partition and 63 s at the top (`make_signoff_7`, each beside other runs).
+- Three top mutants survive, and two in control (27 of 30 and 18 of 20 caught, `make_signoff_7`, 1301e0c); each is one of the review rows MU-1 to MU-4, which no port in specified use shows. The bench's runs take longer than the 40 s aimed for: sign-off's own note read
+  56 s at the partition and 63 s at the top (`make_signoff_7`, 1301e0c, each beside other runs).
 - Two reset cases stated in the interface specification remain as designed: a TAP `MEM_ACCESS`
   read that a pixel reset overlaps can be marked done with cleared data bits, and a count read in
   the cycle where `rst_pix_n` clears the counts can return a mixed value.
