@@ -57,9 +57,6 @@ foreach port {clk_pix clk_reg} {
 }
 
 # Resets
-# The tester holds them high through capture, and test_mode bypasses their synchronisers, so each
-# reaches its flops directly and keeps the bound of an asynchronous input.
-set_input_delay -clock clk_test 0.0 [get_ports {rst_pix_n rst_reg_n rst_test_n}]
-set_max_delay 7.212 -ignore_clock_latency -from [get_ports {rst_pix_n rst_reg_n rst_test_n}]
-# An asynchronous input has no hold relation to any clock
-set_false_path -hold -from [get_ports {rst_pix_n rst_reg_n rst_test_n}]
+# The tester holds them high through capture, and test_mode bypasses their synchronisers, so they
+# are held at 1 as in shift.
+set_case_analysis 1 [get_ports {rst_pix_n rst_reg_n rst_test_n}]

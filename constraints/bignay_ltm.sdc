@@ -259,15 +259,20 @@ if {$mode ne "scan_shift"} {
 }
 
 # Resets
-set reset_clocks [expr {$mode eq "scan_shift" ? {clk_test clk_test clk_test} : {clk_pix clk_reg clk_test}}]
-foreach port {rst_pix_n rst_reg_n rst_test_n} clock $reset_clocks {
-  set_input_delay -clock $clock 0.0 [get_ports $port]
+# In shift the tester holds them high and test_mode bypasses their synchronisers, so they are held
+# at 1 here. A bound on their direct paths would add to the partitions' own bound on the same paths.
+if {$mode eq "scan_shift"} {
+  set_case_analysis 1 [get_ports {rst_pix_n rst_reg_n rst_test_n}]
+} else {
+  foreach port {rst_pix_n rst_reg_n rst_test_n} clock {clk_pix clk_reg clk_test} {
+    set_input_delay -clock $clock 0.0 [get_ports $port]
+  }
+  # Asserted asynchronously and released through a synchroniser, so each reset only needs to reach
+  # its flops within one pixel period
+  set_max_delay 7.212 -ignore_clock_latency -from [get_ports {rst_pix_n rst_reg_n rst_test_n}]
+  # An asynchronous input has no hold relation to any clock
+  set_false_path -hold -from [get_ports {rst_pix_n rst_reg_n rst_test_n}]
 }
-# Asserted asynchronously and released through a synchroniser (directly in test mode), so each reset
-# only needs to reach its flops within one pixel period.
-set_max_delay 7.212 -ignore_clock_latency -from [get_ports {rst_pix_n rst_reg_n rst_test_n}]
-# An asynchronous input has no hold relation to any clock
-set_false_path -hold -from [get_ports {rst_pix_n rst_reg_n rst_test_n}]
 
 # Clock domain crossings
 # Every crossing goes through a synchroniser or a four-phase handshake whose data is held stable while

@@ -280,11 +280,10 @@ shift and capture.
        values, and a read sampled at the first ``clk_reg`` edge returns 0 for the counts and
        1 for ``STATUS[5]``.
    * - ``rst_test_n``
-     - The TAP and the BIST sequencer reset. A March run in progress finishes in the
-       partitions' engines and stops in the top's, and the sequencer does not report it.
-       Functional logic is unaffected.
-     - The TAP is in Test-Logic-Reset with ``IDCODE`` selected. ``status_bist_done`` reads 0
-       until the next run ends.
+     - The TAP resets. The BIST sequencer and the March engines are on ``rst_pix_n``, so a
+       run in progress goes on and is reported as usual. Functional logic is unaffected.
+     - The TAP is in Test-Logic-Reset with ``IDCODE`` selected. ``status_bist_done`` and
+       ``status_bist_fail`` keep their values.
 
 Supply
 ======
@@ -530,8 +529,8 @@ partition are in its own SDC, whose pins each of the four instances takes under 
    * - ``set_clock_uncertainty -hold`` on ``u_channel*/clk_pix`` and ``clk_test``: 0.05 ns
        plus 0.40, 0.25 and 0.17 ns at the slow, typical and fast corners
      - all
-     - the partitions' views have an ideal clock edge and no derates, which reads hold up to
-       0.353, 0.210 and 0.136 ns better than the flat netlists at those corners
+     - the partitions' views have an ideal clock edge and no derates, so they read hold
+       better than the flat netlists, by the figures given under Open
 
 Hand-off views
 ==============

@@ -731,8 +731,9 @@ The engines do not stop when ``mbist_mode`` falls during a run, and such a run i
 while it was still in the engines. A cut run reports no result, and its fail bits are not
 specified until the next start.
 
-The sequencer runs on ``clk_pix`` and is reset by ``rst_test_n`` or by ``rst_pix_n``. A command
-whose request is still up across a pixel reset is taken again after the release.
+The sequencer runs on ``clk_pix`` and, like every March engine, is reset by ``rst_pix_n`` alone.
+A command whose request is still up across a pixel reset is taken again after the release. A
+command that the sequencer has taken before a TAP reset is made without an acknowledge.
 
 Status outputs
 ==============
@@ -788,8 +789,9 @@ through the domain's synchroniser. The end of a reset is that release.
        but a read sampled at the first edge after release returns the status
        synchronisers' reset values (see the register map).
    * - ``rst_test_n``
-     - The TAP is in Test-Logic-Reset with ``IDCODE`` selected. BIST done reads 0 until the next
-       run ends.
+     - The TAP is in Test-Logic-Reset with ``IDCODE`` selected. A BIST run in progress goes on
+       and is reported as usual, and ``status_bist_done`` and ``status_bist_fail`` keep their
+       values.
 
 Where requests meet
 ===================
@@ -841,7 +843,10 @@ Where requests meet
      - Completes normally. A write is applied by the reload after release, and pixel-domain
        status reads its reset value.
    * - Register access during ``rst_test_n``
-     - Completes normally. ``STATUS[6]`` reads 0.
+     - Completes normally.
+   * - ``rst_test_n`` during a TAP command
+     - The TAP drops its request. A command that the sequencer has already taken is made
+       without an acknowledge, and the sequencer then takes the TAP's next command.
    * - Register read in the first cycle after ``rst_reg_n``
      - The request is taken. Registers read their reset values, and the counts and status
        bits read the synchronisers' reset values (counts 0, ``STATUS[5]`` 1).

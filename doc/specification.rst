@@ -744,10 +744,9 @@ domains as it is.
        pixel domain keeps running, so reads return reset values while the pixel side still
        uses the old ones until software writes and commits again.
    * - ``rst_test_n``
-     - The TAP and the BIST sequencer reset (the sequencer is reset by either ``rst_test_n``
-       or ``rst_pix_n``). Functional domains are unaffected. A March run in progress
-       finishes in the partitions' engines and stops in the top's, and the sequencer does
-       not report it.
+     - The TAP resets. Functional domains are unaffected. The BIST sequencer and every March
+       engine are on ``rst_pix_n`` alone, so a run in progress goes on and is reported as
+       usual, and a command that the sequencer has taken is made without an acknowledge.
 
 No port accepts a transfer while the logic behind it is in reset. ``reg_ack`` stays low
 during ``rst_reg_n``. Link ``valid`` and ``ready`` registers reset to 0 at both ends, and the

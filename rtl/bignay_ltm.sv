@@ -94,8 +94,6 @@ module bignay_ltm #(
   logic rst_pix_sync_n;
   logic rst_reg_sync_n;
   logic rst_test_sync_n;
-  logic rst_test_pix_n;
-  logic rst_bist_n;
 
   ltm_clock_mux u_clock_pix (
     .clk_func(clk_pix),
@@ -131,16 +129,6 @@ module bignay_ltm #(
     .test_mode(test_mode),
     .rst_out_n(rst_test_sync_n)
   );
-
-  ltm_reset_sync u_reset_test_pix (
-    .clk(clk_pix_top),
-    .rst_in_n(rst_test_n),
-    .test_mode(test_mode),
-    .rst_out_n(rst_test_pix_n)
-  );
-
-  // The BIST sequencer restarts with either domain, since the March engines share the pixel reset
-  assign rst_bist_n = rst_pix_sync_n && rst_test_pix_n;
 
   // BIST mode in each clock domain
   // The pin is synchronised once into clk_pix, and that copy drives the engine, the sequencer and the
@@ -620,9 +608,11 @@ module bignay_ltm #(
     .status_ack(bist_status_ack)
   );
 
+  // The sequencer and the top's March engine take the pixel reset alone, as the partitions' engines
+  // do, so that a TAP reset never parts the sequencer's view of a run from the engines'.
   ltm_bist_seq u_bist_seq (
     .clk(clk_pix_top),
-    .rst_n(rst_bist_n),
+    .rst_n(rst_pix_sync_n),
     .mbist_mode(mbist_pix),
     .cmd_req(cmd_req),
     .cmd_start(cmd_start),
@@ -659,7 +649,7 @@ module bignay_ltm #(
 
   ltm_top_bist u_top_bist (
     .clk(clk_pix_top),
-    .rst_n(rst_bist_n),
+    .rst_n(rst_pix_sync_n),
     .start(bist_start),
     .done(top_done),
     .fail(top_fail),

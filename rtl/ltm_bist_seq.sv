@@ -215,9 +215,9 @@ module ltm_bist_seq (
           end
         end
         default: begin
-          // The TAP drops its request only on an acknowledge, so a request seen low since the
-          // capture has taken one from before a pixel reset. The repeated command then gets no
-          // acknowledge, or the next request would take it.
+          // The TAP drops its request only on an acknowledge or in its own reset, so a request
+          // seen low since the capture means a command taken again after a pixel reset or one
+          // left by a TAP reset. It then gets no acknowledge, or the next request would take it.
           if (!cmd_req_sync || request_dropped) begin
             cmd_ack <= 1'b0;
             state <= SEQ_IDLE;

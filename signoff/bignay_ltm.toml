@@ -148,8 +148,8 @@ reason = "asserted asynchronously and released through the clk_reg reset synchro
 [[crossing]]
 scheme = "reset"
 from = ["rst_test_n"]
-to = ["u_reset_test.stage*", "u_reset_test_pix.stage*"]
-reason = "asserted asynchronously and released through two synchronisers, on clk_test for the TAP and on clk_pix for the BIST sequencer and the top's March engine"
+to = ["u_reset_test.stage*"]
+reason = "asserted asynchronously and released through the clk_test reset synchroniser, which resets the TAP alone"
 
 # BIST mode
 [[crossing]]
