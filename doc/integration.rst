@@ -157,7 +157,8 @@ Port budgets
 
 The budgets are the time outside the block, and each minimum is 0. Every input is driven by an
 ``sg13g2_buf_4`` and every output sees 10 fF in the block's sign-off. ``test_mode`` and
-``scan_en`` are held by case analysis in every mode, and ``mbist_mode`` in the scan modes only.
+``scan_en`` are held by case analysis in every mode, and ``mbist_mode`` and the resets in the
+scan modes only.
 
 .. list-table:: Port budgets by mode
    :header-rows: 1
@@ -195,9 +196,9 @@ The budgets are the time outside the block, and each minimum is 0. Every input i
      - 10 ns output, ``clk_test``
      - 10 ns output, ``clk_test``
    * - ``rst_pix_n``, ``rst_reg_n``, ``rst_test_n``
-     - asynchronous, 7.212 ns to their flops
-     - asynchronous, 7.212 ns to their flops
-     - asynchronous, 7.212 ns to their flops
+     - asynchronous, 7.212 ns to their synchronisers
+     - held at 1
+     - held at 1
    * - ``mbist_mode``
      - asynchronous, 7.212 ns to its synchroniser
      - held at 0
@@ -480,9 +481,12 @@ modes. They are in the hand-off SDC of each mode and corner.
        the synchroniser's first stage within one pixel period
    * - ``set_max_delay 7.212 -ignore_clock_latency`` and ``set_false_path -hold`` from
        ``rst_pix_n``, ``rst_reg_n`` and ``rst_test_n``
-     - all
-     - asserted asynchronously and released through a synchroniser, which test mode
-       bypasses
+     - ``func``, ``mbist``
+     - asserted asynchronously and released through a synchroniser
+   * - ``set_case_analysis 1`` on ``rst_pix_n``, ``rst_reg_n`` and ``rst_test_n``
+     - ``scan_shift``, ``scan_capture``
+     - held high through a scan test. Test mode bypasses the synchronisers, and a bound on
+       these direct paths at the top would add to the partitions' own bound on them
    * - ``set_false_path -hold`` from ``scan_in``, with ``scan_in`` and ``scan_out`` on
        ``clk_test``
      - ``func``, ``mbist``

@@ -811,7 +811,9 @@ Full scan uses mux-D scan flops, about 600 flops a chain. Each partition has fou
 top. In the RTL the scan outputs are tied to 0 and ``scan_en`` is unused, and the flow inserts
 the scan flops and stitches the chains. In ``test_mode`` the clock muxes select ``clk_test``,
 the reset synchronisers are bypassed and the clock gates are held open by their test enable.
-The reset pins are held high during shift and capture.
+The reset pins are held high during shift and capture, and the top's scan-mode constraints
+hold them at 1. Their direct paths through the bypass are timed only by each partition's own
+constraints, because a bound at the top would add to the partitions' bound on the same path.
 
 In ``func`` and ``mbist`` the partition's constraints make every path into a scan flop's SCD pin
 false. With ``scan_en`` at 0 no scan flop samples SCD, but the cells' SCD checks don't depend
