@@ -1439,10 +1439,10 @@ Size
 
 The plan estimated 15,000 cells for the partition and 15,000 for the top's own logic. The
 design is much larger at both levels. The counts below are those of the synthesised netlists that sign-off reads
-(``eco4`` of the partition in run ``channel_signoff_4``, ``v9_eco3`` of the top in run
-``top_signoff_5``), counted per module with Yosys ``stat``. They include buffers and tie cells,
+(``b3_eco3`` of the partition and ``v10_eco3`` of the top, both in run
+``make_signoff_7``), counted per module with Yosys ``stat``. They include buffers and tie cells,
 and leave out the SRAMs and the partition instances. Placed counts are taken from the routed
-databases of the same runs, without fill.
+databases of the same run, without fill.
 
 .. list-table:: Cells and macros
    :header-rows: 1
@@ -1456,29 +1456,29 @@ databases of the same runs, without fill.
      - Macro area
    * - ``ltm_channel``
      - 15,000
-     - 25,559
-     - 2,772
-     - 28,951
+     - 25,797
+     - 2,777
+     - 29,056
      - 1 x 2P 256x32, 2 x 1P 256x64
      - 0.283 mm2
    * - ``bignay_ltm`` own logic
      - 15,000
-     - 47,743
-     - 9,902
-     - 66,254
+     - 48,117
+     - 9,926
+     - 72,010
      - 4 x 1P 256x64, 1 x 1P 256x32
      - 0.422 mm2
    * - Whole block
      - 75,000 placed, 30,000 unique
-     - 149,979 in all, 73,302 unique
-     - 20,990
-     - 182,058
+     - 151,305 in all, 73,914 unique
+     - 21,034
+     - 188,234
      - 17
      - 1.553 mm2
 
-The placed top carries the clock tree of ``clk_pix`` and ``clk_test``, the port buffers and
-the delay cells of hold repair on top of its synthesised cells, so it grows by 39%, against
-13% in the partition.
+The placed top carries the clock tree of ``clk_pix`` and ``clk_test``, the port buffers, the
+delay cells of hold repair and a tie cell for the reset pin of each register without reset, all
+on top of its synthesised cells, so it grows by 50%, against 13% in the partition.
 
 Partition by unit
 -----------------
@@ -1487,7 +1487,7 @@ Most of the partition is the gain path. The tile gains, both blends and the RGB 
 every fraction bit of the Q4.20 gain (see the design review, R2-1), so their multipliers are
 wide. The interpolator alone holds 53% of the cells.
 
-.. list-table:: ``ltm_channel`` cells by unit (synthesised netlist of ``channel_signoff_4``)
+.. list-table:: ``ltm_channel`` cells by unit (synthesised netlist of ``make_signoff_7``)
    :header-rows: 1
 
    * - Unit
@@ -1496,45 +1496,45 @@ wide. The interpolator alone holds 53% of the cells.
      - Total
    * - Gain interpolator (``u_pipe.u_interp``, stages 7 to 12)
      - 1,102
-     - 12,454
-     - 13,556
+     - 12,549
+     - 13,651
    * - Rest of the pixel pipeline (input, luma, RGB scale, output, delay stages)
      - 708
      - 6,494
      - 7,202
    * - Position sets
      - 216
-     - 1,426
-     - 1,642
+     - 1,440
+     - 1,656
    * - BIST engine and access port
      - 179
-     - 1,183
-     - 1,362
+     - 1,272
+     - 1,451
    * - Histogram
      - 277
-     - 886
-     - 1,163
+     - 909
+     - 1,186
    * - Curve link receiver
      - 159
-     - 281
-     - 440
+     - 291
+     - 450
    * - Curve banks
      - 129
      - 50
      - 179
-   * - Clock mux, reset synchroniser and glue
-     - 2
-     - 13
+   * - Clock mux, reset synchroniser, BIST-mode registers and glue
+     - 7
      - 15
+     - 22
    * - Total
-     - 2,772
-     - 22,787
-     - 25,559
+     - 2,777
+     - 23,020
+     - 25,797
 
 Top by unit
 -----------
 
-The curve engine holds 39,936 of the top's 47,743 cells. The plan's estimate did not count
+The curve engine holds 40,258 of the top's 48,117 cells. The plan's estimate did not count
 the state that comes from serving four cameras that are not frame-aligned. Each channel
 keeps its own running sums and its own frame sums, so that one camera never waits for
 another, and these sums sit in registers:
@@ -1548,7 +1548,7 @@ another, and these sums sit in registers:
 - The normalising divider gives one quotient bit per stage over 12 stages, so it takes a node
   on every clock.
 
-.. list-table:: ``bignay_ltm`` own cells by unit (synthesised netlist of ``top_signoff_5``)
+.. list-table:: ``bignay_ltm`` own cells by unit (synthesised netlist of ``make_signoff_7``)
    :header-rows: 1
 
    * - Unit
@@ -1560,33 +1560,33 @@ another, and these sums sit in registers:
      - 8,157
      - 10,875
    * - Raw-curve builder: readout, clip, cumulative sums, slope bound
-     - 2,283
-     - 8,461
-     - 10,744
+     - 2,287
+     - 8,630
+     - 10,917
    * - Node unit (one, ``NODE_UNITS`` = 1)
      - 554
-     - 5,540
-     - 6,094
+     - 5,630
+     - 6,184
    * - Normalising divider
      - 806
-     - 2,429
-     - 3,235
+     - 2,425
+     - 3,231
    * - Frame-end job control, scene cut and rewrite order
-     - 544
-     - 2,712
-     - 3,256
+     - 543
+     - 2,740
+     - 3,283
    * - Histogram link receivers, four
      - 608
      - 2,208
      - 2,816
    * - Curve link senders
      - 453
-     - 1,889
-     - 2,342
+     - 1,905
+     - 2,358
    * - Engine SRAM ports and data registers
-     - 440
-     - 134
-     - 574
+     - 452
+     - 142
+     - 594
    * - Register file (``clk_reg``)
      - 419
      - 1,922
@@ -1597,32 +1597,32 @@ another, and these sums sit in registers:
      - 1,735
    * - Configuration shadows (``clk_pix``)
      - 281
-     - 811
-     - 1,092
+     - 735
+     - 1,016
    * - Status and event counts
      - 319
-     - 733
-     - 1,052
+     - 942
+     - 1,261
    * - BIST sequencer
-     - 143
-     - 656
-     - 799
+     - 148
+     - 566
+     - 714
    * - TAP
      - 179
      - 569
      - 748
-   * - Reset synchronisers, clock muxes and glue
-     - 8
+   * - Reset and BIST-mode synchronisers, clock muxes and glue
+     - 12
      - 32
-     - 40
+     - 44
    * - Total
-     - 9,902
-     - 37,841
-     - 47,743
+     - 9,926
+     - 38,191
+     - 48,117
 
 ``NODE_UNITS`` changes only the node units and their arbitration. The counts below come from
 the top's synthesis with ``NODE_UNITS`` set through the flow's ``VERILOG_TOP_PARAMS``, which
-reproduces 47,743 cells at 1.
+reproduces 48,117 cells at 1.
 
 .. list-table:: Top cells by ``NODE_UNITS`` (synthesis of the top's RTL)
    :header-rows: 1
@@ -1632,13 +1632,13 @@ reproduces 47,743 cells at 1.
      - 2
      - 4
    * - ``ltm_curve_engine``
-     - 39,936
-     - 46,987
-     - 60,856
+     - 40,258
+     - 47,172
+     - 61,107
    * - ``bignay_ltm`` own logic
-     - 47,743
-     - 54,802
-     - 68,648
+     - 48,117
+     - 55,021
+     - 69,071
 
 The plan was to choose ``NODE_UNITS`` after the first synthesis so that the top comes nearest
 15,000 cells. We set it to 1, which comes nearest, and the frame-end pass still holds its
