@@ -791,7 +791,8 @@ through the domain's synchroniser. The end of a reset is that release.
    * - ``rst_test_n``
      - The TAP is in Test-Logic-Reset with ``IDCODE`` selected. A BIST run in progress goes on
        and is reported as usual, and ``status_bist_done`` and ``status_bist_fail`` keep their
-       values.
+       values. The TAP's copy of ``BIST_STATUS`` reads 0 until the sequencer's next snapshot
+       reaches it, a few ``clk_test`` cycles after the release.
 
 Where requests meet
 ===================

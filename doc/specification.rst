@@ -1686,7 +1686,7 @@ with ``+test=NAME``.
    * - ``registers``
      - Register map, reset values and commit rules
    * - ``repairs``
-     - Eight cases in one simulation, each from a full restart of the block and the bench, each
+     - Ten cases in one simulation, each from a full restart of the block and the bench, each
        also selectable alone by its name:
 
        - ``rewrite_edge``: one channel's next ``sof`` swept over 37 cycles around the end of its
@@ -1702,6 +1702,11 @@ with ``+test=NAME``.
        - ``bist_in_flight``: ``mbist_mode`` raised with pixels with curves in the pipeline, at 16
          positions
        - ``bist_phases``: ``mbist_mode`` changed at five phases of ``clk_pix`` in traffic
+       - ``bist_cut``: a BIST run cut by a fall of ``mbist_mode``, with ``rst_test_n`` pulsed before
+         the fall and, in a second run, during it, and a second ``BIST_START`` while the engines
+         still run the cut run. Nothing is reported done after it, and the next run passes.
+       - ``bist_reset_test``: ``rst_test_n`` alone in the middle of a run, with ``mbist_mode`` high
+         throughout, after which the run is reported done with no fail
 
 The bench's line and branch coverage must stay at 90% or more at both levels. CI measures it
 on every change from the RTL freeze on.

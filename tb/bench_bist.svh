@@ -300,3 +300,222 @@
     end
     send_frames(frames);
   endtask
+
+  // A run takes 10 x 256 accesses, about 2,570 cycles with its start and end. A BIST_STATUS scan
+  // takes about 140 cycles and its snapshot crosses to clk_test by handshake, so a report may show
+  // the end of a run up to a few hundred cycles late.
+  localparam int BIST_ACCESSES = 2560;
+  localparam int BIST_RUN_CYCLES = 2570;
+  localparam int BIST_REPORT_LAG = 400;
+
+  // BIST reports at the status pins
+  bit bist_watch = 0;
+  bit done_barred = 0;
+  longint first_start = 0;
+  longint second_start = -1;
+  longint done_rise_cycle = -1;
+  logic bist_done_before = 0;
+  bit fail_with_done = 0;
+
+  function automatic void clear_bist_watch();
+    bist_watch = 0;
+    done_barred = 0;
+    first_start = 0;
+    second_start = -1;
+    done_rise_cycle = -1;
+    bist_done_before = 0;
+    fail_with_done = 0;
+  endfunction
+
+  // No SRAM has a fault, so a run reported done must report no fail. While done is barred, no run
+  // may be reported done at all.
+  always @(negedge clk_pix)
+    if (bist_watch && !scan_phase) begin
+      if (status_bist_done === 1'b1 && bist_done_before !== 1'b1) begin
+        done_rise_cycle = pix_cycle;
+        fail_with_done = 0;
+        if (done_barred && second_start < 0)
+          fail($sformatf("status_bist_done rose at cycle %0d after a cut run, %0d cycles after its BIST_START", pix_cycle,
+                         pix_cycle - first_start));
+        else if (done_barred)
+          fail($sformatf("status_bist_done rose at cycle %0d after a cut run, %0d cycles after the second BIST_START",
+                         pix_cycle, pix_cycle - second_start));
+      end
+      if (status_bist_done === 1'b1 && status_bist_fail !== 1'b0 && !fail_with_done) begin
+        fail_with_done = 1;
+        fail($sformatf("status_bist_fail %b with status_bist_done at cycle %0d, with no SRAM fault", status_bist_fail,
+                       pix_cycle));
+      end
+      bist_done_before = status_bist_done;
+    end
+
+  task automatic wait_until_cycle(longint target);
+    do
+      @(posedge clk_pix);
+    while (pix_cycle < target);
+    #(pix_period * 0.3);
+  endtask
+
+  task automatic capture_bist_status(output logic [18:0] status);
+    logic [63:0] captured;
+    tap_dr(19, 0, captured);
+    status = captured[18:0];
+  endtask
+
+  // A run cut by mbist_mode, with rst_test_n pulsed just before the cut or during it, and a second
+  // BIST_START while the engines still run the cut run
+  task automatic cut_run(bit reset_first);
+    string order = reset_first ? "rst_test_n before the cut" : "rst_test_n during the cut";
+    logic [63:0] captured;
+    logic [18:0] status;
+    logic [31:0] data;
+    longint last_start;
+    bit done_read = 0;
+
+    // First run
+    tap_instruction(IR_BIST_START);
+    tap_dr(1, 64'h1, captured);
+    first_start = pix_cycle;
+    second_start = -1;
+    $display("%s: first BIST_START at cycle %0d", order, first_start);
+
+    // Cut and TAP reset
+    if (reset_first) begin
+      wait_until_cycle(first_start + 671);
+      rst_test_n = 0;
+      done_barred = 1;
+      wait_until_cycle(first_start + 681);
+      rst_test_n = 1;
+      fork
+        tap_reset();
+        begin
+          wait_until_cycle(first_start + 698);
+          mbist_mode = 0;
+          wait_until_cycle(first_start + 724);
+          mbist_mode = 1;
+        end
+      join
+      foreach (model[ch])
+        model[ch].enter_mbist();
+      wait_pix(20);
+      tap_instruction(IR_BIST_START);
+    end else begin
+      wait_until_cycle(first_start + 760);
+      mbist_mode = 0;
+      done_barred = 1;
+      wait_until_cycle(first_start + 800);
+      rst_test_n = 0;
+      wait_until_cycle(first_start + 810);
+      rst_test_n = 1;
+      tap_reset();
+      tap_instruction(IR_BIST_START);
+      wait_until_cycle(first_start + 940);
+      mbist_mode = 1;
+      foreach (model[ch])
+        model[ch].enter_mbist();
+      wait_pix(20);
+    end
+
+    // Second start, while the engines still run the cut run
+    tap_dr(1, 64'h1, captured);
+    second_start = pix_cycle;
+    $display("%s: second BIST_START at cycle %0d", order, second_start);
+
+    // Running until the engines end the cut run, and never done
+    tap_instruction(IR_BIST_STATUS);
+    do begin
+      capture_bist_status(status);
+      if (status[17] !== 1'b0 && !done_read) begin
+        done_read = 1;
+        fail($sformatf("%s: BIST_STATUS 0x%05x at cycle %0d, done after a cut run", order, status, pix_cycle));
+      end
+    end while (status[18] === 1'b1 && pix_cycle < first_start + BIST_RUN_CYCLES + BIST_REPORT_LAG);
+    if (status[18] !== 1'b0)
+      fail($sformatf("%s: BIST_STATUS 0x%05x %0d cycles after the first start, running after the engines ended the cut run",
+                     order, status, pix_cycle - first_start));
+    else if (pix_cycle < first_start + BIST_ACCESSES)
+      fail($sformatf("%s: BIST_STATUS 0x%05x %0d cycles after the first start, running cleared while the engines still run",
+                     order, status, pix_cycle - first_start));
+
+    // Nothing reported done once a run from the second start could have ended
+    wait_until_cycle(second_start + BIST_RUN_CYCLES + BIST_REPORT_LAG);
+    capture_bist_status(status);
+    if (status[18:17] !== 2'b00)
+      fail($sformatf("%s: BIST_STATUS 0x%05x %0d cycles after the second start, expected neither running nor done",
+                     order, status, pix_cycle - second_start));
+    if (status[17] === 1'b1 && status[16:0] !== 17'd0)
+      fail($sformatf("%s: BIST_STATUS 0x%05x reports done with fails on SRAMs that have no fault", order, status));
+    reg_read(ADDR_STATUS, data);
+    if (data[6] !== 1'b0)
+      fail($sformatf("%s: STATUS 0x%08x after a cut run, BIST done set", order, data));
+    if (data[6] === 1'b1 && data[7] !== 1'b0)
+      fail($sformatf("%s: STATUS 0x%08x, BIST fail set with done, with no SRAM fault", order, data));
+    if (status_bist_done !== 1'b0)
+      fail($sformatf("%s: status_bist_done %b status_bist_fail %b after a cut run", order, status_bist_done,
+                     status_bist_fail));
+
+    // A start after the end of the cut run runs and passes
+    done_barred = 0;
+    last_start = pix_cycle;
+    bist_run();
+    if (done_rise_cycle < last_start + BIST_ACCESSES)
+      fail($sformatf("%s: status_bist_done rose %0d cycles after the scan of the next BIST_START began, before its %0d accesses",
+                     order, done_rise_cycle - last_start, BIST_ACCESSES));
+    reg_read(ADDR_STATUS, data);
+    if (data[7:6] !== 2'b01)
+      fail($sformatf("%s: STATUS 0x%08x after a passing run, expected BIST done and no fail", order, data));
+  endtask
+
+  task automatic run_bist_cut();
+    enter_mbist_idle();
+    bist_watch = 1;
+    cut_run(1);
+    cut_run(0);
+  endtask
+
+  // rst_test_n alone in the middle of a run, with mbist_mode high throughout. The TAP alone is
+  // reset, so the run ends in every engine and is reported done.
+  task automatic run_bist_reset_test();
+    logic [63:0] captured;
+    logic [18:0] status;
+    logic [31:0] data;
+    longint start;
+    bit first_capture = 1;
+
+    enter_mbist_idle();
+    bist_watch = 1;
+    tap_instruction(IR_BIST_START);
+    tap_dr(1, 64'h1, captured);
+    start = pix_cycle;
+    $display("BIST_START at cycle %0d", start);
+
+    // TAP reset in mid-run
+    wait_until_cycle(start + 700);
+    rst_test_n = 0;
+    wait_until_cycle(start + 710);
+    rst_test_n = 1;
+    tap_reset();
+
+    // The run's own result, read through the TAP
+    tap_instruction(IR_BIST_STATUS);
+    do begin
+      capture_bist_status(status);
+      if (first_capture && status[18:17] !== 2'b10)
+        fail($sformatf("BIST_STATUS 0x%05x at cycle %0d, right after rst_test_n in mid-run, expected running",
+                       status, pix_cycle));
+      first_capture = 0;
+    end while (status[17] !== 1'b1 && pix_cycle < start + BIST_RUN_CYCLES + BIST_REPORT_LAG);
+    if (status[18:0] !== 19'h20000)
+      fail($sformatf("BIST_STATUS 0x%05x %0d cycles after a start with rst_test_n in mid-run, expected 0x20000",
+                     status, pix_cycle - start));
+    wait_pix(8);
+    if (status_bist_done !== 1'b1 || status_bist_fail !== 1'b0)
+      fail($sformatf("status_bist_done %b status_bist_fail %b after a run with rst_test_n in mid-run",
+                     status_bist_done, status_bist_fail));
+    else if (done_rise_cycle < start + BIST_ACCESSES)
+      fail($sformatf("status_bist_done rose %0d cycles after the start, before the run's %0d accesses",
+                     done_rise_cycle - start, BIST_ACCESSES));
+    reg_read(ADDR_STATUS, data);
+    if (data[7:6] !== 2'b01)
+      fail($sformatf("STATUS 0x%08x after a run with rst_test_n in mid-run, expected BIST done and no fail", data));
+  endtask

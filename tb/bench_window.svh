@@ -516,13 +516,14 @@
     clear_bench_state();
     clear_window_state();
     clear_flight_state();
+    clear_bist_watch();
     new_models();
     scan_phase = 0;
     start_up();
   endtask
 
-  string repair_cases [8] = '{"rewrite_edge", "late_job", "bist_readout", "busy_flag", "access_reset",
-                              "access_after_run", "bist_in_flight", "bist_phases"};
+  string repair_cases [10] = '{"rewrite_edge", "late_job", "bist_readout", "busy_flag", "access_reset",
+                               "access_after_run", "bist_in_flight", "bist_phases", "bist_cut", "bist_reset_test"};
 
   initial begin
     string cases [$];
@@ -551,6 +552,8 @@
         "access_after_run": run_access_after_run();
         "bist_in_flight": run_bist_in_flight();
         "bist_phases": run_bist_phases();
+        "bist_cut": run_bist_cut();
+        "bist_reset_test": run_bist_reset_test();
         default: fail($sformatf("unknown test %s", case_name));
       endcase
 

@@ -1466,9 +1466,10 @@ module bignay_ltm_tb;
     logic [31:0] data;
     bit unused_bit;
     bit reported [CHANNELS];
+    int polls = 0;
     int unused;
 
-    // A BIST run first, so that done has something to lose
+    // A passing BIST run first, whose result the TAP reset must keep
     tap_reset();
     mbist_mode = 1;
     foreach (model[ch])
@@ -1500,11 +1501,12 @@ module bignay_ltm_tb;
     rst_test_n = 0;
     repeat (4) @(posedge clk_reg);
     reg_read(ADDR_STATUS, data);
-    if (data[6] !== 1'b0)
-      fail("STATUS[6] (BIST done) still set during rst_test_n");
+    if (data[7:6] !== 2'b01)
+      fail($sformatf("STATUS[7:6] (BIST fail, done) %b during rst_test_n, expected 01", data[7:6]));
     reg_expect(ADDR_ID, 32'h4C544D31, " during rst_test_n");
-    if (status_bist_done !== 1'b0)
-      fail("status_bist_done still set during rst_test_n");
+    if (status_bist_done !== 1'b1 || status_bist_fail !== 1'b0)
+      fail($sformatf("status_bist_done %b status_bist_fail %b during rst_test_n, expected 1 and 0",
+                     status_bist_done, status_bist_fail));
     @(posedge clk_test);
     #3.0;
     rst_test_n = 1;
@@ -1519,8 +1521,22 @@ module bignay_ltm_tb;
     if (captured[8:0] !== 9'h156)
       fail($sformatf("BYPASS after rst_test_n shifts out 0x%03x, expected 0x156", captured[8:0]));
     reg_read(ADDR_STATUS, data);
-    if (data[6] !== 1'b0 || status_bist_done !== 1'b0)
-      fail("BIST done set again after rst_test_n without a new run");
+    if (data[7:6] !== 2'b01)
+      fail($sformatf("STATUS[7:6] (BIST fail, done) %b after rst_test_n, expected 01", data[7:6]));
+    if (status_bist_done !== 1'b1 || status_bist_fail !== 1'b0)
+      fail($sformatf("status_bist_done %b status_bist_fail %b after rst_test_n, expected 1 and 0",
+                     status_bist_done, status_bist_fail));
+
+    // The TAP reset clears the TAP's copy of the sequencer's status, which the next snapshot
+    // over the status handshake restores, so the first capture may still read 0
+    tap_instruction(IR_BIST_STATUS);
+    do begin
+      tap_dr(19, 0, captured);
+      polls++;
+    end while (captured[17] !== 1'b1 && polls < 4);
+    if (captured[18:0] !== 19'h20000)
+      fail($sformatf("BIST status 0x%05x after rst_test_n, expected 0x20000 (done, no fail)",
+                     captured[18:0]));
 
     wait_streams_idle();
     vertical_blanking(unused);
@@ -1886,8 +1902,8 @@ module bignay_ltm_tb;
       fail($sformatf("status_bist_done %b status_bist_fail %b after rst_pix_n in the middle of a run",
                      status_bist_done, status_bist_fail));
 
-    // rst_test_n in the middle of a run resets the sequencer but not the partitions' March engines, so
-    // a write right after it reaches a partition whose engine still runs. The write must wait for
+    // rst_test_n in the middle of a run resets the TAP alone, so a write right after it reaches a
+    // partition whose engine still runs. The write must wait for
     // the end of the run and then land, where the run's last element leaves zeros. If mbist mode is
     // left while the write waits, the partition acknowledges it without an access, and the TAP must
     // take commands again once the mode is back.
@@ -2097,6 +2113,8 @@ module bignay_ltm_tb;
       "access_after_run": run_window();
       "bist_in_flight": run_window();
       "bist_phases": run_window();
+      "bist_cut": run_window();
+      "bist_reset_test": run_window();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_streams_idle();
