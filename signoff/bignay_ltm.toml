@@ -120,12 +120,6 @@ lib = { slow = "$channel_views/ltm_channel_slow.lib", typical = "$channel_views/
 
 # Crossings
 
-[[crossing]]
-scheme = "other"
-modes = ["scan_capture"]
-from = ["rst_pix_n", "rst_reg_n", "rst_test_n"]
-reason = "the tester holds the resets high through capture, and test mode bypasses their synchronisers"
-
 # Resets
 [[crossing]]
 scheme = "reset"
