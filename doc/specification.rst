@@ -1440,7 +1440,7 @@ Size
 The plan estimated 15,000 cells for the partition and 15,000 for the top's own logic. The
 design is much larger at both levels. The counts below are those of the synthesised netlists that sign-off reads
 (``b3_eco3`` of the partition and ``v10_eco3`` of the top, both in run
-``make_signoff_7``), counted per module with Yosys ``stat``. They include buffers and tie cells,
+``make_signoff_8``), counted per module with Yosys ``stat``. They include buffers and tie cells,
 and leave out the SRAMs and the partition instances. Placed counts are taken from the routed
 databases of the same run, without fill.
 
@@ -1463,16 +1463,16 @@ databases of the same run, without fill.
      - 0.283 mm2
    * - ``bignay_ltm`` own logic
      - 15,000
-     - 48,117
-     - 9,926
-     - 72,010
+     - 48,124
+     - 9,924
+     - 72,126
      - 4 x 1P 256x64, 1 x 1P 256x32
      - 0.422 mm2
    * - Whole block
      - 75,000 placed, 30,000 unique
-     - 151,305 in all, 73,914 unique
-     - 21,034
-     - 188,234
+     - 151,312 in all, 73,921 unique
+     - 21,032
+     - 188,350
      - 17
      - 1.553 mm2
 
@@ -1487,7 +1487,7 @@ Most of the partition is the gain path. The tile gains, both blends and the RGB 
 every fraction bit of the Q4.20 gain (see the design review, R2-1), so their multipliers are
 wide. The interpolator alone holds 53% of the cells.
 
-.. list-table:: ``ltm_channel`` cells by unit (synthesised netlist of ``make_signoff_7``)
+.. list-table:: ``ltm_channel`` cells by unit (synthesised netlist of ``make_signoff_8``)
    :header-rows: 1
 
    * - Unit
@@ -1534,7 +1534,7 @@ wide. The interpolator alone holds 53% of the cells.
 Top by unit
 -----------
 
-The curve engine holds 40,258 of the top's 48,117 cells. The plan's estimate did not count
+The curve engine holds 40,274 of the top's 48,124 cells. The plan's estimate did not count
 the state that comes from serving four cameras that are not frame-aligned. Each channel
 keeps its own running sums and its own frame sums, so that one camera never waits for
 another, and these sums sit in registers:
@@ -1548,7 +1548,7 @@ another, and these sums sit in registers:
 - The normalising divider gives one quotient bit per stage over 12 stages, so it takes a node
   on every clock.
 
-.. list-table:: ``bignay_ltm`` own cells by unit (synthesised netlist of ``make_signoff_7``)
+.. list-table:: ``bignay_ltm`` own cells by unit (synthesised netlist of ``make_signoff_8``)
    :header-rows: 1
 
    * - Unit
@@ -1573,8 +1573,8 @@ another, and these sums sit in registers:
      - 3,231
    * - Frame-end job control, scene cut and rewrite order
      - 543
-     - 2,740
-     - 3,283
+     - 2,756
+     - 3,299
    * - Histogram link receivers, four
      - 608
      - 2,208
@@ -1612,17 +1612,17 @@ another, and these sums sit in registers:
      - 569
      - 748
    * - Reset and BIST-mode synchronisers, clock muxes and glue
-     - 12
-     - 32
-     - 44
+     - 10
+     - 25
+     - 35
    * - Total
-     - 9,926
-     - 38,191
-     - 48,117
+     - 9,924
+     - 38,200
+     - 48,124
 
 ``NODE_UNITS`` changes only the node units and their arbitration. The counts below come from
 the top's synthesis with ``NODE_UNITS`` set through the flow's ``VERILOG_TOP_PARAMS``, which
-reproduces 48,117 cells at 1.
+reproduces 48,124 cells at 1.
 
 .. list-table:: Top cells by ``NODE_UNITS`` (synthesis of the top's RTL)
    :header-rows: 1
@@ -1632,13 +1632,13 @@ reproduces 48,117 cells at 1.
      - 2
      - 4
    * - ``ltm_curve_engine``
-     - 40,258
-     - 47,172
-     - 61,107
+     - 40,274
+     - 47,174
+     - 61,097
    * - ``bignay_ltm`` own logic
-     - 48,117
-     - 55,021
-     - 69,071
+     - 48,124
+     - 55,014
+     - 69,052
 
 The plan was to choose ``NODE_UNITS`` after the first synthesis so that the top comes nearest
 15,000 cells. We set it to 1, which comes nearest, and the frame-end pass still holds its
@@ -1714,6 +1714,6 @@ on every change from the RTL freeze on.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 0183a99, the last change that the placement, routing and sign-off
-runs of both levels called for. A later RTL change needs a reason from a report, a review
+The RTL is frozen at commit bb5181b, whose RTL the current layout of both levels is built from
+(run ``make_signoff_8``). A later RTL change needs a reason from a report, a review
 finding or a failing test, and its commit names that reason.

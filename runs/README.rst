@@ -103,12 +103,17 @@ make_signoff_7 (v10)   bignay_ltm  5_1 grt      -0.73     -         -0.18       
 make_signoff_7 (eco3)  bignay_ltm  ECO          +0.139    0         +0.055         0        -     7 cells, on sign-off's extraction
 make_signoff_7         bignay_ltm  sign-off     +0.139    0         +0.059         0        0     SIGNOFF PASS (30), IR 0.885%
 make_signoff_7         both        flat         -0.654    -135.081  +0.055         -        -     FAIL in scan modes, slow; own check
+make_signoff_8         ltm_channel sign-off     +0.139    0         +0.057         0        0     SIGNOFF PASS (29), layout of make_signoff_7, 5087a13
+make_signoff_8 (v10)   bignay_ltm  5_1 grt      -0.70     -         -0.13          0        -     flow SDC, RTL of bb5181b
+make_signoff_8 (eco3)  bignay_ltm  ECO          +0.275    0         +0.062         0        -     4 cells, on sign-off's extraction
+make_signoff_8         bignay_ltm  sign-off     +0.275    0         +0.053         0        0     SIGNOFF PASS (30), IR 0.902%, 7eff584
+make_signoff_8         both        flat         +0.139    0         +0.050         -        -     PASS, resets held at 1 in scan modes
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by
 ``klayout -zz -r flow/common/picture.py -rd gds=GDS -rd out=runs/ltm_channel.png``.
 
-``bignay_ltm.png`` is the rebuilt top of ``make_signoff_7`` (variant ``v10_eco3``, commit 1301e0c),
+``bignay_ltm.png`` is the rebuilt top of ``make_signoff_8`` (variant ``v10_eco3``, RTL of bb5181b),
 drawn from its GDS by the same script.
 
 ``edge_tap_north.png`` and ``edge_tap_south.png`` are close-ups of the taps at 525 and 700 um in the

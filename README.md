@@ -13,31 +13,31 @@ SRAMs. The specification is `doc/specification.rst`, the ports and registers are
 
 ![bignay_ltm, routed](runs/bignay_ltm.png)
 
-The top as rebuilt by `make signoff`, 2,100 x 4,640 um (`make_signoff_7`, variant `v10_eco3`,
-commit 1301e0c): partitions 0 and 1 north of the engine band, 2 and 3 south of it, the 150 um west
+The top as rebuilt by `make signoff`, 2,100 x 4,640 um (`make_signoff_8`, variant `v10_eco3`,
+RTL of bb5181b): partitions 0 and 1 north of the engine band, 2 and 3 south of it, the 150 um west
 corridor, the band with its five SRAMs along its edges, and the 120 um edge strips that hold the
 supply buses.
 
 ## Status
 
 **Release 1.1 is commit 9c34760** (tag `v1.1`, `make_signoff_6`). **Release 1.2 is not yet
-released.** One `make -j4 -k signoff NUM_CORES=10 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record` from a
-fresh clone at 1301e0c, with an empty build folder, invoked once, ran from 17:47 to 23:23 and
-ended with exit 2 (`runs/make_signoff_7.rst`):
+released**: its `--release` run at the top, `make peak-power` on the current build and the tag
+wait behind the functional repairs.
 
-- the partition `b3_eco3`: SIGNOFF PASS, 29 checks, and 30 with `--release`;
-- the top `v10_eco3` on the partition's views: SIGNOFF PASS, 30 checks;
-- own checks: four-state, scan shift at both levels, the partition views' hold margin, the power
-  grid at both levels and the floorplan check pass; **flat timing fails** in `scan_shift` and
-  `scan_capture` at the slow corner (setup -0.654 ns, TNS -135.081 ns), where the top's sign-off
-  on the partition views reads +1.093 ns in those modes. The cause was not traced;
-- `make handoff` as one target in the same clone at a1575b0 (33 minutes, exit 0);
-- not finished: `--release` at the top (a first run failed only `record`, since it started before
-  `make signoff` renewed `runs/signoff.csv`; the second was stopped at the session's end, with
-  every check it reached passing) and `make peak-power` (stopped in its gate-level run).
+The current layout is run `make_signoff_8` (`runs/make_signoff_8.rst`). Its top was rebuilt from
+the RTL of bb5181b, and the partition's routed `b3_eco3` is `make_signoff_7`'s, whose files are
+unchanged since. The run was invoked three times in one clone (a bench fix at 5087a13 and a
+sign-off configuration fix at 7eff584 came in between, neither read by a flow stage):
+
+- the partition `b3_eco3`: SIGNOFF PASS, 29 checks, at 5087a13;
+- the top `v10_eco3` on the partition's views: SIGNOFF PASS, 30 checks, at 7eff584 (setup +0.275 ns, hold +0.053 ns);
+- own checks at 7eff584 on these databases: four-state, scan shift at both levels, flat timing
+  (+0.139 ns setup, +0.050 ns hold), the partition views' hold margin, the power grid at both
+  levels and the floorplan check pass. Flat timing and the hold margin were run by hand, with
+  their own output folders, while the top's sign-off ran, on the sign-off folders it had written.
 
 The release 1.2 candidate 3dcae10 (tag `v1.2-rc1`) stays the last build whose every check passed
-on the taps; main adds the functional repairs below.
+on the taps, with `--release` at both levels.
 
 Main carries two changes over release 1.1 (9c34760, `make_signoff_6`):
 
@@ -47,48 +47,51 @@ Main carries two changes over release 1.1 (9c34760, `make_signoff_6`):
   other rail's TopMetal2 bus, where the chip cannot reach them. This part was built first as the
   candidate 3dcae10 (tag `v1.2-rc1`, `edge_taps_1` to `edge_taps_4`), whose `make signoff` ran
   in two invocations.
-- Functional repairs at both levels (ed1fced, 2c4f43e, ac0844c, 02b5dfe): each frame-end job is
-  tied to the window that its own frame end opened and counts as completed only once the
-  partition took its `REWRITE_END`; the engine's state is cleared when `mbist_mode` cuts a
-  readout; `status_busy` has no gap at the queue hand-over; the BIST sequencer acknowledges
+- Functional repairs at both levels (ed1fced, 2c4f43e, ac0844c, 02b5dfe, bb5181b): each
+  frame-end job is tied to the window that its own frame end opened and counts as completed only
+  once the partition took its `REWRITE_END`; the engine's state is cleared when `mbist_mode` cuts
+  a readout; `status_busy` has no gap at the queue hand-over; the BIST sequencer acknowledges
   correctly after a pixel reset; top SRAM accesses wait for the top's March engine; `mbist_mode`
-  is synchronised once at the top with a fixed cycle relation to every copy; and pixels in
-  flight at the BIST stop leave with their frame's curves. The bench's `repairs` run checks each
-  of them and fails on the RTL before them (`repairs_1`, eb02f2e). The hand-off SDC is written
-  for each mode and corner (545dedd). The partition's setup repair does not buffer after the
-  tree and at global route (fddc881), and its ECO passes give the last setup misses useful skew
-  at their registers' clock pins (336a6a1).
+  is synchronised once at the top with a fixed cycle relation to every copy; pixels in flight at
+  the BIST stop leave with their frame's curves; and the BIST sequencer and the top's March
+  engine take `rst_pix_n` alone, so that `rst_test_n` resets the TAP alone and a cut run is
+  never reported. The bench's `repairs` run checks each of them in ten cases, each of which fails
+  on the RTL before its repair (`repairs_1`, eb02f2e; `bist_cut` and `bist_reset_test`, 5087a13).
+  The hand-off SDC is written for each mode and corner (545dedd). The partition's setup repair
+  does not buffer after the tree and at global route (fddc881), and its ECO passes give the last
+  setup misses useful skew at their registers' clock pins (336a6a1). The top's scan-mode
+  constraints hold the resets at 1, since the tester holds them high (bb5181b).
 
 Each figure below names its run record in `runs/` and the commit whose files made it; the README
 itself is at the last commit on main.
 
 | Target (specification) | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.139 ns, hold +0.057 ns over every mode and corner | `make_signoff_7` | 1301e0c |
-| Pixel clock, top | slack >= 0 | setup +0.139 ns, hold +0.059 ns over every mode and corner | `make_signoff_7` | 1301e0c |
-| Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `make_signoff_7` | 1301e0c |
-| Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `make_signoff_7` | 1301e0c |
-| Frame-end pass, four channels ending together | at most 64,480 cycles | 19,283 | bench `workload` in `make_signoff_7` | 1301e0c |
-| Partition outline | 1,444,000 um2 (1,900 x 760) | 1,444,000 um2, 52.6% | `make_signoff_7` | 1301e0c |
-| Top outline | 9,744,000 um2 (2,100 x 4,640) | 9,744,000 um2, 81.9% | `make_signoff_7` | 1301e0c |
+| Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.139 ns, hold +0.057 ns over every mode and corner | `make_signoff_8` | 5087a13 |
+| Pixel clock, top | slack >= 0 | setup +0.275 ns, hold +0.053 ns over every mode and corner | `make_signoff_8` | 7eff584 |
+| Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `make_signoff_8` | 7eff584 |
+| Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `make_signoff_8` | 7eff584 |
+| Frame-end pass, four channels ending together | at most 64,480 cycles | 19,283 | bench `workload` in `make_signoff_8` | 7eff584 |
+| Partition outline | 1,444,000 um2 (1,900 x 760) | 1,444,000 um2, 52.6% | `make_signoff_8` | 5087a13 |
+| Top outline | 9,744,000 um2 (2,100 x 4,640) | 9,744,000 um2, 81.9% | `make_signoff_8` | 7eff584 |
 | Channels between partitions | at most 30 um | 29.2 and 29.6 um | `top_route_8` | ef475d9 |
-| Static IR drop, partition share | 0.6% | 0.121% at peak | `make_signoff_7` | 1301e0c |
-| Static IR drop, top share, from the taps' edge faces | 1% | 0.866% (VDD), 0.885% (VSS) at peak | `make_signoff_7` | 1301e0c |
+| Static IR drop, partition share | 0.6% | 0.121% at peak | `make_signoff_8` | 5087a13 |
+| Static IR drop, top share, from the taps' edge faces | 1% | 0.89% (VDD), 0.902% (VSS) at peak | `make_signoff_8` | 7eff584 |
 | Static drop summed over both levels at 1.25 x peak | 2% per rail | not run on this build; 1.240% (VDD), 1.290% (VSS) on the candidate (`peak_power_4`, 3dcae10), estimates | `peak_power_4` | 3dcae10 |
 | Strap and via current at 1.25 x peak | under 70% of the DC limit | not run on this build; 36.4% on the candidate (`peak_power_4`), estimates | `peak_power_4` | 3dcae10 |
 | Supply tap current at 1.25 x peak | under 70% of a tap's 256 mA | not run on this build; at most 135.1 mA (53%) on the candidate (`peak_power_4`), estimates | `peak_power_4` | 3dcae10 |
 | Power of the peak workload, typical corner | reported | not run on this build; 429.9 mW on the candidate (`peak_power_4`), estimates | `peak_power_4` | 3dcae10 |
-| DRC, LVS, antennas, electrical limits, partition | clean | clean; worst SRAM input slew 0.516 of 0.595 ns (87%), load 55.2 of 64 fF (86%) | `make_signoff_7` | 1301e0c |
-| DRC, LVS, antennas, clocks, electrical limits, top | clean | clean; worst SRAM input slew 0.523 of 0.595 ns (88%), load 58.0 of 64 fF (90.6%), clock pins at most 111 ps | `make_signoff_7` | 1301e0c |
-| Gate-level runs | every run passes | 24 of 24 at the partition, 24 of 24 at the top | `make_signoff_7` | 1301e0c |
-| Mutants caught, partition | 85% of 30, 70% of 20 in control | 93% and 80% | `make_signoff_7` | 1301e0c |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 90% | `make_signoff_7` | 1301e0c |
-| Cells, partition | 15,000 planned | 25,797 synthesised, 29,056 placed | `make_signoff_7` | 1301e0c |
-| Cells, top's own logic | 15,000 planned | 48,117 synthesised, 72,010 placed | `make_signoff_7` | 1301e0c |
-| Flat timing across the hierarchy | slack >= 0 | FAIL: setup -0.654 ns in the scan modes at slow; +0.139 ns in func and mbist; hold +0.055 ns (fast) | `tests/flat_timing` in `make_signoff_7` | 1301e0c |
-| Partition views' hold margin at the partition clock pins (own check) | at least the views' worst optimism over flat timing, each corner | margins 0.40 / 0.25 / 0.17 ns (slow / typical / fast) against worst optimism 0.342 / 0.206 / 0.133 ns | `tests/partition_hold` in `make_signoff_7` | 1301e0c |
-| Scan shift through every chain | every chain | 20 chains of up to 2,482 flops shift; partition 4 chains of up to 695 | `tests/scan_shift` in `make_signoff_7` | 1301e0c |
-| Drop and current density of each level's grid at 1.25 x peak (own check) | under 70% of the DC limit, each edge feeding its share | top 1.08% (VDD) / 1.11% (VSS), worst 48.1% (Metal1 rail, VDD), south edge 34.4% / 60.7%; partition 0.15% / 0.14%, 25.6% | `tests/power_grid` in `make_signoff_7` | 1301e0c |
+| DRC, LVS, antennas, electrical limits, partition | clean | clean; worst SRAM input slew 0.516 of 0.595 ns (87%), load 55.2 of 64 fF (86%) | `make_signoff_8` | 5087a13 |
+| DRC, LVS, antennas, clocks, electrical limits, top | clean | clean; worst SRAM input slew 0.517 of 0.595 ns (87%), load 58.5 of 64 fF (91.5%), clock pins at most 133 ps | `make_signoff_8` | 7eff584 |
+| Gate-level runs | every run passes | 24 of 24 at the partition, 24 of 24 at the top | `make_signoff_8` | 5087a13, 7eff584 |
+| Mutants caught, partition | 85% of 30, 70% of 20 in control | 93% and 80% | `make_signoff_8` | 5087a13 |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 90% | `make_signoff_8` | 7eff584 |
+| Cells, partition | 15,000 planned | 25,797 synthesised, 29,056 placed | `make_signoff_8` | 5087a13 |
+| Cells, top's own logic | 15,000 planned | 48,124 synthesised, 72,126 placed | `make_signoff_8` | 7eff584 |
+| Flat timing across the hierarchy | slack >= 0 | setup +0.139 ns (func and mbist, slow), +8.013 ns in the scan modes; hold +0.050 ns (fast) | `tests/flat_timing` in `make_signoff_8` | 7eff584 |
+| Partition views' hold margin at the partition clock pins (own check) | at least the views' worst optimism over flat timing, each corner | margins 0.40 / 0.25 / 0.17 ns (slow / typical / fast) against worst optimism 0.347 / 0.212 / 0.145 ns | `tests/partition_hold` in `make_signoff_8` | 7eff584 |
+| Scan shift through every chain | every chain | 20 chains of up to 2,481 flops shift; partition 4 chains of up to 695 | `tests/scan_shift` in `make_signoff_8` | 7eff584 |
+| Drop and current density of each level's grid at 1.25 x peak (own check) | under 70% of the DC limit, each edge feeding its share | top 1.11% (VDD) / 1.13% (VSS), worst 32.2% (Metal1 rail, VDD), south edge 34.4% / 60.7%; partition 0.15% / 0.14%, 25.6% | `tests/power_grid` in `make_signoff_8` | 7eff584 |
 
 ## Closed
 
@@ -97,12 +100,14 @@ itself is at the last commit on main.
   no port in specified use shows).
 - RTL of both levels, one module per file, with `NODE_UNITS = 1`, frozen at commit 0183a99 for
   releases 1.0 and 1.1 and the release 1.2 candidate (one change, 9b1e474), and repaired for
-  release 1.2 at both levels (ed1fced, 2c4f43e, ac0844c, 02b5dfe), each repair with the bench case
-  that failed before it (`repairs_1`).
-- The self-checking top bench: twelve runs, `repairs` among them, pass on the RTL at `NODE_UNITS`
-  1 and 4 (`repairs_1`, 44dbce8) and, in sign-off's gate-level runs, on the partition's and the
-  top's synthesised and routed netlists (24 of 24 at each level, `make_signoff_7`, 1301e0c). `repairs`
-  fails in each of its eight cases on the RTL before the repairs (`repairs_1`). Coverage runs in
+  release 1.2 at both levels (ed1fced, 2c4f43e, ac0844c, 02b5dfe, and bb5181b at the top), each
+  repair with the bench case that failed before it (`repairs_1`; `bist_cut` and
+  `bist_reset_test` for bb5181b, 5087a13).
+- The self-checking top bench: twelve runs, `repairs` among them, pass on the RTL (5087a13, at
+  `NODE_UNITS` 1; `repairs`, `reset_test` and `mbist` also at 4) and, in sign-off's gate-level
+  runs, on the partition's and the top's synthesised and routed netlists (24 of 24 at each level,
+  `make_signoff_8`). `repairs` has ten cases, each of which fails on the RTL before its repair
+  (`repairs_1` for eight; `bist_cut` and `bist_reset_test` on de0dbbb). Coverage runs in
   CI at both levels.
 - Own checks, each seen to fail on a damaged input: four-state run of the whole top in Icarus,
   scan shift through every chain, flat timing across the hierarchy (a damaged setup and a damaged
@@ -123,14 +128,16 @@ itself is at the last commit on main.
 - One uninterrupted `make signoff` from a clean checkout at one commit signs off both levels and
   passes every own check (`make_signoff_5` at 48c8bef for release 1.0, `make_signoff_6` at
   9c34760 for release 1.1), and `signoff run --release` passes at both levels on its databases.
-  `make_signoff_7` at 1301e0c signs off both levels but fails flat timing (Open).
-  `runs/signoff.csv` comes from `make_signoff_7` (1301e0c).
+  `make_signoff_7` at 1301e0c signed off both levels but failed flat timing in the scan modes.
+  `make_signoff_8` (the top rebuilt from bb5181b, the partition's layout reused, three
+  invocations) is in Status. `runs/signoff.csv` comes from `make_signoff_8` (5087a13 and
+  7eff584).
 - The partition views' hold margin: the top's constraints give the partition clock pins a hold
   margin for each corner (0.40, 0.25 and 0.17 ns at slow, typical and fast), derived in the
   specification (Timing budgets, Partition timing views) from the views' optimism over flat
   timing on release 1.0 (`partition_hold_3`), in every mode including `scan_capture`. `make
   signoff` measures the optimism again on what it built and fails if a margin is short
-  (`make_signoff_7`, 1301e0c: worst optimism 0.342, 0.206 and 0.133 ns).
+  (`make_signoff_8`, 7eff584: worst optimism 0.347, 0.212 and 0.145 ns).
 - Peak workload on the release 1.2 candidate: power at the typical corner by level and by part,
   static drop and current density at 1.25 times that power for both rails and every strap and via
   layer, tap currents, and the maps in `runs/` with their script (`peak_power_4`, 3dcae10, all
@@ -138,8 +145,8 @@ itself is at the last commit on main.
 - The hand-off views of the `make_signoff_7` build from `make handoff` in its clone, with an SDC for each
   mode and corner, so that each corner keeps its own hold margin at the partition clock pins and
   its own partition source latency (`make_signoff_7`, a1575b0: 0.45, 0.30 and 0.22 ns of hold uncertainty at those pins at slow, typical and fast).
-- The integration notes (`doc/integration.rst`) carry `make_signoff_7`'s clock arrivals, drop
-  and chain lengths (1301e0c) and the candidate's tap currents (`peak_power_4`).
+- The integration notes (`doc/integration.rst`) carry `make_signoff_8`'s clock arrivals, drop
+  and chain lengths and the candidate's tap currents (`peak_power_4`).
 - Supply taps on the die edge (since the candidate 3dcae10): ten TopMetal2 pins touching the
   edge, VDD and VSS side by side at each point, drawn by rule at floorplan and held to
   `flow/bignay_ltm/supply_taps.txt`; sign-off's sources at their edge faces, held to the same list
@@ -147,54 +154,56 @@ itself is at the last commit on main.
   on the routed top and on the hand-off abstract (fails on release 1.1's floorplan, its routed `v10`,
   its final `v10_eco3` and their abstracts, `edge_taps_1`, `edge_taps_3` and `edge_taps_4`, at
   9c34760, with 15 findings on `v10_eco3` and 31 on its abstract).
-- CI: `make ci` through `.ci/run` with an empty HOME passed in a fresh clone at 1301e0c (exit 0,
-  1,289 s, beside `make signoff` at lower priority; recorded in `make_signoff_7`).
+- CI: `make ci` through `.ci/run` with an empty HOME passed in a fresh clone at 5087a13 (exit 0,
+  1,495 s, beside `make signoff` at lower priority; recorded in `make_signoff_8`).
 
 ## Open
 
-- Release 1.2 and the repaired RTL's sign-off with every own check: `tests/flat_timing` fails in
-  `scan_shift` and `scan_capture` at the slow corner, setup -0.654 ns and TNS -135.081 ns over the
-  flattened top and partitions, while both levels' sign-offs pass (`make_signoff_7`, 1301e0c). The
-  failing paths were not read. The top's `--release` run after the record and `make peak-power`
-  on this build did not finish; the candidate's peak figures (`peak_power_4`) stand in the table.
+- Release 1.2: `signoff run --release` at the top, `make peak-power` with its record and the
+  before-and-after table against `make_signoff_6` have not been run on `make_signoff_8`'s
+  databases, and there is no tag `v1.2`. The candidate's peak figures (`peak_power_4`) stand in
+  the table. `make handoff` was last run on `make_signoff_7` (a1575b0).
 - Weaknesses of the repaired RTL and its bench, found by reasoning and not shown failing by a
-  run: the sequencer's handshake with a partition's BIST block after `rst_test_n` alone is safe
-  only because an access ends within 5 `clk_pix` cycles and the TAP takes over 50 to send the
-  next command; a pixel reset in the first `clk_test` cycles of a status snapshot can give one
-  `BIST_STATUS` capture that mixes old and cleared bits (the next one is right); a reset of
-  `rst_test_n` alone in mid-run, a toggle of `mbist_mode` and a new start together are not
-  tracked; the specification says a row dropped from a full readout queue sends no
+  run: a pixel reset in the first `clk_test` cycles of a status snapshot can give one
+  `BIST_STATUS` capture that mixes old and cleared bits (the next one is right); a command that the sequencer took before
+  a TAP reset is made after it without an acknowledge (as the interface specification says);
+  the top's scan-mode constraints hold the resets at 1, so the direct reset paths through the
+  test-mode bypass are timed only inside each partition, whose reset tree takes 3.46 ns; the specification says a row dropped from a full readout queue sends no
   `evt_row_end`, while `ltm_histogram` still pulses it; `mbist_mode` must stay at each level for
   at least 8 `clk_pix` cycles (integration notes); the SRAMs' Liberty gives `A_BIST_EN` no
   timing check, so no timer checks the edge at which an SRAM changes port; `CUT_COUNT` also
   counts the scene cut of a job that ends as an overrun (as the interface specification says).
-  The bench does not race the configuration transfer's dropped request nor a `BIST_START` into a
-  cut run, so those branches may stay uncovered; `bist_readout` raises `mbist_mode` only in
+  The bench does not race the configuration transfer's dropped request, so that branch may stay
+  uncovered; `bist_readout` raises `mbist_mode` only in
   blanking; the restarts inside `repairs` do not clear the SRAMs; sign-off runs the bench only
   with `NODE_UNITS = 1`.
 - The useful skew in the partition's ECO is judged in the ECO session, which reads the flow's
   nominal extraction, about 0.14 ns kinder than sign-off's slow corner on the interpolator's
   paths; its 0.25 ns margin rests on that one comparison (`repairs_1` with fddc881's flow, `make_signoff_7` at 1301e0c).
 - The top's ECO passes do not converge exactly: each reroute moves hold slack by tens of ps about
-  the 0.05 ns margin, so the third pass still changes cells (7 in `make_signoff_7` at 1301e0c,
-  8 in `make_signoff_6` at 9c34760). A fourth pass was not run. The nets that a pass changes are timed on
+  the 0.05 ns margin, so the third pass still changes cells (4 in `make_signoff_8`, 7 in
+  `make_signoff_7`, 8 in `make_signoff_6`). A fourth pass was not run. The nets that a pass changes are timed on
   placement estimates with the slow corner's wire values in every scene, which is the likely
   cause; it was not shown by a run. The first pass's session reads the top's `scan_out[15]`
-  path at -0.72 ns after its repair, on those estimates, where the second pass reads +0.041 ns
-  on sign-off's extraction of the routed result (`make_signoff_7`, 1301e0c).
+  path at -0.42 ns after its repair, on those estimates, where the second pass reads +0.275 ns
+  on sign-off's extraction of the routed result (`make_signoff_8`, 7eff584).
 - The flow does not place the SRAM capture registers and DIN drivers at the pins. The ECO passes
-  aim at 90% of each SRAM pin's limits; the top's worst load is 58.0 of 64 fF (90.6%, `u_engine/g_sram[0].u_raw/u_sram/A_DOUT[26]`) and worst slew 0.523 of 0.595 ns (88%) (`make_signoff_7`, 1301e0c).
+  aim at 90% of each SRAM pin's limits; the top's worst load is 58.5 of 64 fF (91.5%, `u_engine/g_sram[0].u_raw/u_sram/A_DOUT[8]`) and
+  worst slew 0.517 of 0.595 ns (87%) (`make_signoff_8`, 7eff584).
 - The flow's sessions time every corner with the fast corner's margin at the partition clock
   pins, since one set of constraints serves all corners of a mode there; sign-off judges each
-  corner with its own. That leaves +0.406 ns (slow) and +0.181 ns (typical) at the partition inputs after the margin, and +0.065 ns at fast (`tests/partition_hold` in `make_signoff_7`, 1301e0c), but the repair
-  does not aim at those corners' margins.
-- Three top mutants survive, and two in control (27 of 30 and 18 of 20 caught, `make_signoff_7`, 1301e0c); each is one of the review rows MU-1 to MU-4, which no port in specified use shows. The bench's runs take longer than the 40 s aimed for: sign-off's own note read
-  56 s at the partition and 63 s at the top (`make_signoff_7`, 1301e0c, each beside other runs).
+  corner with its own. That leaves +0.322 ns (slow) and +0.157 ns (typical) at the partition inputs after the margin,
+  and +0.061 ns at fast (`tests/partition_hold` in `make_signoff_8`, 7eff584), but the repair
+  does not aim at those corners' margins. The fast corner's worst optimism, 0.145 ns at
+  `u_channel1/curve_data[18]`, leaves 0.025 ns of the 0.17 ns margin, less than the 0.03 ns of
+  drift that the specification's derivation allows for.
+- Three top mutants survive, and two in control (27 of 30 and 18 of 20 caught, `make_signoff_8`, 7eff584); in `make_signoff_7` each survivor was one of the review rows MU-1 to MU-4, which no port in specified use shows, and this run's survivors were not compared with them. The bench's runs take longer than the 40 s aimed for: sign-off's own note read
+  70 s at the partition and 67 s at the top (`make_signoff_8`, each beside other runs).
 - Two reset cases stated in the interface specification remain as designed: a TAP `MEM_ACCESS`
   read that a pixel reset overlaps can be marked done with cleared data bits, and a count read in
   the cycle where `rst_pix_n` clears the counts can return a mixed value.
-- Size: the partition has 25,797 cells and the top's own logic 48,117 (`make_signoff_7`,
-  1301e0c) against the plan's 15,000 each; the specification's Size section gives the breakdown
+- Size: the partition has 25,797 cells and the top's own logic 48,124 (`make_signoff_8`,
+  7eff584) against the plan's 15,000 each; the specification's Size section gives the breakdown
   by unit.
 - A stricter copy of the kit's antenna deck, which counts for each metal only diffusion joined by
   that metal and those below, found nine gates over the cumulative ratio of 200 in the
