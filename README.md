@@ -33,8 +33,8 @@ sign-off configuration fix at 7eff584 came in between, neither read by a flow st
 - the top `v10_eco3` on the partition's views: SIGNOFF PASS, 30 checks, at 7eff584 (setup +0.275 ns, hold +0.053 ns);
 - own checks at 7eff584 on these databases: four-state, scan shift at both levels, flat timing
   (+0.139 ns setup, +0.050 ns hold), the partition views' hold margin, the power grid at both
-  levels and the floorplan check pass. Flat timing and the hold margin were run by hand, with
-  their own output folders, while the top's sign-off ran, on the sign-off folders it had written.
+  levels and the floorplan check pass; the third invocation ended with exit 0 and `make signoff:
+  both levels and the own checks pass`.
 
 The release 1.2 candidate 3dcae10 (tag `v1.2-rc1`) stays the last build whose every check passed
 on the taps, with `--release` at both levels.
