@@ -14,7 +14,7 @@ SRAMs. The specification is `doc/specification.rst`, the ports and registers are
 ![bignay_ltm, routed](runs/bignay_ltm.png)
 
 The top as rebuilt by `make signoff`, 2,100 x 4,640 um (`make_signoff_8`, variant `v10_eco3`,
-RTL of bb5181b): partitions 0 and 1 north of the engine band, 2 and 3 south of it, the 150 um west
+RTL of bb5181b, signed off at 7eff584): partitions 0 and 1 north of the engine band, 2 and 3 south of it, the 150 um west
 corridor, the band with its five SRAMs along its edges, and the 120 um edge strips that hold the
 supply buses.
 
@@ -101,13 +101,13 @@ itself is at the last commit on main.
 - RTL of both levels, one module per file, with `NODE_UNITS = 1`, frozen at commit 0183a99 for
   releases 1.0 and 1.1 and the release 1.2 candidate (one change, 9b1e474), and repaired for
   release 1.2 at both levels (ed1fced, 2c4f43e, ac0844c, 02b5dfe, and bb5181b at the top), each
-  repair with the bench case that failed before it (`repairs_1`; `bist_cut` and
+  repair with the bench case that failed before it (`repairs_1`, eb02f2e; `bist_cut` and
   `bist_reset_test` for bb5181b, 5087a13).
 - The self-checking top bench: twelve runs, `repairs` among them, pass on the RTL (5087a13, at
   `NODE_UNITS` 1; `repairs`, `reset_test` and `mbist` also at 4) and, in sign-off's gate-level
   runs, on the partition's and the top's synthesised and routed netlists (24 of 24 at each level,
-  `make_signoff_8`). `repairs` has ten cases, each of which fails on the RTL before its repair
-  (`repairs_1` for eight; `bist_cut` and `bist_reset_test` on de0dbbb). Coverage runs in
+  `make_signoff_8` at 5087a13 and 7eff584). `repairs` has ten cases, each of which fails on the RTL before its repair
+  (`repairs_1` at eb02f2e for eight; `bist_cut` and `bist_reset_test` on de0dbbb's RTL). Coverage runs in
   CI at both levels.
 - Own checks, each seen to fail on a damaged input: four-state run of the whole top in Icarus,
   scan shift through every chain, flat timing across the hierarchy (a damaged setup and a damaged
@@ -123,8 +123,8 @@ itself is at the last commit on main.
   The supply grid is drawn in its final form at floorplan.
 - The partition's setup closes without repair buffering after the tree and at global route
   (fddc881) and with useful skew in its ECO passes: four buffers on the clock pins of two
-  interpolator registers take its worst endpoint from -0.076 ns (`repairs_1`) to +0.139 ns
-  (`make_signoff_7`, 1301e0c).
+  interpolator registers take its worst endpoint from -0.076 ns (`repairs_1`, eb02f2e) to +0.139 ns
+  (`make_signoff_7`, 1301e0c; the same layout signs off at +0.139 ns in `make_signoff_8`, 5087a13).
 - One uninterrupted `make signoff` from a clean checkout at one commit signs off both levels and
   passes every own check (`make_signoff_5` at 48c8bef for release 1.0, `make_signoff_6` at
   9c34760 for release 1.1), and `signoff run --release` passes at both levels on its databases.
@@ -146,7 +146,7 @@ itself is at the last commit on main.
   mode and corner, so that each corner keeps its own hold margin at the partition clock pins and
   its own partition source latency (`make_signoff_7`, a1575b0: 0.45, 0.30 and 0.22 ns of hold uncertainty at those pins at slow, typical and fast).
 - The integration notes (`doc/integration.rst`) carry `make_signoff_8`'s clock arrivals, drop
-  and chain lengths and the candidate's tap currents (`peak_power_4`).
+  and chain lengths (7eff584) and the candidate's tap currents (`peak_power_4`).
 - Supply taps on the die edge (since the candidate 3dcae10): ten TopMetal2 pins touching the
   edge, VDD and VSS side by side at each point, drawn by rule at floorplan and held to
   `flow/bignay_ltm/supply_taps.txt`; sign-off's sources at their edge faces, held to the same list
@@ -168,7 +168,7 @@ itself is at the last commit on main.
   `BIST_STATUS` capture that mixes old and cleared bits (the next one is right); a command that the sequencer took before
   a TAP reset is made after it without an acknowledge (as the interface specification says);
   the top's scan-mode constraints hold the resets at 1, so the direct reset paths through the
-  test-mode bypass are timed only inside each partition, whose reset tree takes 3.46 ns; the specification says a row dropped from a full readout queue sends no
+  test-mode bypass are timed only inside each partition, whose reset tree takes 3.46 ns (`tests/flat_timing` in `make_signoff_7`, 1301e0c); the specification says a row dropped from a full readout queue sends no
   `evt_row_end`, while `ltm_histogram` still pulses it; `mbist_mode` must stay at each level for
   at least 8 `clk_pix` cycles (integration notes); the SRAMs' Liberty gives `A_BIST_EN` no
   timing check, so no timer checks the edge at which an SRAM changes port; `CUT_COUNT` also
@@ -179,10 +179,10 @@ itself is at the last commit on main.
   with `NODE_UNITS = 1`.
 - The useful skew in the partition's ECO is judged in the ECO session, which reads the flow's
   nominal extraction, about 0.14 ns kinder than sign-off's slow corner on the interpolator's
-  paths; its 0.25 ns margin rests on that one comparison (`repairs_1` with fddc881's flow, `make_signoff_7` at 1301e0c).
+  paths; its 0.25 ns margin rests on that one comparison (`repairs_1` at eb02f2e with fddc881's flow, `make_signoff_7` at 1301e0c).
 - The top's ECO passes do not converge exactly: each reroute moves hold slack by tens of ps about
-  the 0.05 ns margin, so the third pass still changes cells (4 in `make_signoff_8`, 7 in
-  `make_signoff_7`, 8 in `make_signoff_6`). A fourth pass was not run. The nets that a pass changes are timed on
+  the 0.05 ns margin, so the third pass still changes cells (4 in `make_signoff_8` at 7eff584, 7 in
+  `make_signoff_7` at 1301e0c, 8 in `make_signoff_6` at 9c34760). A fourth pass was not run. The nets that a pass changes are timed on
   placement estimates with the slow corner's wire values in every scene, which is the likely
   cause; it was not shown by a run. The first pass's session reads the top's `scan_out[15]`
   path at -0.42 ns after its repair, on those estimates, where the second pass reads +0.275 ns
@@ -195,10 +195,10 @@ itself is at the last commit on main.
   corner with its own. That leaves +0.322 ns (slow) and +0.157 ns (typical) at the partition inputs after the margin,
   and +0.061 ns at fast (`tests/partition_hold` in `make_signoff_8`, 7eff584), but the repair
   does not aim at those corners' margins. The fast corner's worst optimism, 0.145 ns at
-  `u_channel1/curve_data[18]`, leaves 0.025 ns of the 0.17 ns margin, less than the 0.03 ns of
+  `u_channel1/curve_data[18]` (same run), leaves 0.025 ns of the 0.17 ns margin, less than the 0.03 ns of
   drift that the specification's derivation allows for.
 - Three top mutants survive, and two in control (27 of 30 and 18 of 20 caught, `make_signoff_8`, 7eff584); in `make_signoff_7` each survivor was one of the review rows MU-1 to MU-4, which no port in specified use shows, and this run's survivors were not compared with them. The bench's runs take longer than the 40 s aimed for: sign-off's own note read
-  70 s at the partition and 67 s at the top (`make_signoff_8`, each beside other runs).
+  70 s at the partition and 67 s at the top (`make_signoff_8` at 5087a13 and 7eff584, each beside other runs).
 - Two reset cases stated in the interface specification remain as designed: a TAP `MEM_ACCESS`
   read that a pixel reset overlaps can be marked done with cleared data bits, and a count read in
   the cycle where `rst_pix_n` clears the counts can return a mixed value.
