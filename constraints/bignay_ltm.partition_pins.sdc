@@ -5,8 +5,9 @@
 # corner's margin covers the largest such optimism (Timing budgets, Partition timing views). A
 # session takes the margin of sign-off's corner, or of the flow's one corner. The flow's sessions
 # of several corners share one set of constraints and take the fast corner's, where hold binds. A
-# pin's uncertainty replaces its clock's, so the pins get the clock's 0.05 ns plus the margin. Flat
-# sessions read the partitions' netlists, where the margin does not apply.
+# pin's uncertainty replaces its clock's, for setup as for hold, so the pins get the clock's 0.22 ns
+# for setup and its 0.05 ns plus the margin for hold. Flat sessions read the partitions' netlists,
+# where neither applies.
 set partition_hold_margins {slow_1p08V_125C 0.40 typ_1p20V_25C 0.25 fast_1p32V_m40C 0.17}
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set margin_corner $::env(SIGNOFF_CORNER)
@@ -18,6 +19,7 @@ if {[info exists ::env(SIGNOFF_CORNER)]} {
 set partition_pin_hold [expr {0.05 + [dict get $partition_hold_margins $margin_corner]}]
 set partitions {u_channel0 u_channel1 u_channel2 u_channel3}
 if {[llength [get_cells -quiet -filter "is_hierarchical == 0" $partitions]] == 4} {
+  set_clock_uncertainty -setup 0.22 [get_pins {u_channel*/clk_pix u_channel*/clk_test}]
   set_clock_uncertainty -hold $partition_pin_hold [get_pins {u_channel*/clk_pix u_channel*/clk_test}]
 } elseif {[llength [get_cells -quiet -filter "is_hierarchical == 1" $partitions]] != 4} {
   error "the four partitions are neither views nor netlists"

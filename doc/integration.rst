@@ -529,11 +529,12 @@ partition are in its own SDC, whose pins each of the four instances takes under 
      - ``scan_shift``
      - the partitions' views time their ports against their ``clk_pix`` pin, where their
        muxes put ``clk_test``
-   * - ``set_clock_uncertainty -hold`` on ``u_channel*/clk_pix`` and ``clk_test``: 0.05 ns
-       plus 0.40, 0.25 and 0.17 ns at the slow, typical and fast corners
+   * - ``set_clock_uncertainty`` on ``u_channel*/clk_pix`` and ``clk_test``: 0.22 ns for
+       setup; for hold 0.05 ns plus 0.40, 0.25 and 0.17 ns at the slow, typical and fast corners
      - all
      - the partitions' views have an ideal clock edge and no derates, so they read hold
-       better than the flat netlists, by the figures given under Open
+       better than the flat netlists, by the figures given under Open. A pin's uncertainty
+       replaces its clock's, so the pins carry the clock's setup figure too
 
 Hand-off views
 ==============

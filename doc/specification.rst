@@ -1021,8 +1021,8 @@ has no derates inside. In the flat netlists the partition's clock mux and tree s
 slew at the pin (0.48 ns at ``u_channel3/clk_pix`` at the slow corner) and the 5% derates.
 A hold check at a partition input therefore reads better in the view than the same paths
 read flat. We cover the difference with a hold uncertainty on the partitions' ``clk_pix`` and
-``clk_test`` pins. A pin's uncertainty replaces its clock's, so the pin gets the clock's
-0.05 ns plus the margin.
+``clk_test`` pins. A pin's uncertainty replaces its clock's, for setup as for hold, so the pin
+gets the clock's 0.22 ns for setup and its 0.05 ns plus the margin for hold.
 
 The margin is taken from release 1.0's signed-off databases, ``v10_eco3`` (top) and
 ``b3_eco3`` (partition), with sign-off's extraction (``tests/partition_hold``, run

@@ -47,12 +47,12 @@ done
 margins=$(sed -n 's/^set partition_hold_margins {\(.*\)}$/\1/p' constraints/bignay_ltm.partition_pins.sdc)
 [ -n "$margins" ] || fail "no partition_hold_margins in constraints/bignay_ltm.partition_pins.sdc"
 
-# Top constraints without the partition clock pins' hold uncertainty
+# Top constraints without the partition clock pins' uncertainty, so that every check gets its clock's own
 mkdir -p $work/constraints
 cp constraints/bignay_ltm*.sdc $work/constraints/ || fail "cannot copy the top's constraints"
-pattern='^ *set_clock_uncertainty .*-hold.*\[get_pins .*u_channel'
+pattern='^ *set_clock_uncertainty .*\[get_pins .*u_channel'
 removed=$(grep -c "$pattern" $work/constraints/bignay_ltm*.sdc | awk -F: '{sum += $2} END {print sum}')
-[ "$removed" -gt 0 ] || fail "no hold uncertainty on the partition clock pins in constraints/bignay_ltm*.sdc"
+[ "$removed" -gt 0 ] || fail "no uncertainty on the partition clock pins in constraints/bignay_ltm*.sdc"
 sed -i "/$pattern/d" $work/constraints/bignay_ltm*.sdc
 ! grep -q 'set_clock_uncertainty.*get_pins' $work/constraints/bignay_ltm*.sdc ||
   fail "a pin uncertainty is left in the copied constraints"

@@ -28,7 +28,7 @@ foreach command {port_ext_pin_cap port_ext_wire_cap} {
 }
 
 # Constraints of the mode
-# HOLD_CONSTRAINTS is a folder holding a constraints/ copy without the partition clock pins' hold
+# HOLD_CONSTRAINTS is a folder holding a constraints/ copy without the partition clock pins'
 # uncertainty, so every check sees its clock's own 0.05 ns.
 set ::clock_tree_built 1
 set here [pwd]
