@@ -308,3 +308,13 @@ if {$mode eq "flow"} {
   # functional clocks to the scan outputs, which only the tester reads in shift
   set_false_path -from [get_clocks {clk_pix clk_reg}] -to $scan_outputs
 }
+
+# Pixel inputs in the flow
+# Pixel data meets the partitions' clk_test pins only in capture, where the tester launches it on
+# clk_test (scan_capture). Through the flow's free muxes the ports' clk_pix budgets would also meet
+# those pins as a crossing, whose one-period bound the reference register's 5.2 ns of tree latency
+# fills before the 2.9 ns budget starts, on every pixel input.
+if {$mode eq "flow"} {
+  # pixel ports into the partitions' test clock, which only capture clocks them
+  set_false_path -from $pixel_inputs -to [get_clocks clk_test]
+}
