@@ -638,6 +638,11 @@ Open
   flat timing (``tests/partition_hold`` in run ``make_signoff_8``). The top's
   constraints carry 0.40, 0.25 and 0.17 ns at the partition clock pins for that. An integrator
   who times the block with its views keeps those constraints, or times it flat.
+* The top's sign-off in run ``make_signoff_8`` read constraints that gave the partition clock
+  pins a hold uncertainty alone, so its checks at the partition inputs had no setup
+  uncertainty. The current constraints give those pins the clock's 0.22 ns for setup as well,
+  and the block has not been signed off on them (run ``make_signoff_9``). The hand-off SDCs of
+  run ``make_signoff_7`` also give those pins a hold uncertainty alone.
 * The tap currents, drop maps and power rest on the SRAMs' typical-only Liberty and are
   estimates (run ``peak_power_4``, on the candidate).
 * The top's abstract and timing views are not judged by sign-off, because no level above the

@@ -108,6 +108,10 @@ make_signoff_8 (v10)   bignay_ltm  5_1 grt      -0.70     -         -0.13       
 make_signoff_8 (eco3)  bignay_ltm  ECO          +0.275    0         +0.062         0        -     4 cells, on sign-off's extraction
 make_signoff_8         bignay_ltm  sign-off     +0.275    0         +0.053         0        0     SIGNOFF PASS (30), IR 0.902%, 7eff584
 make_signoff_8         both        flat         +0.139    0         +0.050         -        -     PASS, resets held at 1 in scan modes
+make_signoff_9         ltm_channel sign-off     +0.139    0         +0.057         0        0     SIGNOFF PASS (29), rebuilt, aec176d
+make_signoff_9 (v10)   bignay_ltm  5_1 grt      +0.01     -         -0.17          0        -     flow SDC of 8460b92
+make_signoff_9 (v10)   bignay_ltm  6_final      -         -         -              0        0     routed, 0 antenna
+make_signoff_9 (v10)   bignay_ltm  ECO start    +0.300    -         -0.219         -        -     sign-off modes, flow's extraction
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by

@@ -36,6 +36,16 @@ sign-off configuration fix at 7eff584 came in between, neither read by a flow st
   levels and the floorplan check pass; the third invocation ended with exit 0 and `make signoff:
   both levels and the own checks pass`.
 
+The top's constraints have changed since: the partition clock pins also carry the clock's 0.22 ns
+setup uncertainty (aec176d), and the flow's constraints do not time the pixel inputs against the
+partitions' `clk_test` pins (8460b92). `make_signoff_8`'s top figures come from 7eff584's
+constraints, in which those pins had a hold uncertainty alone, so checks captured at a
+partition input had no setup uncertainty. The top is not signed off on the current
+constraints. Run `make_signoff_9` (`runs/make_signoff_9.rst`) rebuilt both levels: the partition
+signs off with the same figures (SIGNOFF PASS, 29 checks, at aec176d), and the top was rebuilt at
+8460b92, routed with no violation and started its first ECO pass in the session (setup +0.300 ns,
+hold -0.219 ns before repair, flow's extraction); its ECO passes and sign-off were not run to the end.
+
 The release 1.2 candidate 3dcae10 (tag `v1.2-rc1`) stays the last build whose every check passed
 on the taps, with `--release` at both levels.
 
@@ -60,7 +70,8 @@ Main carries two changes over release 1.1 (9c34760, `make_signoff_6`):
   The hand-off SDC is written for each mode and corner (545dedd). The partition's setup repair
   does not buffer after the tree and at global route (fddc881), and its ECO passes give the last
   setup misses useful skew at their registers' clock pins (336a6a1). The top's scan-mode
-  constraints hold the resets at 1, since the tester holds them high (bb5181b).
+  constraints hold the resets at 1, since the tester holds them high (bb5181b). The partition
+  clock pins carry the clock's setup uncertainty beside their hold margin (aec176d).
 
 Each figure below names its run record in `runs/` and the commit whose files made it; the README
 itself is at the last commit on main.
@@ -68,7 +79,7 @@ itself is at the last commit on main.
 | Target (specification) | Required | Measured | Run | Commit |
 |---|---|---|---|---|
 | Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.139 ns, hold +0.057 ns over every mode and corner | `make_signoff_8` | 5087a13 |
-| Pixel clock, top | slack >= 0 | setup +0.275 ns, hold +0.053 ns over every mode and corner | `make_signoff_8` | 7eff584 |
+| Pixel clock, top | slack >= 0 | setup +0.275 ns, hold +0.053 ns over every mode and corner, on constraints without setup uncertainty at the partition clock pins; not signed off on the current ones | `make_signoff_8` | 7eff584 |
 | Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `make_signoff_8` | 7eff584 |
 | Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `make_signoff_8` | 7eff584 |
 | Frame-end pass, four channels ending together | at most 64,480 cycles | 19,283 | bench `workload` in `make_signoff_8` | 7eff584 |
@@ -154,11 +165,19 @@ itself is at the last commit on main.
   on the routed top and on the hand-off abstract (fails on release 1.1's floorplan, its routed `v10`,
   its final `v10_eco3` and their abstracts, `edge_taps_1`, `edge_taps_3` and `edge_taps_4`, at
   9c34760, with 15 findings on `v10_eco3` and 31 on its abstract).
-- CI: `make ci` through `.ci/run` with an empty HOME passed in a fresh clone at 5087a13 (exit 0,
-  1,495 s, beside `make signoff` at lower priority; recorded in `make_signoff_8`).
+- CI: `make ci` through `.ci/run` with an empty HOME passed in a fresh clone at 8460b92 (exit 0,
+  1,660 s, beside `make signoff` at lower priority; recorded in `make_signoff_9`).
 
 ## Open
 
+- `bignay_ltm:sdc:uncertainty/func`, `bignay_ltm:sdc:uncertainty/scan_shift`,
+  `bignay_ltm:sdc:uncertainty/mbist` and `bignay_ltm:sdc:uncertainty/scan_capture`: the
+  constraints now give `u_channel*/clk_pix` and `clk_test` both a setup and a hold uncertainty
+  (aec176d), but the top has not been signed off on them. `make_signoff_9` (8460b92) routed the
+  top and began its first ECO pass, whose session read setup +0.300 ns and hold -0.219 ns
+  before repair on the flow's extraction; the passes and the sign-off did not run to the end.
+  The hand-off SDCs of `make_signoff_7` (a1575b0) still give those pins a hold uncertainty
+  alone.
 - Release 1.2: `signoff run --release` at the top, `make peak-power` with its record and the
   before-and-after table against `make_signoff_6` have not been run on `make_signoff_8`'s
   databases, and there is no tag `v1.2`. The candidate's peak figures (`peak_power_4`) stand in
