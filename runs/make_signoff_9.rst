@@ -107,7 +107,12 @@ Top stages
      - every sign-off mode and corner on the flow's nominal extraction: setup +0.300 ns, hold
        -0.219 ns (``u_tap/mem_rdata[21]``, ``scan_shift``); ``make_signoff_8`` read -0.139 and
        -0.170 ns at this point
+   * - ECO pass 1, after its repair
+     - by 01:36
+     - setup +0.093 ns, hold +0.050 ns in the session (changed nets on placement estimates);
+       412 cells new or resized, 85 partition inputs buffered and 34 buffers sized up, 785 nets
+       to route again
 
-The session ended during ECO pass 1. Not run on this top: ECO passes 1 to 3 to their end, the
+The session ended while ECO pass 1 rerouted its nets. Not run on this top: ECO passes 1 to 3 to their end, the
 top's sign-off, the own checks that read it (flat timing, hold margin, scan shift at the top,
 power grid at the top, floorplan), ``--release``, ``make peak-power`` and ``make handoff``.
