@@ -6,8 +6,8 @@ Bignay-LTM integration notes
 the curve engine, the register file, the TAP and the BIST sequencer. Its signals are routed on
 Metal1 to TopMetal1 inside the outline, and TopMetal2 carries only its power straps, edge buses
 and supply taps, so the chip cannot route over the block on any layer. The positions and figures
-here are those of the build of run ``make_signoff_8``, the top's variant ``v10_eco3`` built from
-the RTL of commit bb5181b and the partition's variant ``b3_eco3`` (not yet released), with the
+here are those of the build of run ``make_signoff_9``, the top's variant ``v10_eco3`` built from
+the flow of commit 8460b92 and the partition's variant ``b3_eco3`` (not yet released), with the
 tap currents of the release 1.2 candidate (``peak_power_4``).
 It differs from release 1.1 (commit 9c34760) in the edge strips, where every supply tap is on
 the die edge (see Supply), and in the RTL's repairs of the frame-end job, the BIST sequencer, its
@@ -108,7 +108,7 @@ output drives, as the top does at the edges of its partitions.
 Clocks
 ======
 
-.. list-table:: Clocks, with the mean arrival at the top's registers in ``func`` (sign-off's figures, run ``make_signoff_8``)
+.. list-table:: Clocks, with the mean arrival at the top's registers in ``func`` (sign-off's figures, run ``make_signoff_9``)
    :header-rows: 1
 
    * - Port
@@ -120,21 +120,21 @@ Clocks
    * - ``clk_pix``
      - 7.212 ns
      - pixel ports, status, links, engine, BIST engines
-     - 4.15 ns
-     - 2.69 ns
-     - 1.87 ns
+     - 4.11 ns
+     - 2.66 ns
+     - 1.85 ns
    * - ``clk_reg``
      - 20 ns
      - register port
-     - 2.79 ns
-     - 1.81 ns
-     - 1.26 ns
+     - 2.84 ns
+     - 1.86 ns
+     - 1.30 ns
    * - ``clk_test``
      - 40 ns
      - TAP, and every register in test mode
-     - 4.51 ns
-     - 2.89 ns
-     - 2.02 ns
+     - 4.54 ns
+     - 2.91 ns
+     - 2.03 ns
 
 The three clocks are asynchronous to each other, and none is divided inside. Every crossing
 inside the block goes through a two-flop synchroniser or a four-phase handshake. ``clk_test``
@@ -357,8 +357,8 @@ The abstract shows the taps as pins and the grid's own TopMetal2 shapes as obstr
      - 74.7
 
 Sign-off takes the middle of each tap's edge face, 1 um inside the die, as an ideal source.
-From there to every cell and partition pin the static drop at sign-off's activity is 0.89% on
-VDD and 0.902% on VSS (run ``make_signoff_8``), against the top's share of 1.0%, where release 1.1,
+From there to every cell and partition pin the static drop at sign-off's activity is 0.864% on
+VDD and 0.892% on VSS (run ``make_signoff_9``), against the top's share of 1.0%, where release 1.1,
 fed inside the outline, read 0.731% and 0.721%. The drop inside a partition comes on top (0.121%
 against its share of 0.6%), and so does the chip's own drop up to the taps. The grid is
 resistive, so 1.6% at peak power is the 2% limit at 1.25 times that power.
@@ -374,7 +374,7 @@ Full scan uses mux-D scan flops in 20 chains. Shift needs ``test_mode`` and ``sc
 ``scan_en`` to 0 and pulses ``clk_test`` at the same rate, since no at-speed capture is provided.
 A full load takes as many ``clk_test`` cycles as the longest chain, 2,481, or 99 us at 25 MHz.
 
-.. list-table:: Scan chains (``tests/scan_shift`` in ``make_signoff_8``)
+.. list-table:: Scan chains (``tests/scan_shift`` in ``make_signoff_9``)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -595,7 +595,7 @@ several corners in one session must give each corner its own file's values.
 The activity is the bench's ``workload`` test on the routed netlists of both levels, with full
 scale noise on all four channels, every clock gate open and the engine building a tile row's
 curves. Its power window runs from 664,470.408 ns to 1,024,493.448 ns of the run, in which
-sign-off reads 433.9 mW at the typical corner (run ``make_signoff_8``). The SAIF covers that
+sign-off reads 434.5 mW at the typical corner (run ``make_signoff_9``). The SAIF covers that
 window alone (its ``DURATION`` is 360,023,040 ps), with the block under
 ``TOP/bignay_ltm_tb/dut/u_netlist``. Slashes in the flat netlist's names are escaped (``u_pipe\/net7510``),
 which OpenSTA's SAIF reader does not accept.
@@ -634,15 +634,13 @@ Open
 ====
 
 * The partitions' timing views have an ideal clock edge and no derates, and read hold at the
-  partition inputs up to 0.347 ns (slow), 0.212 ns (typical) and 0.145 ns (fast) better than
-  flat timing (``tests/partition_hold`` in run ``make_signoff_8``). The top's
+  partition inputs up to 0.338 ns (slow), 0.214 ns (typical) and 0.140 ns (fast) better than
+  flat timing (``tests/partition_hold`` in run ``make_signoff_9``). The top's
   constraints carry 0.40, 0.25 and 0.17 ns at the partition clock pins for that. An integrator
   who times the block with its views keeps those constraints, or times it flat.
-* The top's sign-off in run ``make_signoff_8`` read constraints that gave the partition clock
-  pins a hold uncertainty alone, so its checks at the partition inputs had no setup
-  uncertainty. The current constraints give those pins the clock's 0.22 ns for setup as well,
-  and the block has not been signed off on them (run ``make_signoff_9``). The hand-off SDCs of
-  run ``make_signoff_7`` also give those pins a hold uncertainty alone.
+* ``make handoff`` has not been run in full on this build: run ``make_signoff_9`` wrote the top's
+  views and its SDCs, which give the partition clock pins 0.22 ns of setup uncertainty beside
+  their hold figure, but not the partition's hand-off or the activity file.
 * The tap currents, drop maps and power rest on the SRAMs' typical-only Liberty and are
   estimates (run ``peak_power_4``, on the candidate).
 * The top's abstract and timing views are not judged by sign-off, because no level above the

@@ -1715,5 +1715,5 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit bb5181b, whose RTL the current layout of both levels is built from
-(run ``make_signoff_8``). A later RTL change needs a reason from a report, a review
+(run ``make_signoff_9``). A later RTL change needs a reason from a report, a review
 finding or a failing test, and its commit names that reason.

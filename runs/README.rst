@@ -112,12 +112,15 @@ make_signoff_9         ltm_channel sign-off     +0.139    0         +0.057      
 make_signoff_9 (v10)   bignay_ltm  5_1 grt      +0.01     -         -0.17          0        -     flow SDC of 8460b92
 make_signoff_9 (v10)   bignay_ltm  6_final      -         -         -              0        0     routed, 0 antenna
 make_signoff_9 (v10)   bignay_ltm  ECO start    +0.300    -         -0.219         -        -     sign-off modes, flow's extraction
+make_signoff_9 (eco3)  bignay_ltm  ECO          +0.127    0         +0.053         0        -     48 cells, on sign-off's extraction
+make_signoff_9         bignay_ltm  sign-off     +0.127    0         +0.052         0        0     SIGNOFF PASS (30), IR 0.892%, 7674c88
+make_signoff_9         both        flat         +0.139    0         +0.050         -        -     PASS
 ====================== =========== ============ ========= ========= ============== ======== ===== ==========================
 
 ``ltm_channel.png`` is the routed partition of ``channel_route_2``, drawn from its GDS by
 ``klayout -zz -r flow/common/picture.py -rd gds=GDS -rd out=runs/ltm_channel.png``.
 
-``bignay_ltm.png`` is the rebuilt top of ``make_signoff_8`` (variant ``v10_eco3``, RTL of bb5181b),
+``bignay_ltm.png`` is the rebuilt top of ``make_signoff_9`` (variant ``v10_eco3``, flow of 8460b92),
 drawn from its GDS by the same script.
 
 ``edge_tap_north.png`` and ``edge_tap_south.png`` are close-ups of the taps at 525 and 700 um in the

@@ -8,8 +8,10 @@ build folder::
 
    make -j4 -k signoff NUM_CORES=10 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record
 
-started at 19:59. The run did not reach the top's sign-off in the session; what it reached is
-below.
+started at 19:59. The first session ended during the top's first ECO pass. In the next, the
+clone moved to 7674c88, which adds run records alone, and the same command ran again at 02:16
+from the first ECO pass on, reusing the partition's sign-off and the routed top ``v10``, whose
+inputs had not changed. Both levels sign off; the figures are below.
 
 Uncertainty at the partition inputs
 -----------------------------------
@@ -113,6 +115,146 @@ Top stages
        412 cells new or resized, 85 partition inputs buffered and 34 buffers sized up, 785 nets
        to route again
 
-The session ended while ECO pass 1 rerouted its nets. Not run on this top: ECO passes 1 to 3 to their end, the
-top's sign-off, the own checks that read it (flat timing, hold margin, scan shift at the top,
-power grid at the top, floorplan), ``--release``, ``make peak-power`` and ``make handoff``.
+The first session ended while ECO pass 1 rerouted its nets. The second ran the pass again from
+its start on the same ``v10``, and its session read the same figures before and after repair.
+
+Top ECO passes and sign-off
+---------------------------
+
+.. list-table:: Top ECO passes, worst over every mode and corner in each session (ns), second session
+   :header-rows: 1
+
+   * - Pass
+     - Parasitics
+     - Setup before / after
+     - Hold before / after
+     - Cells new or resized (hold buffers)
+     - Partition inputs buffered / buffers sized up
+     - Ended
+   * - ``v10_eco1``
+     - flow's nominal extraction
+     - +0.300 / +0.093
+     - -0.219 / +0.050
+     - 412 (87)
+     - 85 / 34
+     - 03:14
+   * - ``v10_eco2``
+     - sign-off's extraction of ``v10_eco1``
+     - +0.125 / +0.125
+     - +0.001 / +0.051
+     - 196 (47)
+     - 8 / 0
+     - 04:21
+   * - ``v10_eco3``
+     - sign-off's extraction of ``v10_eco2``
+     - +0.127 / +0.127
+     - -0.025 / +0.053
+     - 48 (44)
+     - 0 / 0
+     - 05:10
+
+Each pass rerouted to 0 router violations and 0 antenna violations. The third pass changed 48
+cells, against 4 in ``make_signoff_8``: the second pass's reroute left 44 hold endpoints under the
+0.05 ns margin (worst ``u_channel1/curve_data[16]`` at -0.03 ns in the session).
+
+The top's sign-off ran from 05:10 to 06:58 (``SIGNOFF_JOBS=13``; DRC took 6,509 s of it, beside
+``make ci``)::
+
+   SIGNOFF PASS bignay_ltm: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ltm_channel`` (``b3_eco3``, aec176d)
+     - ``bignay_ltm`` (``v10_eco3``, 7674c88)
+   * - Setup, hold, worst mode and corner
+     - +0.139 ns, +0.057 ns
+     - +0.127 ns, +0.052 ns
+   * - Static IR drop at sign-off's activity
+     - 0.121% (VDD), 0.112% (VSS)
+     - 0.864% (VDD), 0.892% (VSS)
+   * - Worst SRAM input slew, load (slow)
+     - 0.516 of 0.595 ns, 55.2 of 64 fF
+     - 0.533 of 0.595 ns (89.5%, ``A_BIST_DIN[28]`` of ``g_sram[1].u_smooth``), 58.6 of 64 fF
+       (91.6%, ``A_DOUT[9]`` of ``g_sram[0].u_raw``)
+   * - Clock-pin slew at typical
+     - 107 ps
+     - 119 ps (at most 150)
+   * - Cells synthesised, placed
+     - 25,797, 29,056 (52.6%)
+     - 48,124, 72,444 (82.0%)
+   * - Power (sign-off's activity, typical)
+     - 73.4 mW
+     - 434.5 mW
+   * - Mutants caught, control
+     - 93%, 80%
+     - 90% (27 of 30), 90% (18 of 20)
+   * - DRC, LVS, antennas, gate-level runs
+     - clean, 24 of 24
+     - clean (0 router violations), 24 of 24
+   * - Bench (sign-off's note)
+     - 77 s
+     - 86 s
+
+The top's three worst paths at each check (``tests/worst_paths.py build/signoff/bignay_ltm``)::
+
+   setup:
+     +0.127 ns  func slow_1p08V_125C  u_channel3 -> scan_out[15]  (path delay)
+     +0.315 ns  func slow_1p08V_125C  u_engine/u_frame_job/p1_index[3]$_DFF_PN0_ -> u_engine/u_frame_job/g_unit[0].u_node_unit/op_a[3]$_DFFE_PN0P_  (clk_pix)
+     +0.367 ns  func slow_1p08V_125C  u_channel3 -> scan_out[13]  (path delay)
+   hold:
+     +0.052 ns  scan_capture fast_1p32V_m40C  u_bist_seq/cmd_rdata[28]$_DFFE_PN0P_ -> u_tap/mem_rdata[28]$_DFFE_PN0P_  (clk_test)
+     +0.052 ns  scan_capture fast_1p32V_m40C  u_engine/u_raw_curve/u_global_hist/g_ring[0].ring[376]$_DFFE_PP_ -> u_status/gen_count[2].gray[6]$_DFFE_PN0P_  (clk_test)
+     +0.053 ns  scan_capture fast_1p32V_m40C  tms -> u_tap/state[11]$_DFF_PN0_  (clk_test)
+
+Sign-off's effective constraints (``timing/MODE/CORNER/sta.tsv``) carry ``-setup 0.22`` at all
+eight partition clock pins in every mode, beside the hold figure of each corner.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``tests/four_state``
+     - PASS (clk_pix 1,842, clk_reg 661, clk_test 324 samples)
+   * - ``tests/scan_shift``
+     - PASS: partition 4 chains of 694 to 695 flops; top 20 chains, longest 2,481
+   * - ``tests/flat_timing``
+     - PASS: setup +0.139 ns (``func`` and ``mbist``, slow), +8.135 ns in the scan modes; hold
+       +0.158 ns (slow) and +0.050 ns (fast, scan modes); no unconstrained endpoint
+   * - ``tests/partition_hold``
+     - PASS: worst optimism 0.338 ns (slow, ``u_channel0/bist_wdata[11]``, ``func``), 0.214 ns
+       (typical) and 0.140 ns (fast, both ``u_channel0/curve_addr[4]``, ``func``) against 0.40,
+       0.25 and 0.17 ns; least view slack after the margin +0.372, +0.180 and +0.053 ns
+   * - ``tests/power_grid``, partition
+     - PASS: 0.15% (VDD) and 0.14% (VSS) at 1.25 x
+   * - ``tests/power_grid``, top
+     - PASS: 1.08% (VDD) and 1.11% (VSS) at 1.25 x, worst Metal1 rail 38.6% (VSS); south taps
+       34.4% of VDD and 60.7% of VSS
+   * - Floorplan check on the routed databases
+     - PASS at both levels (52.6% and 82.0% utilisation, chains traced)
+
+Flat timing and the hold margin were first run by hand at 06:35, each with its own output folder
+(``--out``), on the sign-off folders that the top's sign-off had written by then; make ran both
+again after the top's sign-off, with the same figures, and the second invocation ended at 07:25
+with exit 0::
+
+   make signoff: both levels and the own checks pass
+
+Hand-off constraints
+--------------------
+
+``make handoff-top HANDOFF=build/handoff_9 NUM_CORES=4`` wrote the top's hand-off views and an
+SDC for each mode and corner from ``v10_eco3`` (06:05 to 06:25, exit 0, floorplan check on its
+abstract passed). Each of the twelve files gives every partition clock pin 0.22 ns of setup
+uncertainty beside its hold figure (0.45 and 0.30 ns at slow and typical; at fast, where the hold
+figure is also 0.22 ns, ``write_sdc`` writes one line without ``-setup`` or ``-hold``, which sets
+both). The partition's hand-off and the activity file were not written, and no ``--release`` run
+or ``make peak-power`` was made on this build.
+
+``make ci`` through ``.ci/run`` with an empty HOME passed in a fresh clone at 7674c88 (exit 0,
+06:05 to 06:37, 1,870 s, at lower priority beside the top's sign-off).

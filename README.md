@@ -13,8 +13,8 @@ SRAMs. The specification is `doc/specification.rst`, the ports and registers are
 
 ![bignay_ltm, routed](runs/bignay_ltm.png)
 
-The top as rebuilt by `make signoff`, 2,100 x 4,640 um (`make_signoff_8`, variant `v10_eco3`,
-RTL of bb5181b, signed off at 7eff584): partitions 0 and 1 north of the engine band, 2 and 3 south of it, the 150 um west
+The top as rebuilt by `make signoff`, 2,100 x 4,640 um (`make_signoff_9`, variant `v10_eco3`,
+flow of 8460b92, signed off at 7674c88): partitions 0 and 1 north of the engine band, 2 and 3 south of it, the 150 um west
 corridor, the band with its five SRAMs along its edges, and the 120 um edge strips that hold the
 supply buses.
 
@@ -24,27 +24,21 @@ supply buses.
 released**: its `--release` run at the top, `make peak-power` on the current build and the tag
 wait behind the functional repairs.
 
-The current layout is run `make_signoff_8` (`runs/make_signoff_8.rst`). Its top was rebuilt from
-the RTL of bb5181b, and the partition's routed `b3_eco3` is `make_signoff_7`'s, whose files are
-unchanged since. The run was invoked three times in one clone (a bench fix at 5087a13 and a
-sign-off configuration fix at 7eff584 came in between, neither read by a flow stage):
+The current layout is run `make_signoff_9` (`runs/make_signoff_9.rst`), both levels rebuilt from
+an empty build folder on constraints that give the partition clock pins the clock's 0.22 ns setup
+uncertainty beside their hold figure (aec176d), with the flow's constraints not timing the pixel
+inputs against the partitions' `clk_test` pins (8460b92). The run took two invocations in one
+clone, the second from the top's first ECO pass on, after the clone moved to 7674c88, which adds
+run records alone:
 
-- the partition `b3_eco3`: SIGNOFF PASS, 29 checks, at 5087a13;
-- the top `v10_eco3` on the partition's views: SIGNOFF PASS, 30 checks, at 7eff584 (setup +0.275 ns, hold +0.053 ns);
-- own checks at 7eff584 on these databases: four-state, scan shift at both levels, flat timing
-  (+0.139 ns setup, +0.050 ns hold), the partition views' hold margin, the power grid at both
-  levels and the floorplan check pass; the third invocation ended with exit 0 and `make signoff:
-  both levels and the own checks pass`.
-
-The top's constraints have changed since: the partition clock pins also carry the clock's 0.22 ns
-setup uncertainty (aec176d), and the flow's constraints do not time the pixel inputs against the
-partitions' `clk_test` pins (8460b92). `make_signoff_8`'s top figures come from 7eff584's
-constraints, in which those pins had a hold uncertainty alone, so checks captured at a
-partition input had no setup uncertainty. The top is not signed off on the current
-constraints. Run `make_signoff_9` (`runs/make_signoff_9.rst`) rebuilt both levels: the partition
-signs off with the same figures (SIGNOFF PASS, 29 checks, at aec176d), and the top was rebuilt at
-8460b92, routed with no violation and started its first ECO pass in the session (setup +0.300 ns,
-hold -0.219 ns before repair, flow's extraction); its ECO passes and sign-off were not run to the end.
+- the partition `b3_eco3`: SIGNOFF PASS, 29 checks, at aec176d (setup +0.139 ns, hold +0.057 ns,
+  the same figures as `make_signoff_8`);
+- the top `v10_eco3` on the partition's views: SIGNOFF PASS, 30 checks, at 7674c88 (setup
+  +0.127 ns, hold +0.052 ns);
+- own checks at 7674c88 on these databases: four-state, scan shift at both levels, flat timing
+  (+0.139 ns setup, +0.050 ns hold), the power grid at both levels and the floorplan check pass;
+  and the partition views' hold margin passes (worst optimism 0.338, 0.214 and 0.140 ns against
+  0.40, 0.25 and 0.17 ns at slow, typical and fast).
 
 The release 1.2 candidate 3dcae10 (tag `v1.2-rc1`) stays the last build whose every check passed
 on the taps, with `--release` at both levels.
@@ -78,31 +72,31 @@ itself is at the last commit on main.
 
 | Target (specification) | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.139 ns, hold +0.057 ns over every mode and corner | `make_signoff_8` | 5087a13 |
-| Pixel clock, top | slack >= 0 | setup +0.275 ns, hold +0.053 ns over every mode and corner, on constraints without setup uncertainty at the partition clock pins; not signed off on the current ones | `make_signoff_8` | 7eff584 |
-| Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `make_signoff_8` | 7eff584 |
-| Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `make_signoff_8` | 7eff584 |
-| Frame-end pass, four channels ending together | at most 64,480 cycles | 19,283 | bench `workload` in `make_signoff_8` | 7eff584 |
-| Partition outline | 1,444,000 um2 (1,900 x 760) | 1,444,000 um2, 52.6% | `make_signoff_8` | 5087a13 |
-| Top outline | 9,744,000 um2 (2,100 x 4,640) | 9,744,000 um2, 81.9% | `make_signoff_8` | 7eff584 |
+| Pixel clock, partition (slow corner, 5% OCV, 220/50 ps) | 7.212 ns, slack >= 0 | setup +0.139 ns, hold +0.057 ns over every mode and corner | `make_signoff_9` | aec176d |
+| Pixel clock, top | slack >= 0 | setup +0.127 ns, hold +0.052 ns over every mode and corner | `make_signoff_9` | 7674c88 |
+| Pixels per clock, each channel | 1 | 1.000 | bench `workload` in `make_signoff_9` | 7674c88 |
+| Latency pin to pin, equal in every channel | at most 16 | 16 in all four | bench `workload` in `make_signoff_9` | 7674c88 |
+| Frame-end pass, four channels ending together | at most 64,480 cycles | 19,283 | bench `workload` in `make_signoff_9` | 7674c88 |
+| Partition outline | 1,444,000 um2 (1,900 x 760) | 1,444,000 um2, 52.6% | `make_signoff_9` | aec176d |
+| Top outline | 9,744,000 um2 (2,100 x 4,640) | 9,744,000 um2, 82.0% | `make_signoff_9` | 7674c88 |
 | Channels between partitions | at most 30 um | 29.2 and 29.6 um | `top_route_8` | ef475d9 |
-| Static IR drop, partition share | 0.6% | 0.121% at peak | `make_signoff_8` | 5087a13 |
-| Static IR drop, top share, from the taps' edge faces | 1% | 0.89% (VDD), 0.902% (VSS) at peak | `make_signoff_8` | 7eff584 |
+| Static IR drop, partition share | 0.6% | 0.121% at peak | `make_signoff_9` | aec176d |
+| Static IR drop, top share, from the taps' edge faces | 1% | 0.864% (VDD), 0.892% (VSS) at peak | `make_signoff_9` | 7674c88 |
 | Static drop summed over both levels at 1.25 x peak | 2% per rail | not run on this build; 1.240% (VDD), 1.290% (VSS) on the candidate (`peak_power_4`, 3dcae10), estimates | `peak_power_4` | 3dcae10 |
 | Strap and via current at 1.25 x peak | under 70% of the DC limit | not run on this build; 36.4% on the candidate (`peak_power_4`), estimates | `peak_power_4` | 3dcae10 |
 | Supply tap current at 1.25 x peak | under 70% of a tap's 256 mA | not run on this build; at most 135.1 mA (53%) on the candidate (`peak_power_4`), estimates | `peak_power_4` | 3dcae10 |
 | Power of the peak workload, typical corner | reported | not run on this build; 429.9 mW on the candidate (`peak_power_4`), estimates | `peak_power_4` | 3dcae10 |
-| DRC, LVS, antennas, electrical limits, partition | clean | clean; worst SRAM input slew 0.516 of 0.595 ns (87%), load 55.2 of 64 fF (86%) | `make_signoff_8` | 5087a13 |
-| DRC, LVS, antennas, clocks, electrical limits, top | clean | clean; worst SRAM input slew 0.517 of 0.595 ns (87%), load 58.5 of 64 fF (91.5%), clock pins at most 133 ps | `make_signoff_8` | 7eff584 |
-| Gate-level runs | every run passes | 24 of 24 at the partition, 24 of 24 at the top | `make_signoff_8` | 5087a13, 7eff584 |
-| Mutants caught, partition | 85% of 30, 70% of 20 in control | 93% and 80% | `make_signoff_8` | 5087a13 |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 90% | `make_signoff_8` | 7eff584 |
-| Cells, partition | 15,000 planned | 25,797 synthesised, 29,056 placed | `make_signoff_8` | 5087a13 |
-| Cells, top's own logic | 15,000 planned | 48,124 synthesised, 72,126 placed | `make_signoff_8` | 7eff584 |
-| Flat timing across the hierarchy | slack >= 0 | setup +0.139 ns (func and mbist, slow), +8.013 ns in the scan modes; hold +0.050 ns (fast) | `tests/flat_timing` in `make_signoff_8` | 7eff584 |
-| Partition views' hold margin at the partition clock pins (own check) | at least the views' worst optimism over flat timing, each corner | margins 0.40 / 0.25 / 0.17 ns (slow / typical / fast) against worst optimism 0.347 / 0.212 / 0.145 ns | `tests/partition_hold` in `make_signoff_8` | 7eff584 |
-| Scan shift through every chain | every chain | 20 chains of up to 2,481 flops shift; partition 4 chains of up to 695 | `tests/scan_shift` in `make_signoff_8` | 7eff584 |
-| Drop and current density of each level's grid at 1.25 x peak (own check) | under 70% of the DC limit, each edge feeding its share | top 1.11% (VDD) / 1.13% (VSS), worst 32.2% (Metal1 rail, VDD), south edge 34.4% / 60.7%; partition 0.15% / 0.14%, 25.6% | `tests/power_grid` in `make_signoff_8` | 7eff584 |
+| DRC, LVS, antennas, electrical limits, partition | clean | clean; worst SRAM input slew 0.516 of 0.595 ns (87%), load 55.2 of 64 fF (86%) | `make_signoff_9` | aec176d |
+| DRC, LVS, antennas, clocks, electrical limits, top | clean | clean; worst SRAM input slew 0.533 of 0.595 ns (89.5%), load 58.6 of 64 fF (91.6%), clock pins at most 119 ps | `make_signoff_9` | 7674c88 |
+| Gate-level runs | every run passes | 24 of 24 at the partition, 24 of 24 at the top | `make_signoff_9` | aec176d, 7674c88 |
+| Mutants caught, partition | 85% of 30, 70% of 20 in control | 93% and 80% | `make_signoff_9` | aec176d |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 90% | `make_signoff_9` | 7674c88 |
+| Cells, partition | 15,000 planned | 25,797 synthesised, 29,056 placed | `make_signoff_9` | aec176d |
+| Cells, top's own logic | 15,000 planned | 48,124 synthesised, 72,444 placed | `make_signoff_9` | 7674c88 |
+| Flat timing across the hierarchy | slack >= 0 | setup +0.139 ns (func and mbist, slow), +8.135 ns in the scan modes; hold +0.050 ns (fast) | `tests/flat_timing` in `make_signoff_9` | 7674c88 |
+| Partition views' hold margin at the partition clock pins (own check) | at least the views' worst optimism over flat timing, each corner | margins 0.40 / 0.25 / 0.17 ns (slow / typical / fast) against worst optimism 0.338 / 0.214 / 0.140 ns | `tests/partition_hold` in `make_signoff_9` | 7674c88 |
+| Scan shift through every chain | every chain | 20 chains of up to 2,481 flops shift; partition 4 chains of up to 695 | `tests/scan_shift` in `make_signoff_9` | 7674c88 |
+| Drop and current density of each level's grid at 1.25 x peak (own check) | under 70% of the DC limit, each edge feeding its share | top 1.08% (VDD) / 1.11% (VSS), worst 38.6% (Metal1 rail, VSS), south edge 34.4% / 60.7%; partition 0.15% / 0.14%, 25.6% | `tests/power_grid` in `make_signoff_9` | 7674c88 |
 
 ## Closed
 
@@ -117,7 +111,7 @@ itself is at the last commit on main.
 - The self-checking top bench: twelve runs, `repairs` among them, pass on the RTL (5087a13, at
   `NODE_UNITS` 1; `repairs`, `reset_test` and `mbist` also at 4) and, in sign-off's gate-level
   runs, on the partition's and the top's synthesised and routed netlists (24 of 24 at each level,
-  `make_signoff_8` at 5087a13 and 7eff584). `repairs` has ten cases, each of which fails on the RTL before its repair
+  `make_signoff_9` at aec176d and 7674c88). `repairs` has ten cases, each of which fails on the RTL before its repair
   (`repairs_1` at eb02f2e for eight; `bist_cut` and `bist_reset_test` on de0dbbb's RTL). Coverage runs in
   CI at both levels.
 - Own checks, each seen to fail on a damaged input: four-state run of the whole top in Icarus,
@@ -141,14 +135,16 @@ itself is at the last commit on main.
   9c34760 for release 1.1), and `signoff run --release` passes at both levels on its databases.
   `make_signoff_7` at 1301e0c signed off both levels but failed flat timing in the scan modes.
   `make_signoff_8` (the top rebuilt from bb5181b, the partition's layout reused, three
-  invocations) is in Status. `runs/signoff.csv` comes from `make_signoff_8` (5087a13 and
-  7eff584).
+  invocations) signed off both levels at 5087a13 and 7eff584, on constraints that gave the
+  partition clock pins no setup uncertainty. `make_signoff_9` (both levels rebuilt, two
+  invocations) is in Status. `runs/signoff.csv` comes from `make_signoff_9` (aec176d and
+  7674c88).
 - The partition views' hold margin: the top's constraints give the partition clock pins a hold
   margin for each corner (0.40, 0.25 and 0.17 ns at slow, typical and fast), derived in the
   specification (Timing budgets, Partition timing views) from the views' optimism over flat
   timing on release 1.0 (`partition_hold_3`), in every mode including `scan_capture`. `make
   signoff` measures the optimism again on what it built and fails if a margin is short
-  (`make_signoff_8`, 7eff584: worst optimism 0.347, 0.212 and 0.145 ns).
+  (`make_signoff_9`, 7674c88: worst optimism 0.338, 0.214 and 0.140 ns).
 - Peak workload on the release 1.2 candidate: power at the typical corner by level and by part,
   static drop and current density at 1.25 times that power for both rails and every strap and via
   layer, tap currents, and the maps in `runs/` with their script (`peak_power_4`, 3dcae10, all
@@ -156,8 +152,13 @@ itself is at the last commit on main.
 - The hand-off views of the `make_signoff_7` build from `make handoff` in its clone, with an SDC for each
   mode and corner, so that each corner keeps its own hold margin at the partition clock pins and
   its own partition source latency (`make_signoff_7`, a1575b0: 0.45, 0.30 and 0.22 ns of hold uncertainty at those pins at slow, typical and fast).
-- The integration notes (`doc/integration.rst`) carry `make_signoff_8`'s clock arrivals, drop
-  and chain lengths (7eff584) and the candidate's tap currents (`peak_power_4`).
+- The integration notes (`doc/integration.rst`) carry `make_signoff_9`'s clock arrivals, drop
+  and chain lengths (7674c88) and the candidate's tap currents (`peak_power_4`).
+- Setup and hold uncertainty at the partition clock pins: `u_channel*/clk_pix` and `clk_test`
+  carry the clock's 0.22 ns for setup beside each corner's hold figure in every mode and in the
+  flow (aec176d), and the top signs off on them (`make_signoff_9`, 7674c88: setup +0.127 ns, hold
+  +0.052 ns). The top's hand-off SDCs written from that build carry both (`make handoff-top` in
+  `make_signoff_9`).
 - Supply taps on the die edge (since the candidate 3dcae10): ten TopMetal2 pins touching the
   edge, VDD and VSS side by side at each point, drawn by rule at floorplan and held to
   `flow/bignay_ltm/supply_taps.txt`; sign-off's sources at their edge faces, held to the same list
@@ -165,23 +166,18 @@ itself is at the last commit on main.
   on the routed top and on the hand-off abstract (fails on release 1.1's floorplan, its routed `v10`,
   its final `v10_eco3` and their abstracts, `edge_taps_1`, `edge_taps_3` and `edge_taps_4`, at
   9c34760, with 15 findings on `v10_eco3` and 31 on its abstract).
-- CI: `make ci` through `.ci/run` with an empty HOME passed in a fresh clone at 8460b92 (exit 0,
-  1,660 s, beside `make signoff` at lower priority; recorded in `make_signoff_9`).
+- CI: `make ci` through `.ci/run` with an empty HOME passed in a fresh clone at 7674c88 (exit 0,
+  1,870 s, beside the top's sign-off at lower priority; recorded in `make_signoff_9`). Later
+  commits change documents and run records alone.
 
 ## Open
 
-- `bignay_ltm:sdc:uncertainty/func`, `bignay_ltm:sdc:uncertainty/scan_shift`,
-  `bignay_ltm:sdc:uncertainty/mbist` and `bignay_ltm:sdc:uncertainty/scan_capture`: the
-  constraints now give `u_channel*/clk_pix` and `clk_test` both a setup and a hold uncertainty
-  (aec176d), but the top has not been signed off on them. `make_signoff_9` (8460b92) routed the
-  top and began its first ECO pass, whose session read setup +0.300 ns and hold -0.219 ns
-  before repair on the flow's extraction; the passes and the sign-off did not run to the end.
-  The hand-off SDCs of `make_signoff_7` (a1575b0) still give those pins a hold uncertainty
-  alone.
 - Release 1.2: `signoff run --release` at the top, `make peak-power` with its record and the
-  before-and-after table against `make_signoff_6` have not been run on `make_signoff_8`'s
+  before-and-after table against `make_signoff_6` have not been run on `make_signoff_9`'s
   databases, and there is no tag `v1.2`. The candidate's peak figures (`peak_power_4`) stand in
-  the table. `make handoff` was last run on `make_signoff_7` (a1575b0).
+  the table. On `make_signoff_9` only the top's hand-off views and SDCs were written
+  (`make handoff-top`); the partition's hand-off and the activity file were last written on
+  `make_signoff_7` (a1575b0).
 - Weaknesses of the repaired RTL and its bench, found by reasoning and not shown failing by a
   run: a pixel reset in the first `clk_test` cycles of a status snapshot can give one
   `BIST_STATUS` capture that mixes old and cleared bits (the next one is right); a command that the sequencer took before
@@ -200,29 +196,36 @@ itself is at the last commit on main.
   nominal extraction, about 0.14 ns kinder than sign-off's slow corner on the interpolator's
   paths; its 0.25 ns margin rests on that one comparison (`repairs_1` at eb02f2e with fddc881's flow, `make_signoff_7` at 1301e0c).
 - The top's ECO passes do not converge exactly: each reroute moves hold slack by tens of ps about
-  the 0.05 ns margin, so the third pass still changes cells (4 in `make_signoff_8` at 7eff584, 7 in
-  `make_signoff_7` at 1301e0c, 8 in `make_signoff_6` at 9c34760). A fourth pass was not run. The nets that a pass changes are timed on
-  placement estimates with the slow corner's wire values in every scene, which is the likely
-  cause; it was not shown by a run. The first pass's session reads the top's `scan_out[15]`
-  path at -0.42 ns after its repair, on those estimates, where the second pass reads +0.275 ns
-  on sign-off's extraction of the routed result (`make_signoff_8`, 7eff584).
+  the 0.05 ns margin, so the third pass still changes cells (48, 44 of them hold buffers, in
+  `make_signoff_9` at 7674c88; 4 in `make_signoff_8` at 7eff584, 7 in `make_signoff_7` at 1301e0c,
+  8 in `make_signoff_6` at 9c34760). A fourth pass was not run. The nets that a pass changes are
+  timed on placement estimates with the slow corner's wire values in every scene, which is the
+  likely cause; it was not shown by a run. In `make_signoff_8` the first pass's session read the
+  top's `scan_out[15]` path at -0.42 ns after its repair, on those estimates, where the second
+  pass read +0.275 ns on sign-off's extraction of the routed result (7eff584).
 - The flow does not place the SRAM capture registers and DIN drivers at the pins. The ECO passes
-  aim at 90% of each SRAM pin's limits; the top's worst load is 58.5 of 64 fF (91.5%, `u_engine/g_sram[0].u_raw/u_sram/A_DOUT[8]`) and
-  worst slew 0.517 of 0.595 ns (87%) (`make_signoff_8`, 7eff584).
+  aim at 90% of each SRAM pin's limits; the top's worst load is 58.6 of 64 fF (91.6%,
+  `u_engine/g_sram[0].u_raw/u_sram/A_DOUT[9]`) and worst slew 0.533 of 0.595 ns (89.5%,
+  `u_engine/g_sram[1].u_smooth/u_sram/A_BIST_DIN[28]`) (`make_signoff_9`, 7674c88).
 - The flow's sessions time every corner with the fast corner's margin at the partition clock
   pins, since one set of constraints serves all corners of a mode there; sign-off judges each
-  corner with its own. That leaves +0.322 ns (slow) and +0.157 ns (typical) at the partition inputs after the margin,
-  and +0.061 ns at fast (`tests/partition_hold` in `make_signoff_8`, 7eff584), but the repair
-  does not aim at those corners' margins. The fast corner's worst optimism, 0.145 ns at
-  `u_channel1/curve_data[18]` (same run), leaves 0.025 ns of the 0.17 ns margin, less than the 0.03 ns of
-  drift that the specification's derivation allows for.
-- Three top mutants survive, and two in control (27 of 30 and 18 of 20 caught, `make_signoff_8`, 7eff584); in `make_signoff_7` each survivor was one of the review rows MU-1 to MU-4, which no port in specified use shows, and this run's survivors were not compared with them. The bench's runs take longer than the 40 s aimed for: sign-off's own note read
-  70 s at the partition and 67 s at the top (`make_signoff_8` at 5087a13 and 7eff584, each beside other runs).
+  corner with its own. That leaves +0.372 ns (slow) and +0.180 ns (typical) at the partition
+  inputs after the margin, and +0.053 ns at fast (`tests/partition_hold` in `make_signoff_9`,
+  7674c88), but the repair does not aim at those corners' margins. The fast corner's worst
+  optimism, 0.140 ns at `u_channel0/curve_addr[4]` (same run), leaves 0.030 ns of the 0.17 ns
+  margin, no more than the 0.03 ns of drift that the specification's derivation allows for
+  (0.025 ns in `make_signoff_8`).
+- Three top mutants survive, and two in control (27 of 30 and 18 of 20 caught, `make_signoff_9`,
+  7674c88); in `make_signoff_7` each survivor was one of the review rows MU-1 to MU-4, which no
+  port in specified use shows, and the survivors of `make_signoff_8` and `make_signoff_9` were not
+  compared with them. The bench's runs take longer than the 40 s aimed for: sign-off's own note
+  read 77 s at the partition and 86 s at the top (`make_signoff_9` at aec176d and 7674c88, each
+  beside other runs).
 - Two reset cases stated in the interface specification remain as designed: a TAP `MEM_ACCESS`
   read that a pixel reset overlaps can be marked done with cleared data bits, and a count read in
   the cycle where `rst_pix_n` clears the counts can return a mixed value.
-- Size: the partition has 25,797 cells and the top's own logic 48,124 (`make_signoff_8`,
-  7eff584) against the plan's 15,000 each; the specification's Size section gives the breakdown
+- Size: the partition has 25,797 cells and the top's own logic 48,124 (`make_signoff_9`,
+  aec176d and 7674c88) against the plan's 15,000 each; the specification's Size section gives the breakdown
   by unit.
 - A stricter copy of the kit's antenna deck, which counts for each metal only diffusion joined by
   that metal and those below, found nine gates over the cumulative ratio of 200 in the
