@@ -258,3 +258,5 @@ or ``make peak-power`` was made on this build.
 
 ``make ci`` through ``.ci/run`` with an empty HOME passed in a fresh clone at 7674c88 (exit 0,
 06:05 to 06:37, 1,870 s, at lower priority beside the top's sign-off).
+It passed again in a fresh clone at 1585b84, which adds this run's figures to the documents
+(exit 0, 07:25 to 07:52, 1,617 s).

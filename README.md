@@ -21,8 +21,8 @@ supply buses.
 ## Status
 
 **Release 1.1 is commit 9c34760** (tag `v1.1`, `make_signoff_6`). **Release 1.2 is not yet
-released**: its `--release` run at the top, `make peak-power` on the current build and the tag
-wait behind the functional repairs.
+released**: its `--release` runs, `make peak-power` and the full `make handoff` have not been run
+on the current build (`make_signoff_9`), and there is no tag `v1.2`.
 
 The current layout is run `make_signoff_9` (`runs/make_signoff_9.rst`), both levels rebuilt from
 an empty build folder on constraints that give the partition clock pins the clock's 0.22 ns setup
@@ -36,9 +36,10 @@ run records alone:
 - the top `v10_eco3` on the partition's views: SIGNOFF PASS, 30 checks, at 7674c88 (setup
   +0.127 ns, hold +0.052 ns);
 - own checks at 7674c88 on these databases: four-state, scan shift at both levels, flat timing
-  (+0.139 ns setup, +0.050 ns hold), the power grid at both levels and the floorplan check pass;
-  and the partition views' hold margin passes (worst optimism 0.338, 0.214 and 0.140 ns against
-  0.40, 0.25 and 0.17 ns at slow, typical and fast).
+  (+0.139 ns setup, +0.050 ns hold), the power grid at both levels, the floorplan check and the
+  partition views' hold margin (worst optimism 0.338, 0.214 and 0.140 ns against 0.40, 0.25 and
+  0.17 ns at slow, typical and fast) pass; the second invocation ended with exit 0 and `make
+  signoff: both levels and the own checks pass`.
 
 The release 1.2 candidate 3dcae10 (tag `v1.2-rc1`) stays the last build whose every check passed
 on the taps, with `--release` at both levels.
@@ -129,7 +130,8 @@ itself is at the last commit on main.
 - The partition's setup closes without repair buffering after the tree and at global route
   (fddc881) and with useful skew in its ECO passes: four buffers on the clock pins of two
   interpolator registers take its worst endpoint from -0.076 ns (`repairs_1`, eb02f2e) to +0.139 ns
-  (`make_signoff_7`, 1301e0c; the same layout signs off at +0.139 ns in `make_signoff_8`, 5087a13).
+  (`make_signoff_7`, 1301e0c; the same layout signs off at +0.139 ns in `make_signoff_8`, 5087a13,
+  and, rebuilt from an empty build folder, in `make_signoff_9`, aec176d).
 - One uninterrupted `make signoff` from a clean checkout at one commit signs off both levels and
   passes every own check (`make_signoff_5` at 48c8bef for release 1.0, `make_signoff_6` at
   9c34760 for release 1.1), and `signoff run --release` passes at both levels on its databases.
@@ -158,7 +160,7 @@ itself is at the last commit on main.
   carry the clock's 0.22 ns for setup beside each corner's hold figure in every mode and in the
   flow (aec176d), and the top signs off on them (`make_signoff_9`, 7674c88: setup +0.127 ns, hold
   +0.052 ns). The top's hand-off SDCs written from that build carry both (`make handoff-top` in
-  `make_signoff_9`).
+  `make_signoff_9`, 7674c88).
 - Supply taps on the die edge (since the candidate 3dcae10): ten TopMetal2 pins touching the
   edge, VDD and VSS side by side at each point, drawn by rule at floorplan and held to
   `flow/bignay_ltm/supply_taps.txt`; sign-off's sources at their edge faces, held to the same list
@@ -166,9 +168,9 @@ itself is at the last commit on main.
   on the routed top and on the hand-off abstract (fails on release 1.1's floorplan, its routed `v10`,
   its final `v10_eco3` and their abstracts, `edge_taps_1`, `edge_taps_3` and `edge_taps_4`, at
   9c34760, with 15 findings on `v10_eco3` and 31 on its abstract).
-- CI: `make ci` through `.ci/run` with an empty HOME passed in a fresh clone at 7674c88 (exit 0,
-  1,870 s, beside the top's sign-off at lower priority; recorded in `make_signoff_9`). Later
-  commits change documents and run records alone.
+- CI: `make ci` through `.ci/run` with an empty HOME passed in fresh clones at 7674c88 (exit 0,
+  1,870 s, beside the top's sign-off at lower priority) and at 1585b84 (exit 0, 1,617 s), both
+  recorded in `make_signoff_9`. Later commits change the README and run records alone.
 
 ## Open
 
@@ -247,7 +249,11 @@ itself is at the last commit on main.
   does not take the hand-off activity file's flat net names.
 - The top's LEF and Liberty from `make handoff` are not judged by sign-off, since no level above
   the block reads them; the floorplan check judges the top's LEF (taps, pins, obstructions;
-  `make_signoff_7`, a1575b0).
+  passed in `make handoff-top` of `make_signoff_9`, 7674c88).
+- OpenROAD crashed (signal 11 in the router's pin-access update inside `repair_timing`) at the
+  top's global route while the repair chased false violators that 8460b92 removed from the
+  flow's constraints (`make_signoff_9`, 8460b92). The tool bug was not reduced to a test case or
+  reported, and the database that crashed was not kept, so it may recur.
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with
